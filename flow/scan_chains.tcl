@@ -65,6 +65,20 @@ proc synchroniser_stage {inst clock} {
   return 0
 }
 
+# A flop has a reset when its RESET_B is driven by logic, not by a tie cell
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Placement order: bands of rows, west to east and back
 # lsort is stable, so sorting by the secondary key first and then by band keeps
 # the order along each band.
@@ -115,16 +129,17 @@ set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
 
-  # Move a synchroniser's first stage away from the end of the chain
+  # The chain ends on a flop with a reset that is not a synchroniser's first
+  # stage, so that scan_out is known from reset on and no crossing ends there.
   set end [expr {[llength $members] - 1}]
   for {set i $end} {$i >= 0} {incr i -1} {
     set candidate [lindex $members $i]
-    if {![synchroniser_stage $candidate [dict get $clock_of $candidate]]} {
+    if {[has_reset $candidate] && ![synchroniser_stage $candidate [dict get $clock_of $candidate]]} {
       break
     }
   }
   if {$i < 0} {
-    error "chain $chain holds only synchroniser stages"
+    error "chain $chain holds no flop with a reset outside a synchroniser"
   }
   if {$i != $end} {
     set tail [lindex $members $i]
