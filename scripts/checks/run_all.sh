@@ -1,0 +1,51 @@
+#!/bin/bash
+# The project's own checks on one database, and the skip latency on the RTL.
+# Usage: scripts/checks/run_all.sh [--self-test] DATABASE
+# With --self-test every check runs on its bad input and must report FAIL.
+set -u
+
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+  self_test=1
+  shift
+fi
+if [ $# -ne 1 ]; then
+  echo "usage: $0 [--self-test] DATABASE" >&2
+  exit 2
+fi
+database=$(realpath -m "$1")
+cd "$(dirname "$0")/../.."
+logs=build/checks/run_all$([ $self_test = 1 ] && echo _self_test)
+mkdir -p $logs
+
+option=()
+[ $self_test = 1 ] && option=(--self-test)
+
+# The two Icarus runs take one thread each, side by side
+python3 scripts/checks/scan_shift.py "${option[@]}" "$database" > $logs/scan.log 2>&1 &
+scan=$!
+python3 scripts/checks/four_state.py "${option[@]}" "$database" > $logs/fourstate.log 2>&1 &
+fourstate=$!
+python3 scripts/checks/chip_targets.py "${option[@]}" --gds "${database%.odb}.gds" "$database" > $logs/chip.log 2>&1
+python3 scripts/checks/skip_latency.py "${option[@]}" > $logs/skip.log 2>&1
+wait $scan $fourstate
+
+# A self-test passes only when its check fails for the planted reason
+failed=0
+for check in "scan:scan shift:chain 2: " "fourstate:four-state:interrupt unknown" "skip:skip latency:limit 1;" \
+             "chip:chip targets:corner cells, corner metal, corner GDS"; do
+  IFS=: read -r file name reason <<< "$check"
+  log=$logs/$file.log
+  line=$(grep -E "^(PASS|FAIL) $name:" $log | tail -1)
+  [ -n "$line" ] || line="FAIL $name: no verdict (see $log)"
+  if [ $self_test = 1 ]; then
+    case $line in
+      FAIL*"$reason"*) echo "PASS $name self-test: ${line#FAIL $name: }" ;;
+      *) echo "FAIL $name self-test: expected a failure on '$reason', got: $line"; failed=1 ;;
+    esac
+  else
+    echo "$line"
+    case $line in PASS*) ;; *) failed=1 ;; esac
+  fi
+done
+exit $failed
