@@ -143,8 +143,13 @@ records.
        It holds about 94 tracks on Metal3 and Metal5, fewer than one view
        needs.
      - serious
-     - Row B' is raised by about 80 um, taken from the stream channel, so
-       the slot is about 100 um and holds about 476 tracks.
-     - the trial global route of the third placement (runs/): the slot
-       carries its share, but 1,010 of the core's 1,723 overflow now sit in
-       row B' itself, so the case stays open
+     - Each view gets a channel of its own, and every SRAM faces the logic
+       that reads it. ``u_nbr_orig`` faces the decoder in the south channel
+       and ``u_nbr_rew`` the encoder in the north channel, so the neighbour
+       data no longer crosses a row. Rows B and B' stand back to back, clear
+       of the west and east core edges, and the wires between the channels
+       pass through two lanes of at least 100 um and a middle gap.
+     - the trial global route of floorplan B (runs/), with no overflow
+       against 6,294 for the third placement, and the floorplan check
+       script, which holds the pin faces and the lanes. Detailed routing is
+       still to run

@@ -467,17 +467,13 @@ frozen, and runs/ records the figures.
 Rows
 ~~~~
 
-The table gives the rows on the planned 1,800 um core. On a larger core,
-rows A and C stay flush with the south and north edges, row B' stays 100 um
-above row B, and the height left over is shared between the engine and stream
-channels as 380 to 570, so that on the 2,196 um core of the second placement
-run row B starts at about 758 um and row B' at about 1,078 um.
-
-Macros keep orientation R0 or MX, so that their Metal4 supply pins stay
-vertical under the Metal5 straps. All pins of a macro sit on one long edge,
-and each macro faces a logic channel with that edge. Two channels run from
-west to east. Coordinates are core coordinates in um and approximate, since
-the script snaps them to the row and site grid.
+The decoder view owns the south channel and the encoder view the north
+channel, and every SRAM faces the channel of the logic that reads it. Macros
+keep orientation R0 or MX, so that their Metal4 supply pins stay vertical
+under the Metal5 straps. All pins of an SRAM sit on its bottom edge, so R0
+faces them south and MX north. The table gives the rows as the floorplan
+stage places them on the 2,299 um core of the third placement run, in core
+coordinates (um).
 
 .. list-table::
    :header-rows: 1
@@ -487,42 +483,65 @@ the script snaps them to the row and site grid.
      - Macros, west to east (x)
      - Pins face
    * - A, 0 to 220
-     - ``u_ctx_dec`` (0), ``u_syn_0`` (558), ``u_ctx_enc`` (flush east, 1,399)
+     - ``u_ctx_dec`` (0), ``u_mv_orig`` (696), ``u_syn_0`` (1,406)
      - north
-   * - engine channel, 220 to 600
-     - decoder and vector reconstruction in the west, syntax buffer control
-       in the middle, re-prediction and encoder in the east
+   * - south channel, 220 to 862
+     - decoder with its context window beside ``u_ctx_dec``, original view
+       of ``mb_rewrite``, syntax buffer control between ``u_syn_0`` and
+       ``u_syn_1``
      -
-   * - B, 600 to 820
-     - ``u_mv_orig`` (0), ``u_syn_1`` (558), ``u_mv_rew`` (flush east, 1,385)
+   * - B, 862 to 1,082
+     - ``u_nbr_orig`` (207), ``u_syn_1`` (1,406)
      - south
-   * - slot, 820 to 920
-     - neighbour data of both views, slice fields, standard cells
-     -
-   * - B', 920 to 1,039
-     - ``u_nbr_orig`` (0), ``u_nbr_rew`` (flush east, 1,017)
+   * - B', on row B
+     - ``u_nbr_rew`` (207, y 990) on ``u_nbr_orig``, ``u_mv_rew`` (1,541,
+       y 1,089) on ``u_syn_1``
      - north
-   * - stream channel, 1,039 to 1,612
-     - input port and parser in the west, side queue, ring node and register
-       file under the north pads, output sequencer and output port in the
-       east
+   * - north channel, 1,109 (1,280 above ``u_mv_rew``) to 2,078
+     - encoder with its context window beside ``u_ctx_enc``, rewritten view
+       of ``mb_rewrite``, input port and parser, side queue, register file
+       and ring node, output port
      -
-   * - C, 1,612 to 1,803
-     - ``u_ctx_init`` (0, flush north)
+   * - C, flush north
+     - ``u_ctx_init`` (0, y 2,107), ``u_ctx_enc`` (1,597, y 2,078, against
+       the reserved corner)
      - south
 
-Row B' sits about 80 um higher than in the first floorplan, taken from the
-stream channel, so that the slot between rows B and B' is about 100 um instead
-of 20 um. The above-row data of ``u_nbr_orig`` and ``u_nbr_rew`` reaches the
-engines through the gaps in row B (x 417 to 558 and 1,244 to 1,385), once per
-macroblock and registered on the way. To get there it runs west and east along
-the slot. Each view sends about 70 bits down and gets about 70 bits back, and
-slice fields go with them. The slot's horizontal tracks are on Metal3 and
-Metal5 at a pitch of 0.42 um. A 20 um slot gives 2 x 47 = 94 tracks, fewer
-than the 150 or more signals of one view. A 100 um slot gives 2 x 238 = 476
-tracks, and the signals of one view use about a third of them.
+An SRAM blocks Metal2 and Metal4 over its whole area, so no wire can cross a
+row upright. Rows B and B' therefore stand back to back in one barrier that
+keeps clear of the west and east core edges, and every wire between the two
+channels passes through a west lane, a middle gap or an east lane. These
+share the width that the barrier leaves free as 1 : 2 : 1. On the 2,299 um
+core that is 2,299.2 - 784.48 - 685.49 = 829 um, so the lanes are 207 um and
+the gap 415 um. A macro flush with the west or east edge in the middle of the
+core would send every wire that has to pass it round through the pad ring,
+where the I/O cells leave no routing capacity.
 
-The reserved corner takes x 1,502 to 1,802 and y 1,503 to 1,803 of the core.
+Row B stands at row A's top plus 45% of the height that the rows leave. On the
+2,299 um core that is 0.45 x (2,298.24 - 219.77 - 219.77 - 417.11 - 12) =
+643 um, snapped to 642 um, where 417.11 um is ``u_syn_1`` and ``u_mv_rew``
+stacked with 6 um between them. Each row B' macro sits on its row B partner
+6 to 10 um apart, which leaves no cell row between them once the rows are cut
+with their 4 um halo. The south channel gets less than half because the
+encoder and the stream units, which share the north channel, are the larger
+part of the logic.
+
+The positions follow the core as it shrinks. A lane must be at least 100 um
+wide, which holds down to a core of about 1,870 um, or a synthesised cell
+area about half of the present one. Below that the floorplan stage stops and
+the rows must be planned again. With the present netlist scaled to cores of
+2,045 um and 1,895 um, the stage placed every SRAM as planned, with lanes of
+144 um and 106 um.
+
+The neighbour data of each view no longer crosses a row, since
+``u_nbr_orig`` faces the decoder and ``u_nbr_rew`` the encoder. The
+interfaces that cross the barrier are the parser's slice stream, the syntax
+buffer's read port, the read data of ``u_ctx_init`` for the decoder's
+initialization, the decision queue to the encoder, the register fields,
+resets and scan chains.
+
+The reserved corner is the northeast 300 x 300 um of the core (x 1,999 to
+2,299 and y 1,998 to 2,298 on the 2,299 um core).
 It has no rows, cells or Metal1 rails, and no Metal1 to Metal5 wires.
 TopMetal1 and TopMetal2 straps may cross it. A process and temperature monitor
 goes there in the next revision.

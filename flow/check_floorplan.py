@@ -2,8 +2,9 @@
 """Holds the placed coot_trx to its floorplan and scan targets.
 
 Reads a placed database (--odb) or a DEF (--def, with the kit's LEFs) and
-checks utilisation, the reserved corner, pad sides, SRAM rows, the scan
-chains and the flow's routing layers. Prints one line per check and exits
+checks utilisation, the reserved corner, pad sides, SRAM rows and the way
+their pins face, the lanes beside the middle rows, the scan chains and the
+flow's routing layers. Prints one line per check and exits
 with status 1 if any fails. It needs OpenROAD's Python, so under a plain
 python3 it starts itself again inside `openroad -python`.
 """
@@ -43,36 +44,46 @@ SUPPLY_PADS = {
 }
 PADS_PER_SIDE = 16
 
-# SRAM rows of the first floorplan, in core microns. x is "west", "east"
-# (flush with that core edge), "centre" (midway between west and east, 558 um
-# on an 1,800 um core) or a number; y is "south", "north" (flush), "row_b" or
-# "row_b2", within the tolerance below. Orientation R0 faces the pins south,
-# MX north. Rows A and C are flush with the core, and the height that the
-# rows and the slot above row B leave is shared between the engine and the
-# stream channel as 380 to 570 um on the planned 1,800 um core, so row B
-# stands at row A's top plus the engine's share.
+# SRAM rows, in core microns. The
+# decoder view owns the south channel and the encoder view the north one.
+# Rows A and C are flush with the south and north core edges. Row B stands
+# at row A's top plus SOUTH_SHARE of the height that the rows leave, and each
+# row B' macro sits back to back on its row B partner, STACK_GAP_UM above it
+# before snapping to the row grid. The free width of rows B and B' is shared
+# 1 : 2 : 1 as west lane, middle gap and east lane.
+# x rules: "west", "lane" (west lane), "syn" (east lane from the east edge),
+# "between" (midway between u_ctx_dec and u_syn_0), "centre:W" (centred on
+# wrapper W), "corner" (east edge against the reserved corner).
+# y rules: "south", "north" (flush), "row_b", "on:W" (stacked on wrapper W).
 POSITION_TOLERANCE_UM = 10.0
+SOUTH_SHARE = 0.45
+STACK_GAP_UM = 6.0
+SITE_UM = 0.48
+ROW_UM = 3.78
 SRAMS = {
     "u_ctx_dec": ("MX", "west", "south"),
-    "u_syn_0": ("MX", "centre", "south"),
-    "u_ctx_enc": ("MX", "east", "south"),
-    "u_mv_orig": ("R0", "west", "row_b"),
-    "u_syn_1": ("R0", "centre", "row_b"),
-    "u_mv_rew": ("R0", "east", "row_b"),
-    "u_nbr_orig": ("MX", "west", "row_b2"),
-    "u_nbr_rew": ("MX", "east", "row_b2"),
+    "u_mv_orig": ("MX", "between", "south"),
+    "u_syn_0": ("MX", "syn", "south"),
+    "u_nbr_orig": ("R0", "lane", "row_b"),
+    "u_syn_1": ("R0", "syn", "row_b"),
+    "u_nbr_rew": ("MX", "lane", "on:u_nbr_orig"),
+    "u_mv_rew": ("MX", "centre:u_syn_1", "on:u_syn_1"),
     "u_ctx_init": ("R0", "west", "north"),
+    "u_ctx_enc": ("R0", "corner", "north"),
 }
 ROWS = {
-    "A": ["u_ctx_dec", "u_syn_0", "u_ctx_enc"],
-    "B": ["u_mv_orig", "u_syn_1", "u_mv_rew"],
-    "B'": ["u_nbr_orig", "u_nbr_rew"],
-    "C": ["u_ctx_init"],
+    "A": ["u_ctx_dec", "u_mv_orig", "u_syn_0"],
+    "B": ["u_nbr_orig", "u_syn_1"],
+    "B'": ["u_nbr_rew", "u_mv_rew"],
+    "C": ["u_ctx_init", "u_ctx_enc"],
 }
-ENGINE_SHARE = 380.0 / (380.0 + 570.0)
-# Slot between rows B and B', which the neighbour bits cross
-SLOT_UM = (90.0, 110.0)
-SLOT_PLANNED_UM = 100.0
+# Every SRAM's pin edge faces at least this depth of free core, and an SRAM
+# that is not flush with the south or north edge keeps this lane to the west
+# and east edges, so that no wire has to pass it through the pad ring.
+FACE_DEPTH_UM = 100.0
+LANE_MIN_UM = 100.0
+# A pin lies on the macro's pin edge when it is this close to it.
+PIN_EDGE_UM = 2.0
 
 SCAN_CHAINS = 4
 LOCKUP_LATCH = "sg13g2_dllrq_1"
@@ -265,29 +276,84 @@ def sram_instance(block, wrapper):
     return found[0] if len(found) == 1 else None
 
 
-def planned_rows(block, core, dbu):
-    """Core y (um) of rows B and B' from the core height and the row heights."""
-    heights = {}
-    for row, wrappers in ROWS.items():
-        found = [sram_instance(block, wrapper) for wrapper in wrappers]
-        if None in found:
+def snap(value, pitch):
+    return round(value / pitch) * pitch
+
+
+def snap_up(value, pitch):
+    return -(-round(value * 1e6) // round(pitch * 1e6)) * pitch
+
+
+def planned_positions(block, core, dbu):
+    """Planned lower left corner (core um) of each SRAM, from the core and macro sizes."""
+    width = {}
+    height = {}
+    for wrapper in SRAMS:
+        inst = sram_instance(block, wrapper)
+        if inst is None:
             return None
-        heights[row] = max(inst.getMaster().getHeight() for inst in found) / dbu
-    channels = (core[3] - core[1]) / dbu - sum(heights.values()) - SLOT_PLANNED_UM
-    row_b = heights["A"] + ENGINE_SHARE * channels
-    return {"row_b": row_b, "row_b2": row_b + heights["B"] + SLOT_PLANNED_UM}
+        width[wrapper] = inst.getMaster().getWidth() / dbu
+        height[wrapper] = inst.getMaster().getHeight() / dbu
+    core_width = (core[2] - core[0]) / dbu
+    core_height = (core[3] - core[1]) / dbu
+    lane = snap((core_width - width["u_nbr_orig"] - width["u_syn_1"]) / 4, SITE_UM)
+    syn_x = snap(core_width - lane - width["u_syn_1"], SITE_UM)
+    row_a = max(height[wrapper] for wrapper in ROWS["A"])
+    row_c = max(height[wrapper] for wrapper in ROWS["C"])
+    barrier = height["u_syn_1"] + STACK_GAP_UM + height["u_mv_rew"]
+    channels = core_height - row_a - row_c - barrier - 2 * STACK_GAP_UM
+    row_b = snap(row_a + SOUTH_SHARE * channels, ROW_UM)
+    x_rules = {
+        "west": lambda wrapper: 0.0,
+        "lane": lambda wrapper: lane,
+        "syn": lambda wrapper: syn_x,
+        "between": lambda wrapper: snap((width["u_ctx_dec"] + syn_x - width[wrapper]) / 2, SITE_UM),
+        "corner": lambda wrapper: core_width - CORNER_UM - width[wrapper],
+    }
+    planned = {}
+    for wrapper, (_, x_rule, y_rule) in SRAMS.items():
+        if x_rule.startswith("centre:"):
+            partner = x_rule.split(":")[1]
+            x = snap(x_rules[SRAMS[partner][1]](partner) + (width[partner] - width[wrapper]) / 2, SITE_UM)
+        else:
+            x = x_rules[x_rule](wrapper)
+        if y_rule == "south":
+            y = 0.0
+        elif y_rule == "north":
+            y = core_height - height[wrapper]
+        elif y_rule == "row_b":
+            y = row_b
+        else:
+            y = snap_up(row_b + height[y_rule.split(":")[1]] + STACK_GAP_UM, ROW_UM)
+        planned[wrapper] = (x, y)
+    return planned
+
+
+def pin_edge(inst):
+    """Side of the macro's box that holds all its signal pins, or None."""
+    box = box_of(inst.getBBox())
+    reach = PIN_EDGE_UM * inst.getBlock().getDbUnitsPerMicron()
+    sides = set()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = box_of(iterm.getBBox())
+        near = {"S": pin[1] - box[1] <= reach, "N": box[3] - pin[3] <= reach,
+                "W": pin[0] - box[0] <= reach, "E": box[2] - pin[2] <= reach}
+        sides.add(tuple(side for side, close in near.items() if close))
+    return sides.pop()[0] if len(sides) == 1 and len(next(iter(sides))) == 1 else None
 
 
 def check_srams(report, block, core, dbu, grid):
     tolerance = POSITION_TOLERANCE_UM * dbu
     faults = []
     boxes = {}
-    rows = planned_rows(block, core, dbu)
-    for wrapper, (orient, x_rule, y_rule) in SRAMS.items():
+    planned = planned_positions(block, core, dbu)
+    if planned is None:
+        report.check("SRAM rows", False, "an SRAM wrapper has no single SRAM")
+        return {}
+    for wrapper, (orient, _, _) in SRAMS.items():
         inst = sram_instance(block, wrapper)
-        if inst is None:
-            faults.append("%s: no single SRAM" % wrapper)
-            continue
         box = box_of(inst.getBBox())
         boxes[wrapper] = box
         if inst.getOrient() != orient:
@@ -296,35 +362,65 @@ def check_srams(report, block, core, dbu, grid):
             faults.append("%s is off the %d nm grid" % (wrapper, grid))
         if not covers(core, box):
             faults.append("%s lies outside the core" % wrapper)
-        flush = {"west": box[0] - core[0], "east": core[2] - box[2],
-                 "south": box[1] - core[1], "north": core[3] - box[3]}
-        if x_rule == "centre":
-            x_rule = ((core[2] - core[0]) - (box[2] - box[0])) / 2 / dbu
-        if y_rule in ("row_b", "row_b2"):
-            if rows is None:
-                faults.append("%s: rows incomplete, no planned height" % wrapper)
-                continue
-            y_rule = rows[y_rule]
-        for rule, start in ((x_rule, box[0] - core[0]), (y_rule, box[1] - core[1])):
-            if isinstance(rule, str):
-                if flush[rule] != 0:
-                    faults.append("%s is %.3f um off the %s core edge" % (wrapper, flush[rule] / dbu, rule))
-            elif abs(start - rule * dbu) > tolerance:
-                faults.append("%s at %.2f um, planned %.2f um" % (wrapper, start / dbu, rule))
+        x, y = planned[wrapper]
+        for axis, start, target in (("x", box[0] - core[0], x), ("y", box[1] - core[1], y)):
+            if abs(start - target * dbu) > tolerance:
+                faults.append("%s at %s %.2f um, planned %.2f um" % (wrapper, axis, start / dbu, target))
+    flush = {"u_ctx_dec": [(0, core[0]), (1, core[1])], "u_mv_orig": [(1, core[1])], "u_syn_0": [(1, core[1])],
+             "u_ctx_init": [(0, core[0]), (3, core[3])],
+             "u_ctx_enc": [(3, core[3]), (2, core[2] - int(CORNER_UM * dbu))]}
+    for wrapper, edges in flush.items():
+        for index, edge in edges:
+            if boxes[wrapper][index] != edge:
+                faults.append("%s is %.3f um off its edge" % (wrapper, abs(boxes[wrapper][index] - edge) / dbu))
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
             if overlaps(boxes[first], boxes[second]):
                 faults.append("%s overlaps %s" % (first, second))
-    if "u_mv_orig" in boxes and "u_syn_1" in boxes and "u_nbr_orig" in boxes:
-        row_b_top = max(boxes["u_mv_orig"][3], boxes["u_syn_1"][3])
-        slot = (boxes["u_nbr_orig"][1] - row_b_top) / dbu
-        if not SLOT_UM[0] <= slot <= SLOT_UM[1]:
-            faults.append("slot between rows B and B' is %.1f um" % slot)
-    detail = "9 SRAMs in their rows, flush, facing their channels"
-    if rows is not None:
-        detail += " (row B at %.1f um, B' at %.1f um)" % (rows["row_b"], rows["row_b2"])
-    report.check("SRAM rows", not faults, "; ".join(faults) or detail)
+    row_b = planned["u_nbr_orig"][1]
+    report.check("SRAM rows", not faults, "; ".join(faults) or
+                 "9 SRAMs in their rows and orientations (row B at %.1f um, lanes %.1f um)"
+                 % (row_b, planned["u_nbr_orig"][0]))
+    return boxes
+
+
+def check_sram_fronts(report, block, core, dbu, boxes):
+    """Each SRAM's pins face free core, and middle-row SRAMs keep their lanes."""
+    depth = int(FACE_DEPTH_UM * dbu)
+    corner = (core[2] - int(CORNER_UM * dbu), core[3] - int(CORNER_UM * dbu), core[2], core[3])
+    facing = []
+    for wrapper, box in sorted(boxes.items()):
+        side = pin_edge(sram_instance(block, wrapper))
+        if side not in ("S", "N"):
+            facing.append("%s has its pins on %s" % (wrapper, side or "more than one edge"))
+            continue
+        if side == "S":
+            front = (box[0], box[1] - depth, box[2], box[1])
+        else:
+            front = (box[0], box[3], box[2], box[3] + depth)
+        blockers = [other for other, other_box in boxes.items() if other != wrapper and overlaps(front, other_box)]
+        if overlaps(front, corner):
+            blockers.append("the reserved corner")
+        if not covers(core, front):
+            blockers.append("the core edge")
+        if blockers:
+            facing.append("%s faces %s" % (wrapper, ", ".join(blockers)))
+    report.check("SRAM pins face logic", not facing, "; ".join(facing) or
+                 "every SRAM's pin edge faces %.0f um of free core" % FACE_DEPTH_UM)
+
+    lanes = []
+    narrowest = None
+    for wrapper, box in sorted(boxes.items()):
+        if box[1] == core[1] or box[3] == core[3]:
+            continue
+        for side, gap in (("west", box[0] - core[0]), ("east", core[2] - box[2])):
+            narrowest = gap if narrowest is None else min(narrowest, gap)
+            if gap < LANE_MIN_UM * dbu:
+                lanes.append("%s leaves %.1f um to the %s core edge" % (wrapper, gap / dbu, side))
+    report.check("barrier lanes", narrowest is not None and not lanes, "; ".join(lanes) or
+                 ("narrowest lane %.1f um, at least %.0f um" % (narrowest / dbu, LANE_MIN_UM)
+                  if narrowest is not None else "no SRAM between rows A and C"))
 
 
 # Scan chains: follow each scan_in pad through SCD pins and lockup latches to
@@ -491,7 +587,8 @@ def main():
     check_utilisation(report, block, core, dbu)
     check_corner(report, block, core, dbu)
     check_pads(report, block)
-    check_srams(report, block, core, dbu, grid)
+    boxes = check_srams(report, block, core, dbu, grid)
+    check_sram_fronts(report, block, core, dbu, boxes)
     check_scan(report, block)
     check_routing_layers(report, block)
     if report.failed:

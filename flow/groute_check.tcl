@@ -22,24 +22,19 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_route -congestion_report_file $work/groute_congestion.rpt -allow_congestion -verbose
+# The router writes its congestion report only when there is overflow, so an
+# old report is removed first and cannot pass for this run's.
+set congestion_report $work/groute_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
-# Slot between rows B and B'
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set row_b_top 0
-set row_b2_bottom 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {[string match "u_core.u_syn_1.*" $name]} {
-    set row_b_top [[$inst getBBox] yMax]
-  }
-  if {[string match "u_core.u_nbr_orig.*" $name]} {
-    set row_b2_bottom [[$inst getBBox] yMin]
-  }
+# Overflow summary and congestion picture
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set overflow_gcells [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  puts "congestion report: $overflow_gcells gcells with overflow in $congestion_report"
+} else {
+  puts "congestion report: none written, no overflow"
 }
-puts [format "slot between rows B and B': y %.1f to %.1f um" \
-  [expr {double($row_b_top) / $dbu}] [expr {double($row_b2_bottom) / $dbu}]]
+save_image -resolution 2.0 -display_option {{Heat Maps/Routing Congestion} true} $work/groute_congestion.png
