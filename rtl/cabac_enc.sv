@@ -1,16 +1,15 @@
 // CABAC encoder of the rewritten view.
 // The reader pops macroblock records from the syntax buffer, and the syntax state machine binarises them into up
-// to two engine operations a cycle. The operations wait in a bin queue, whose head is looked up in the ctx_window
-// one cycle before the range stage takes it, while the window's second port searches a few bins further on so that
-// missing contexts are fetched early. The engine codes one operation a cycle in three stages: range and context
-// state, low register, then carry resolution and the byte port. Context increments come from the ctx_select
-// instance of the rewritten view.
+// to two engine operations a cycle. The operations wait in a bin queue, which reads the context state of each
+// regular bin from u_ctx_enc four cycles before the range stage takes it. The engine codes one operation a cycle
+// in three stages: range and context state, low register, then carry resolution and the byte port. Context
+// increments and the initial states come from the ctx_select instance of the rewritten view.
 module cabac_enc
   import trx_pkg::*;
 #(
+  // Not used: the encoder keeps no context window, and the parameter stays for the instance in trx_core.
   parameter int CTX_WINDOW = 32,
-  parameter int QUEUE_DEPTH = 16,
-  localparam int ENTRY_BITS = $clog2(CTX_WINDOW)
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -84,6 +83,7 @@ module cabac_enc
   // reader
   logic                  head_valid;
   logic [31:0]           head_data;
+  logic [15:0]           head_kinds;
   logic                  head_take;
   logic                  syntax_take;
   logic                  block_take;
@@ -126,23 +126,6 @@ module cabac_enc
   logic [6:0]            init_write_state;
   logic                  init_done;
 
-  // ctx_window
-  logic                  window_init_start;
-  logic                  hint_valid;
-  logic                  hint_ready;
-  logic [8:0]            hint_first;
-  logic [5:0]            hint_count;
-  logic                  release_hints;
-  logic [8:0]            lookup_index;
-  logic                  lookup_hit;
-  logic [6:0]            lookup_state;
-  logic [ENTRY_BITS-1:0] lookup_entry;
-  logic [8:0]            ahead_index;
-  logic                  current_valid;
-  logic [ENTRY_BITS-1:0] current_entry;
-  logic                  update_valid;
-  logic [6:0]            update_state;
-
   // bin queue
   logic                  push_room;
   logic                  queue_empty;
@@ -163,6 +146,12 @@ module cabac_enc
   logic                  issue_bin;
   logic [8:0]            issue_ctx;
   logic [7:0]            issue_data;
+  logic [6:0]            issue_state;
+  logic                  range_decision;
+  logic [8:0]            range_ctx;
+  logic                  state_write_valid;
+  logic [8:0]            state_write_ctx;
+  logic [6:0]            state_write_state;
   logic                  low_valid;
   logic [2:0]            low_op;
   logic [8:0]            low_add;
@@ -186,6 +175,7 @@ module cabac_enc
     .read_data,
     .head_valid,
     .head_data,
+    .head_kinds,
     .head_take,
     .drained
   );
@@ -197,6 +187,7 @@ module cabac_enc
     .enable        (block_enable),
     .head_valid,
     .head_data,
+    .head_kinds,
     .head_take     (block_take),
     .block_full,
     .block_empty,
@@ -217,6 +208,7 @@ module cabac_enc
     .rst_n,
     .head_valid,
     .head_data,
+    .head_kinds,
     .head_take     (syntax_take),
     .drained,
     .block_enable,
@@ -270,12 +262,6 @@ module cabac_enc
     .query_cat,
     .query_inc_0,
     .query_inc_1,
-    .window_init_start,
-    .hint_valid,
-    .hint_ready,
-    .hint_first,
-    .hint_count,
-    .release_hints,
     .push_room,
     .queue_empty,
     .push_valid,
@@ -305,15 +291,29 @@ module cabac_enc
     .second_ctx,
     .push_room,
     .empty         (queue_empty),
-    .lookup_index,
-    .lookup_hit,
-    .ahead_index,
+    .init_start    (select_slice_start),
+    .init_write_valid,
+    .init_write_index,
+    .init_write_state,
+    .init_done,
+    .range_decision,
+    .range_ctx,
+    .state_write_valid,
+    .state_write_ctx,
+    .state_write_state,
+    .ctx_write_enable,
+    .ctx_write_address,
+    .ctx_write_data,
+    .ctx_read_enable,
+    .ctx_read_address,
+    .ctx_read_data,
     .issue_room,
     .issue_valid,
     .issue_op,
     .issue_bin,
     .issue_ctx,
-    .issue_data
+    .issue_data,
+    .issue_state
   );
 
   // Both query ports ask the same question, and the known bin picks the answer.
@@ -358,49 +358,7 @@ module cabac_enc
     .query_inc_1
   );
 
-  // Port 0 searches the bin at the head of the queue and port 1 the bin entering it, so that a context that
-  // misses is fetched ahead. The demand port stays idle, because a lookup that misses already fetches.
-  ctx_window #(
-    .CTX_WINDOW (CTX_WINDOW)
-  ) u_window (
-    .clk,
-    .rst_n,
-    .init_start        (window_init_start),
-    .init_write_valid,
-    .init_write_index,
-    .init_write_state,
-    .init_done,
-    .ready             (),
-    .hint_valid,
-    .hint_ready,
-    .hint_first,
-    .hint_count,
-    .release_hints,
-    .lookup_index_0    (lookup_index),
-    .lookup_hit_0      (lookup_hit),
-    .lookup_state_0    (lookup_state),
-    .lookup_entry_0    (lookup_entry),
-    .lookup_index_1    (ahead_index),
-    .lookup_hit_1      (),
-    .lookup_state_1    (),
-    .lookup_entry_1    (),
-    .current_valid,
-    .current_entry,
-    .update_valid,
-    .update_state,
-    .miss_valid        (1'b0),
-    .miss_index        (9'd0),
-    .ctx_write_enable,
-    .ctx_write_address,
-    .ctx_write_data,
-    .ctx_read_enable,
-    .ctx_read_address,
-    .ctx_read_data
-  );
-
-  cabac_enc_range #(
-    .ENTRY_BITS (ENTRY_BITS)
-  ) u_range (
+  cabac_enc_range u_range (
     .clk,
     .rst_n,
     .issue_valid,
@@ -408,12 +366,12 @@ module cabac_enc
     .issue_bin,
     .issue_ctx,
     .issue_data,
-    .issue_state       (lookup_state),
-    .issue_entry       (lookup_entry),
-    .current_valid,
-    .current_entry,
-    .update_valid,
-    .update_state,
+    .issue_state,
+    .range_decision,
+    .range_ctx,
+    .state_write_valid,
+    .state_write_ctx,
+    .state_write_state,
     .low_valid,
     .low_op,
     .low_add,

@@ -1,16 +1,16 @@
-// Bin queue and window lookup stage of the CABAC encoder.
-// The binariser pushes up to two engine operations a cycle into a small queue. The head operation waits in the
-// lookup register, whose context is searched in the window, and it moves on to the range stage in the next cycle
-// whether or not it hit. A regular bin that missed is dropped by the range stage, and the queue then reads it again
-// from its slot, which is freed only once the bin has been taken. So the window's answer only goes into flops,
-// and every pointer decision rests on registered signals. The window's second port searches the bin AHEAD places
-// behind the head, so that a context that is missing is fetched while the bins before it are coded (AHEAD covers
-// the lookup, the fetch decision and the two-cycle read).
+// Bin queue and context fetch of the CABAC encoder.
+// The binariser pushes up to two engine operations a cycle into a small queue. Every operation then passes four
+// stages on its way to the range stage (read address, macro, wrapper register, landing register), and a regular
+// bin reads its context state from u_ctx_enc, where each context has a word of its own at its index. Because the
+// read is issued four cycles ahead, the landing stage replaces the state read by one that the range stage wrote
+// back since: the write-back on the port and the three before it, compared a cycle ahead, while the bin just
+// before is forwarded inside the range stage. An operation that finds no room in the byte queue is dropped with
+// every one behind it, and they are read again from their slots, which are freed only once the range stage has
+// taken them.
 module cabac_enc_issue
   import cabac_enc_pkg::*;
 #(
-  parameter int DEPTH = 8,
-  parameter int AHEAD = 4
+  parameter int DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,10 +28,27 @@ module cabac_enc_issue
   output logic        push_room,
   output logic        empty,
 
-  // window lookups
-  output logic [8:0]  lookup_index,
-  input  logic        lookup_hit,
-  output logic [8:0]  ahead_index,
+  // initial states from ctx_select
+  input  logic        init_start,
+  input  logic        init_write_valid,
+  input  logic [8:0]  init_write_index,
+  input  logic [6:0]  init_write_state,
+  input  logic        init_done,
+
+  // regular bin in the range stage and its state write-back
+  input  logic        range_decision,
+  input  logic [8:0]  range_ctx,
+  input  logic        state_write_valid,
+  input  logic [8:0]  state_write_ctx,
+  input  logic [6:0]  state_write_state,
+
+  // context memory (sram_2p 512x16, port A writes, port B reads)
+  output logic        ctx_write_enable,
+  output logic [8:0]  ctx_write_address,
+  output logic [15:0] ctx_write_data,
+  output logic        ctx_read_enable,
+  output logic [8:0]  ctx_read_address,
+  input  logic [15:0] ctx_read_data,
 
   // towards the range stage
   input  logic        issue_room,
@@ -39,11 +56,12 @@ module cabac_enc_issue
   output logic [2:0]  issue_op,
   output logic        issue_bin,
   output logic [8:0]  issue_ctx,
-  output logic [7:0]  issue_data
+  output logic [7:0]  issue_data,
+  output logic [6:0]  issue_state
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam logic [8:0] NO_CONTEXT = 9'h1ff;
+  localparam int HISTORY = 3;
 
   function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer, input logic [1:0] count);
     logic [POINTER_BITS:0] sum;
@@ -58,23 +76,30 @@ module cabac_enc_issue
   logic [POINTER_BITS:0]   held_q;
   logic [POINTER_BITS:0]   held_next;
   logic [POINTER_BITS:0]   unread_q;
+  logic [1:0]              pushed;
 
-  logic                    head_valid_q;
-  logic [20:0]             head_q;
-  logic                    sent_q;
-  logic                    taken_q;
-  logic                    replay;
-  logic                    advance;
+  logic                    ready_q;
+  logic [3:0]              stage_q;
+  logic                    read_q;
+  logic [8:0]              read_address_q;
+  logic [8:0]              macro_ctx_q;
+  logic [8:0]              wrapper_ctx_q;
+  logic [6:0]              landing_q;
   logic                    load;
   logic                    bypass;
-  logic [POINTER_BITS-1:0] load_pointer;
   logic [20:0]             load_entry;
   logic                    load_decision;
   logic                    retire;
-  logic [1:0]              pushed;
-  logic [POINTER_BITS:0]   ahead_distance;
-  logic [POINTER_BITS:0]   ahead_sum;
-  logic [20:0]             ahead_entry;
+  logic                    flush;
+  logic [20:0]             retire_entry;
+
+  logic [HISTORY-1:0]      history_valid_q;
+  logic [8:0]              history_ctx_q   [HISTORY];
+  logic [6:0]              history_state_q [HISTORY];
+  logic [HISTORY-1:0]      history_valid_next;
+  logic [8:0]              history_ctx_next [HISTORY];
+  logic                    write_match_q;
+  logic [HISTORY-1:0]      history_match_q;
 
   // queue writes
   assign pushed = push_valid ? (push_second ? 2'd2 : 2'd1) : 2'd0;
@@ -86,36 +111,21 @@ module cabac_enc_issue
       slots_q[step(write_pointer_q, 2'd1)] <= {second_op, second_bin, second_ctx, 8'd0};
   end
 
-  // The slot of an operation is kept until the range stage has taken it, so that a missed bin can be read again.
-  // Room is left for the two that may be on their way in the push register and two more. The flag is registered
-  // because it gates every step of the binariser.
+  // A slot is held until the range stage has taken its operation, and room is left for the two that may be on
+  // their way in the push register and two more. The flag is registered because it gates every step of the
+  // binariser.
   assign held_next = held_q + (POINTER_BITS + 1)'(pushed) - (POINTER_BITS + 1)'(retire);
   assign empty     = held_q == '0 && !push_valid;
 
-  // The window's second port searches the bin a few places behind the head, once in every cycle, so that a fetch
-  // that could not start is asked for again.
-  assign ahead_distance = (unread_q > (POINTER_BITS + 1)'(AHEAD)) ? (POINTER_BITS + 1)'(AHEAD) : unread_q - 1'b1;
-  assign ahead_sum      = {1'b0, read_pointer_q} + ahead_distance;
-  assign ahead_entry    = slots_q[(ahead_sum >= (POINTER_BITS + 1)'(DEPTH)) ? POINTER_BITS'(ahead_sum - (POINTER_BITS + 1)'(DEPTH))
-                                                                          : ahead_sum[POINTER_BITS-1:0]];
-
-  // lookup register and its hand-over to the range stage
-  // An operation that reaches an empty queue goes to the lookup register straight from the push register, in
-  // the cycle it is written into its slot.
-  assign replay        = sent_q && !taken_q;
-  assign advance       = head_valid_q && issue_room && !replay;
-  assign bypass        = !replay && unread_q == '0 && push_valid;
-  assign load          = replay || ((!head_valid_q || advance) && (unread_q != '0 || push_valid));
-  assign load_pointer  = replay ? retire_pointer_q : read_pointer_q;
-  assign load_entry    = bypass ? {push_op, push_bin, push_ctx, push_data} : slots_q[load_pointer];
+  // Loads into the address stage. An operation that reaches an empty queue is taken straight from the push
+  // register. Nothing is loaded until the initial states of the slice are all written, which keeps the
+  // operation's kind out of the load decision.
+  assign bypass        = unread_q == '0;
+  assign load_entry    = bypass ? {push_op, push_bin, push_ctx, push_data} : slots_q[read_pointer_q];
   assign load_decision = load_entry[20:18] == OP_DECISION;
-  assign retire        = sent_q && taken_q;
-
-  assign issue_valid = advance && (lookup_hit || head_q[20:18] != OP_DECISION);
-  assign issue_op    = head_q[20:18];
-  assign issue_bin   = head_q[17];
-  assign issue_ctx   = head_q[16:8];
-  assign issue_data  = head_q[7:0];
+  assign retire        = stage_q[3] && issue_room;
+  assign flush         = stage_q[3] && !issue_room;
+  assign load          = !flush && (!bypass || push_valid) && ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,12 +135,12 @@ module cabac_enc_issue
       held_q           <= '0;
       push_room        <= 1'b0;
       unread_q         <= '0;
-      head_valid_q     <= 1'b0;
-      head_q           <= {OP_INIT, 18'd0};
-      sent_q           <= 1'b0;
-      taken_q          <= 1'b0;
-      lookup_index     <= NO_CONTEXT;
-      ahead_index      <= NO_CONTEXT;
+      ready_q          <= 1'b0;
+      stage_q          <= '0;
+      read_q           <= 1'b0;
+      read_address_q   <= '0;
+      macro_ctx_q      <= '0;
+      wrapper_ctx_q    <= '0;
     end else begin
       write_pointer_q <= step(write_pointer_q, pushed);
       held_q          <= held_next;
@@ -138,30 +148,113 @@ module cabac_enc_issue
       if (retire)
         retire_pointer_q <= step(retire_pointer_q, 2'd1);
 
-      // a replay reads the missed bin again, and every bin after it follows once more
-      if (replay) begin
-        read_pointer_q <= step(retire_pointer_q, 2'd1);
-        unread_q       <= held_q - 1'b1 + (POINTER_BITS + 1)'(pushed);
+      // a flush reads the dropped operations again from the oldest one on
+      if (flush) begin
+        read_pointer_q <= retire_pointer_q;
+        unread_q       <= held_next;
       end else begin
         if (load)
           read_pointer_q <= step(read_pointer_q, 2'd1);
         unread_q <= unread_q + (POINTER_BITS + 1)'(pushed) - (POINTER_BITS + 1)'(load);
       end
 
-      if (load) begin
-        head_valid_q <= 1'b1;
-        head_q       <= load_entry;
-        lookup_index <= load_decision ? load_entry[16:8] : NO_CONTEXT;
-      end else if (advance) begin
-        head_valid_q <= 1'b0;
-        lookup_index <= NO_CONTEXT;
-      end
+      if (init_start)
+        ready_q <= 1'b0;
+      else if (init_done)
+        ready_q <= 1'b1;
 
-      sent_q  <= advance;
-      taken_q <= lookup_hit || head_q[20:18] != OP_DECISION;
-
-      ahead_index <= (unread_q != '0 && ahead_entry[20:18] == OP_DECISION) ? ahead_entry[16:8] : NO_CONTEXT;
+      stage_q <= flush ? 4'd0 : {stage_q[2:0], load};
+      read_q  <= load && load_decision;
+      if (load)
+        read_address_q <= load_entry[16:8];
+      macro_ctx_q   <= read_address_q;
+      wrapper_ctx_q <= macro_ctx_q;
     end
   end
+
+  // Context memory. The range stage never writes back during the initialisation, which waits for an empty
+  // queue. A read of the word that is written in the same cycle is left out, because the macro gives undefined
+  // data for it, and the landing stage takes the written state from the write-back history instead.
+  assign ctx_write_enable  = init_write_valid || state_write_valid;
+  assign ctx_write_address = init_write_valid ? init_write_index : state_write_ctx;
+  assign ctx_write_data    = {9'd0, init_write_valid ? init_write_state : state_write_state};
+  assign ctx_read_enable   = read_q && !(ctx_write_enable && ctx_write_address == read_address_q);
+  assign ctx_read_address  = read_address_q;
+
+  always_ff @(posedge clk) begin
+    landing_q <= ctx_read_data[6:0];
+  end
+
+  // write-back history, emptied at the slice start so that no state of the slice before is forwarded
+  always_comb begin
+    history_valid_next = history_valid_q;
+    for (int h = 0; h < HISTORY; h++) begin
+      history_ctx_next[h] = history_ctx_q[h];
+    end
+    if (init_start) begin
+      history_valid_next = '0;
+    end else if (state_write_valid) begin
+      history_valid_next  = {history_valid_q[HISTORY-2:0], 1'b1};
+      history_ctx_next[0] = state_write_ctx;
+      for (int h = 1; h < HISTORY; h++) begin
+        history_ctx_next[h] = history_ctx_q[h-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid_q <= '0;
+      for (int h = 0; h < HISTORY; h++) begin
+        history_ctx_q[h]   <= '0;
+        history_state_q[h] <= '0;
+      end
+    end else begin
+      history_valid_q <= history_valid_next;
+      for (int h = 0; h < HISTORY; h++) begin
+        history_ctx_q[h] <= history_ctx_next[h];
+      end
+      if (state_write_valid) begin
+        history_state_q[0] <= state_write_state;
+        for (int h = 1; h < HISTORY; h++) begin
+          history_state_q[h] <= history_state_q[h-1];
+        end
+      end
+    end
+  end
+
+  // Landing stage. A read issued in cycle t misses the writes of cycles t to t+4. The write of t+3 is on the port
+  // while the bin lands, those of t to t+2 are in the history, and that of t+4 comes from the bin in the range
+  // stage, which forwards it itself. The comparisons are made in the wrapper stage against the port and the
+  // history as they will be in the next cycle, and the newest match wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_match_q   <= 1'b0;
+      history_match_q <= '0;
+    end else begin
+      write_match_q <= range_decision && range_ctx == wrapper_ctx_q;
+      for (int h = 0; h < HISTORY; h++) begin
+        history_match_q[h] <= history_valid_next[h] && history_ctx_next[h] == wrapper_ctx_q;
+      end
+    end
+  end
+
+  always_comb begin
+    issue_state = landing_q;
+    for (int h = HISTORY - 1; h >= 0; h--) begin
+      if (history_match_q[h])
+        issue_state = history_state_q[h];
+    end
+    if (write_match_q)
+      issue_state = state_write_state;
+  end
+
+  assign retire_entry = slots_q[retire_pointer_q];
+
+  assign issue_valid = retire;
+  assign issue_op    = retire_entry[20:18];
+  assign issue_bin   = retire_entry[17];
+  assign issue_ctx   = retire_entry[16:8];
+  assign issue_data  = retire_entry[7:0];
 
 endmodule

@@ -42,8 +42,11 @@ module cabac_enc_low
   logic [3:0]  used_q;
   logic [7:0]  gather_q;
   logic [15:0] gather_sum;
-  logic [4:0]  used_sum;
-  logic [3:0]  excess;
+  logic [4:0]  used_sum_q;
+  logic [3:0]  excess_q;
+  logic [3:0]  used_next;
+  logic [3:0]  used_now;
+  logic [3:0]  count_now;
   logic [15:0] byte_out;
   logic [15:0] keep_mask;
   logic [8:0]  finish_value;
@@ -97,39 +100,48 @@ module cabac_enc_low
     end
   end
 
-  // byte gathering
+  // Byte gathering. The sum of the gathered and the new bit counts, and the excess over a byte and a carry bit,
+  // are kept in registers of their own, computed a cycle ahead from the next counts, so that the byte shifter
+  // starts from registers.
   assign gather_sum   = ({8'd0, gather_q} << count_q) + {8'd0, bits_q};
-  assign used_sum     = {1'b0, used_q} + {1'b0, count_q};
-  assign excess       = used_sum[3:0] - 4'd9;
-  assign byte_out     = gather_sum >> excess;
-  assign keep_mask    = ~(16'hffff << excess);
+  assign byte_out     = gather_sum >> excess_q;
+  assign keep_mask    = ~(16'hffff << excess_q);
   assign finish_value = (used_q == 4'd0) ? 9'd0 : ({1'b0, gather_q} << (4'd9 - used_q));
+
+  always_comb begin
+    case (bits_op_q)
+      OP_DECISION, OP_TERM, OP_BYPASS, OP_FLUSH: used_next = (used_sum_q >= 5'd9) ? excess_q + 4'd1 : used_sum_q[3:0];
+      OP_FINISH: used_next = 4'd1;
+      OP_INIT: used_next = '0;
+      default: used_next = used_q;
+    endcase
+  end
+
+  assign used_now  = bits_valid_q ? used_next : used_q;
+  assign count_now = low_valid ? count_next : count_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_q   <= '0;
-      gather_q <= '0;
-    end else if (bits_valid_q) begin
-      case (bits_op_q)
-        OP_DECISION, OP_TERM, OP_BYPASS, OP_FLUSH: begin
-          if (used_sum >= 5'd9) begin
-            used_q   <= excess + 4'd1;
-            gather_q <= gather_sum[7:0] & keep_mask[7:0];
-          end else begin
-            used_q   <= used_sum[3:0];
-            gather_q <= gather_sum[7:0];
+      used_q     <= '0;
+      used_sum_q <= '0;
+      excess_q   <= 4'd7;
+      gather_q   <= '0;
+    end else begin
+      used_q     <= used_now;
+      used_sum_q <= {1'b0, used_now} + {1'b0, count_now};
+      excess_q   <= used_now + count_now - 4'd9;
+      if (bits_valid_q) begin
+        case (bits_op_q)
+          OP_DECISION, OP_TERM, OP_BYPASS, OP_FLUSH: begin
+            if (used_sum_q >= 5'd9)
+              gather_q <= gather_sum[7:0] & keep_mask[7:0];
+            else
+              gather_q <= gather_sum[7:0];
           end
-        end
-        OP_FINISH: begin
-          used_q   <= 4'd1;
-          gather_q <= '0;
-        end
-        OP_INIT: begin
-          used_q   <= '0;
-          gather_q <= '0;
-        end
-        default: used_q <= used_q;
-      endcase
+          OP_FINISH, OP_INIT: gather_q <= '0;
+          default: gather_q <= gather_q;
+        endcase
+      end
     end
   end
 
@@ -141,7 +153,7 @@ module cabac_enc_low
     entry_value_next    = byte_out[8:0];
     if (bits_valid_q) begin
       case (bits_op_q)
-        OP_DECISION, OP_TERM, OP_BYPASS, OP_FLUSH: entry_valid_next = used_sum >= 5'd9;
+        OP_DECISION, OP_TERM, OP_BYPASS, OP_FLUSH: entry_valid_next = used_sum_q >= 5'd9;
         OP_FINISH: begin
           entry_valid_next    = 1'b1;
           entry_kind_next     = ENTRY_FINISH;

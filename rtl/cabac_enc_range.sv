@@ -1,13 +1,11 @@
 // Range stage of the CABAC encoding engine (the standard's section 9.3.4.2).
-// One operation enters a cycle with the context state that the binariser looked up in the window. The stage
-// updates codIRange and the context state and hands the low stage the value to add and the renormalisation
-// shift. A bin whose context was updated by the bin just before it takes the new state from this stage, because
-// the window lookup of the same cycle still returned the old one.
+// One operation enters a cycle with the context state that the bin queue fetched for it. The stage updates
+// codIRange and the context state, writes the state back from a register, and hands the low stage the value to
+// add and the renormalisation shift. A bin whose context was updated by the bin just before it takes the new
+// state from this stage, because that write-back is still a cycle away.
 module cabac_enc_range
   import cabac_enc_pkg::*;
-#(
-  parameter int ENTRY_BITS = 5
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -18,13 +16,13 @@ module cabac_enc_range
   input  logic [8:0]            issue_ctx,
   input  logic [7:0]            issue_data,
   input  logic [6:0]            issue_state,
-  input  logic [ENTRY_BITS-1:0] issue_entry,
 
-  // context in use, towards the window
-  output logic                  current_valid,
-  output logic [ENTRY_BITS-1:0] current_entry,
-  output logic                  update_valid,
-  output logic [6:0]            update_state,
+  // state write-back
+  output logic                  range_decision,
+  output logic [8:0]            range_ctx,
+  output logic                  state_write_valid,
+  output logic [8:0]            state_write_ctx,
+  output logic [6:0]            state_write_state,
 
   // towards the low stage
   output logic                  low_valid,
@@ -41,12 +39,12 @@ module cabac_enc_range
   logic [8:0]            ctx_q;
   logic [7:0]            data_q;
   logic [6:0]            state_q;
-  logic [ENTRY_BITS-1:0] entry_q;
+  logic [31:0]           row_q;
   logic                  forward_q;
   logic [6:0]            last_state_q;
+  logic [31:0]           last_row_q;
   logic [8:0]            range_q;
 
-  logic                  decision_now;
   logic                  decision_q;
   logic [6:0]            state_now;
   logic [31:0]           lps_choice;
@@ -193,8 +191,7 @@ module cabac_enc_range
       return 3'd7;
   endfunction
 
-  // Issue register. Only valid_q waits for issue_valid, which arrives late from the window search, and the
-  // other fields are taken in every cycle.
+  // issue register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q    <= 1'b0;
@@ -204,7 +201,7 @@ module cabac_enc_range
       ctx_q      <= '0;
       data_q     <= '0;
       state_q    <= '0;
-      entry_q    <= '0;
+      row_q      <= '0;
       forward_q  <= 1'b0;
     end else begin
       valid_q    <= issue_valid;
@@ -214,18 +211,15 @@ module cabac_enc_range
       ctx_q      <= issue_ctx;
       data_q     <= issue_data;
       state_q    <= issue_state;
-      entry_q    <= issue_entry;
-      forward_q  <= decision_now && issue_ctx == ctx_q;
+      row_q      <= lps_row(issue_state[5:0]);
+      forward_q  <= decision_q && issue_ctx == ctx_q;
     end
   end
 
-  // A regular bin in the stage has a flag of its own, because the window protects and updates its entry with it.
-  assign decision_now = decision_q;
-
-  // Arithmetic step. The table is read for both the issued and the forwarded state, so that the forward
-  // choice comes after the table and not before it.
+  // Arithmetic step. The rangeTabLPS row of the issued state and that of the state just written are both read
+  // into registers a cycle ahead, so that the table stays out of the loop through codIRange.
   assign state_now    = forward_q ? last_state_q : state_q;
-  assign lps_choice   = forward_q ? lps_row(last_state_q[5:0]) : lps_row(state_q[5:0]);
+  assign lps_choice   = forward_q ? last_row_q : row_q;
   assign range_lps    = lps_choice[range_q[7:6]*8 +: 8];
   assign lps_shift    = lps_renorm(range_lps);
   assign range_mps    = range_q - {1'b0, range_lps};
@@ -279,20 +273,26 @@ module cabac_enc_range
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_q      <= 9'd510;
-      last_state_q <= '0;
-    end else if (valid_q) begin
-      range_q <= range_next;
-      if (op_q == OP_DECISION)
-        last_state_q <= {next_mps, next_index};
+      range_q           <= 9'd510;
+      last_state_q      <= '0;
+      last_row_q        <= '0;
+      state_write_valid <= 1'b0;
+      state_write_ctx   <= '0;
+    end else begin
+      state_write_valid <= decision_q;
+      if (valid_q)
+        range_q <= range_next;
+      if (decision_q) begin
+        last_state_q    <= {next_mps, next_index};
+        last_row_q      <= lps_row(next_index);
+        state_write_ctx <= ctx_q;
+      end
     end
   end
 
-  // window update
-  assign current_valid = decision_now;
-  assign current_entry = entry_q;
-  assign update_valid  = decision_now;
-  assign update_state  = {next_mps, next_index};
+  assign range_decision    = decision_q;
+  assign range_ctx         = ctx_q;
+  assign state_write_state = last_state_q;
 
   // towards the low stage
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,7 @@ module cabac_enc_syntax
   // records
   input  logic                  head_valid,
   input  logic [31:0]           head_data,
+  input  logic [15:0]           head_kinds,
   output logic                  head_take,
   input  logic                  drained,
 
@@ -77,14 +78,6 @@ module cabac_enc_syntax
   output logic [2:0]            query_cat,
   input  logic [2:0]            query_inc_0,
   input  logic [2:0]            query_inc_1,
-
-  // context window
-  output logic                  window_init_start,
-  output logic                  hint_valid,
-  input  logic                  hint_ready,
-  output logic [8:0]            hint_first,
-  output logic [5:0]            hint_count,
-  output logic                  release_hints,
 
   // bin queue
   input  logic                  push_room,
@@ -169,6 +162,9 @@ module cabac_enc_syntax
   logic         coded_start;
   logic         notices_idle;
   logic         open_ready;
+  logic         decision_held_q;
+  logic         held_skip_q;
+  logic [6:0]   held_qp_delta_q;
   logic         open_mb;
   logic         open_filler;
   logic         mb_finish;
@@ -190,9 +186,7 @@ module cabac_enc_syntax
   logic [5:0]   position_q;
   logic [63:0]  sig_map_q;
   logic         sig_shift;
-  logic         block_start_q;
   logic [2:0]   cat_q;
-  logic         coded_q;
   logic [6:0]   levels_left_q;
   logic [2:0]   eq1_q;
   logic [2:0]   gt1_q;
@@ -200,6 +194,7 @@ module cabac_enc_syntax
   // Exp-Golomb suffix
   logic [16:0]  suffix_value_q;
   logic [4:0]   suffix_k_q;
+  logic [16:0]  suffix_mask;
   logic         suffix_level_q;
 
   // vector sender and returned differences
@@ -215,20 +210,7 @@ module cabac_enc_syntax
   logic         mvd_pop_q;
   logic         send_fire;
 
-  // hints
-  logic         hint_block_q;
-  logic [3:0]   hint_step_q;
-  logic         hint_enable;
-  logic         restart_mb_hints;
-  logic         restart_block_hints;
-  logic         hint_go;
-  logic         header_known;
   logic [5:0]   last_q;
-  logic [3:0]   hint_wait_q;
-  logic         hint_valid_next;
-  logic [8:0]   hint_first_next;
-  logic [5:0]   hint_count_next;
-  logic         release_next;
 
   // bin request of the current state
   logic         want;
@@ -403,7 +385,7 @@ module cabac_enc_syntax
   assign send_sub_type    = sub_q[2*send_part_q +: 2];
   assign send_sub_last    = is_8x8 ? sub_last(send_sub_type) : 2'd0;
   assign ref_now          = refs_q[5*part_q +: 5];
-  assign record_start     = head_kind == REC_MB_HEAD || head_kind == REC_SLICE_LO || head_kind == REC_SLICE_END;
+  assign record_start     = head_kinds[REC_MB_HEAD] || head_kinds[REC_SLICE_LO] || head_kinds[REC_SLICE_END];
   assign record_over      = (head_valid && record_start) || drained;
 
   // values being binarised
@@ -417,6 +399,7 @@ module cabac_enc_syntax
   assign qp_mapped    = qp_delta_q[6] ? {qp_magnitude[4:0], 1'b0} : (qp_delta_q == 7'd0 ? 6'd0 : {qp_magnitude[4:0], 1'b0} - 6'd1);
   assign intra_field  = word_q[4*field_q[1:0] +: 4];
   assign suffix_step  = 17'd1 << suffix_k_q;
+  assign suffix_mask  = 17'h1ffff << suffix_k_q;
 
   // bin values, one per element, so that each state's transitions see only its own comparison
   assign sub_bin        = (bin_q[1:0] == 2'd0) ? sub_type_now == 2'd0 : ((bin_q[1:0] == 2'd1) ? sub_type_now[1] : sub_type_now == 2'd2);
@@ -430,7 +413,7 @@ module cabac_enc_syntax
   assign last_bin       = position_q == last_q;
   assign level_bin      = {10'd0, bin_q} < level_minus1;
   assign level_bin_next = {10'd0, bin_q} + 16'd1 < level_minus1;
-  assign unary_bin      = suffix_value_q >= suffix_step;
+  assign unary_bin      = (suffix_value_q & suffix_mask) != '0;  // value >= 2^k, without a carry chain
 
   // residual contexts
   assign sig_last_position = (cat_q == 3'd5) ? 6'd63 :
@@ -861,12 +844,12 @@ module cabac_enc_syntax
   always_comb begin
     head_take = 1'b0;
     case (state_q)
-      S_IDLE: head_take = (head_valid && head_kind != REC_MB_HEAD) || open_mb;
+      S_IDLE: head_take = (head_valid && !head_kinds[REC_MB_HEAD]) || open_mb;
       S_DROP: head_take = head_valid && !record_start;
       S_PCM_RAW, S_INTRA_MODE: head_take = word_load;
-      S_QP_WORD: head_take = head_valid && head_kind == REC_QP;
+      S_QP_WORD: head_take = head_valid && head_kinds[REC_QP];
       S_BLOCK: head_take = block_empty && head_valid && !record_start
-                           && head_kind != REC_BLOCK && head_kind != REC_COEF;
+                           && !head_kinds[REC_BLOCK] && !head_kinds[REC_COEF];
       default: head_take = 1'b0;
     endcase
     if (send_fire || parse_take)
@@ -874,21 +857,40 @@ module cabac_enc_syntax
   end
 
   // macroblock opening: the record head, its decision and the previous end_of_slice_flag go together
-  assign open_ready     = state_q == S_IDLE && head_valid && head_kind == REC_MB_HEAD
+  assign open_ready     = state_q == S_IDLE && head_valid && head_kinds[REC_MB_HEAD]
                           && skips_room_q;
-  assign open_mb        = open_ready && decision_valid;
-  assign open_filler    = state_q == S_IDLE && head_valid && head_kind == REC_SLICE_END && !any_mb_q
+  assign open_mb        = open_ready && decision_held_q;
+  assign open_filler    = state_q == S_IDLE && head_valid && head_kinds[REC_SLICE_END] && !any_mb_q
                           && skips_room_q;
-  assign decision_ready = open_ready;
   assign rewrite_done   = rewrite_phase_q == 2'd3;
   assign mb_finish      = state_q == S_DROP && record_over
                           || rewrite_done && (state_q == S_BLOCK && block_empty && record_over || state_q == S_MB_END);
-  assign block_start    = state_q == S_BLOCK && block_full && (block_cat == 3'd5 || fire);
+  // the fire of S_BLOCK, written out from registers so that the block loader does not wait for the general fire
+  assign block_start    = state_q == S_BLOCK && block_full && (block_cat == 3'd5 || push_room && slot_seen_q);
   assign level_phase    = state_q == S_LEVEL_PREFIX || state_q == S_LEVEL_SIGN
                           || state_q == S_SUFFIX_UNARY || state_q == S_SUFFIX_BITS;
-  assign parse_take     = head_valid && (parse_sub_q ? head_kind == REC_SUB_MB : parse_ref_q && head_kind == REC_REF);
+  assign parse_take     = head_valid && (parse_sub_q ? head_kinds[REC_SUB_MB] : parse_ref_q && head_kinds[REC_REF]);
 
-  // The slice start reaches ctx_select, the window and mb_rewrite from a register.
+  // The head of the decision queue is taken into a register, so that decision_ready comes from a flop and the
+  // opening condition does not wait for decision_valid. A macroblock takes more than two cycles, so the register
+  // costs no throughput.
+  assign decision_ready = !decision_held_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_held_q <= 1'b0;
+      held_skip_q     <= 1'b0;
+      held_qp_delta_q <= '0;
+    end else if (!decision_held_q) begin
+      decision_held_q <= decision_valid;
+      held_skip_q     <= decision_skip;
+      held_qp_delta_q <= decision_qp_delta;
+    end else if (open_mb) begin
+      decision_held_q <= 1'b0;
+    end
+  end
+
+  // The slice start reaches ctx_select, the bin queue and mb_rewrite from a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       slice_start_q <= 1'b0;
@@ -900,7 +902,6 @@ module cabac_enc_syntax
   assign enc_slice_start    = slice_start_q;
   assign enc_slice_params   = {8'd0, params_q};
   assign select_slice_start = enc_slice_start;
-  assign window_init_start  = enc_slice_start;
   assign enc_mb_start       = skip_start || coded_start;
   assign enc_mb_addr        = skip_notice ? skip_addr_q : mb_addr_q;
   assign mb_start_now       = state_q == S_SKIP && fire;
@@ -919,7 +920,7 @@ module cabac_enc_syntax
   assign skip_start   = skip_phase_q == 2'd1 && enc_ready_for_mb;
   assign coded_start  = !skip_notice && skips_waiting_q == 4'd0 && rewrite_phase_q == 2'd1 && !parse_sub_q && !parse_ref_q
                         && enc_ready_for_mb;
-  assign skips_next   = skips_waiting_q + 4'(state_q == S_IDLE && (open_mb && (decision_skip || head_data[27]) || open_filler))
+  assign skips_next   = skips_waiting_q + 4'(state_q == S_IDLE && (open_mb && (held_skip_q || head_data[27]) || open_filler))
                         - 4'(skip_phase_q == 2'd0 && skips_waiting_q != 4'd0);
   assign notices_idle = !skip_notice && skips_waiting_q == 4'd0 && rewrite_phase_q == 2'd0;
 
@@ -951,14 +952,13 @@ module cabac_enc_syntax
 
   // The map and last position of the block being coded are copied while its start waits, and the map moves down
   // one place a position. The shift condition is the fire of S_SIG written out, which keeps the wide shift off the
-  // general fire. The block hints restart a cycle after the block, from a register, for the same reason.
+  // general fire.
   assign sig_shift = state_q == S_SIG && push_room && position_q != sig_last_position && !(sig_bin && last_bin);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sig_map_q     <= '0;
       last_q        <= '0;
-      block_start_q <= 1'b0;
     end else begin
       if (state_q == S_BLOCK) begin
         sig_map_q <= block_map;
@@ -966,7 +966,6 @@ module cabac_enc_syntax
       end else if (sig_shift) begin
         sig_map_q <= {1'b0, sig_map_q[63:1]};
       end
-      block_start_q <= block_start;
     end
   end
 
@@ -1016,7 +1015,6 @@ module cabac_enc_syntax
       component_q    <= 1'b0;
       position_q     <= '0;
       cat_q          <= '0;
-      coded_q        <= 1'b0;
       levels_left_q  <= '0;
       eq1_q          <= '0;
       gt1_q          <= '0;
@@ -1028,23 +1026,23 @@ module cabac_enc_syntax
         S_IDLE: begin
           // The fields of a waiting MB_HEAD are taken in every cycle, the last time when it opens, so that the
           // opening condition drives only the control registers.
-          if (head_valid && head_kind == REC_MB_HEAD) begin
+          if (head_valid && head_kinds[REC_MB_HEAD]) begin
             mb_addr_q       <= head_data[12:0];
-            skip_q          <= decision_skip || head_data[27];
+            skip_q          <= held_skip_q || head_data[27];
             type_q          <= head_data[26:22];
             t8x8_q          <= head_data[21];
             cbp_q           <= head_data[20:15];
             chroma_mode_q   <= head_data[14:13];
-            qp_delta_q      <= decision_qp_delta;
+            qp_delta_q      <= held_qp_delta_q;
             sub_q           <= '0;
             refs_q          <= '0;
           end
           if (open_mb) begin
             term_pending_q  <= any_mb_q;
-            parse_sub_q     <= !(decision_skip || head_data[27]) && (head_data[26:22] == MB_P_8X8 || head_data[26:22] == 5'd4);
-            parse_ref_q     <= !(decision_skip || head_data[27]) && head_data[26:22] < 5'd5;
-            body_q          <= !(decision_skip || head_data[27]) && head_data[26:22] != MB_I_PCM;
-            rewrite_phase_q <= (decision_skip || head_data[27]) ? 2'd0 : 2'd1;
+            parse_sub_q     <= !(held_skip_q || head_data[27]) && (head_data[26:22] == MB_P_8X8 || head_data[26:22] == 5'd4);
+            parse_ref_q     <= !(held_skip_q || head_data[27]) && head_data[26:22] < 5'd5;
+            body_q          <= !(held_skip_q || head_data[27]) && head_data[26:22] != MB_I_PCM;
+            rewrite_phase_q <= (held_skip_q || head_data[27]) ? 2'd0 : 2'd1;
             state_q         <= S_SKIP;
           end else if (open_filler) begin
             mb_addr_q       <= first_mb;
@@ -1058,15 +1056,17 @@ module cabac_enc_syntax
             state_q         <= S_SKIP;
           end else if (head_valid) begin
             case (head_kind)
-              REC_SLICE_LO: params_q[27:0] <= head_data[27:0];
-              REC_SLICE_HI: begin
-                params_q[55:28] <= head_data[27:0];
-                state_q         <= S_SLICE_INIT;
-              end
+              REC_SLICE_HI: state_q <= S_SLICE_INIT;
               REC_SLICE_END: state_q <= S_EOS_TERM;
               default: state_q <= S_IDLE;
             endcase
           end
+          // The parameter words are taken without the opening conditions, which exclude them anyway, so that the
+          // wide enables do not wait for the decision queue.
+          if (head_valid && head_kinds[REC_SLICE_LO])
+            params_q[27:0] <= head_data[27:0];
+          if (head_valid && head_kinds[REC_SLICE_HI])
+            params_q[55:28] <= head_data[27:0];
           bin_q       <= '0;
           part_q      <= '0;
           sub_part_q  <= '0;
@@ -1269,7 +1269,6 @@ module cabac_enc_syntax
             gt1_q         <= '0;
             levels_left_q <= block_count;
             cat_q         <= block_cat;
-            coded_q       <= block_coded || block_cat == 3'd5;
             if (block_cat == 3'd5 || block_coded)
               state_q <= S_SIG;
           end else if (mb_finish)
@@ -1375,11 +1374,11 @@ module cabac_enc_syntax
 
       // SUB_MB and REF words, read while the first bins are coded
       if (parse_sub_q && head_valid) begin
-        if (head_kind == REC_SUB_MB)
+        if (head_kinds[REC_SUB_MB])
           sub_q <= head_data[7:0];
         parse_sub_q <= 1'b0;
       end else if (parse_ref_q && head_valid) begin
-        if (head_kind == REC_REF)
+        if (head_kinds[REC_REF])
           refs_q <= head_data[19:0];
         parse_ref_q <= 1'b0;
       end
@@ -1415,7 +1414,7 @@ module cabac_enc_syntax
   assign mvd_pop = fire && component_q && (state_q == S_MVD_SIGN || (state_q == S_MVD_PREFIX && mvd_abs == 15'd0));
 
   // vectors to mb_rewrite, ahead of their differences
-  assign send_fire    = send_active_q && !in_flight_q && credit_q != 3'(MVD_DEPTH) && head_valid && head_kind == REC_MV;
+  assign send_fire    = send_active_q && !in_flight_q && credit_q != 3'(MVD_DEPTH) && head_valid && head_kinds[REC_MV];
   assign enc_mv_valid = send_fire;
   assign enc_mv_part  = {send_part_q, send_sub_q};
   assign enc_mv_x     = head_data[27:14];
@@ -1465,221 +1464,6 @@ module cabac_enc_syntax
         mvd_queue_q[i] <= {mvd_x[14], mvd_x_abs, mvd_y[12], mvd_y_abs};
       else if (mvd_pop_q && i < MVD_DEPTH - 1)
         mvd_queue_q[i] <= mvd_queue_q[i + 1];
-    end
-  end
-
-  // Prefetch hints. The window replaces its entries in turn, so a hint must not run much further ahead of the
-  // bins than the window holds: each step waits until the state machine comes close to the element it names.
-  // During the levels of a block the next block and the next mb_skip_flag are hinted as well.
-  function automatic logic [15:0] block_hint(input logic [2:0] kind, input logic [2:0] cat, input logic [5:0] last,
-                                             input logic coded);
-    logic       enable;
-    logic [8:0] first;
-    logic [5:0] count;
-    logic [5:0] flagged;
-    logic [8:0] sig;
-    logic [8:0] last_flag;
-    logic [8:0] level;
-    case (cat)
-      3'd0: begin sig = 9'd105; last_flag = 9'd166; level = 9'd227; flagged = (last > 6'd14) ? 6'd14 : last; end
-      3'd1: begin sig = 9'd120; last_flag = 9'd181; level = 9'd237; flagged = (last > 6'd13) ? 6'd13 : last; end
-      3'd2: begin sig = 9'd134; last_flag = 9'd195; level = 9'd247; flagged = (last > 6'd14) ? 6'd14 : last; end
-      3'd3: begin sig = 9'd149; last_flag = 9'd210; level = 9'd257; flagged = (last > 6'd2) ? 6'd2 : last; end
-      3'd4: begin sig = 9'd152; last_flag = 9'd213; level = 9'd266; flagged = (last > 6'd13) ? 6'd13 : last; end
-      default: begin sig = 9'd402; last_flag = 9'd417; level = 9'd426; flagged = 6'd14; end
-    endcase
-    enable = coded;
-    first  = sig;
-    count  = '0;
-    case (kind)
-      3'd0: begin
-        enable = cat != 3'd5;
-        first  = 9'd85 + {4'd0, cat, 2'd0};
-        count  = 6'd4;
-      end
-      3'd1, 3'd2: begin
-        first = (kind == 3'd1) ? sig : last_flag;
-        if (cat == 3'd5)
-          count = (kind == 3'd1) ? 6'd15 : 6'd9;
-        else
-          count = ((flagged > 6'd3) ? 6'd3 : flagged) + 6'd1;
-      end
-      3'd3, 3'd4: begin
-        enable = coded && cat != 3'd5 && cat != 3'd3 && flagged > 6'd3;
-        first  = ((kind == 3'd3) ? sig : last_flag) + 9'd4;
-        count  = flagged - 6'd3;
-      end
-      default: begin
-        first = level;
-        count = (cat == 3'd3) ? 6'd9 : 6'd10;
-      end
-    endcase
-    return {enable, first, count};
-  endfunction
-
-  logic [15:0] current_hint;
-  logic [15:0] next_hint;
-  logic [2:0]  current_kind;
-  logic [2:0]  next_kind;
-
-  assign restart_mb_hints    = open_mb || open_filler;
-  assign restart_block_hints = block_start_q;
-  assign release_next        = restart_mb_hints;
-  assign header_known        = state_q != S_IDLE;
-  assign current_kind        = 3'(hint_step_q);
-  assign next_kind           = 3'(hint_step_q - 4'd7);
-  assign current_hint        = block_hint(current_kind, cat_q, last_q, coded_q);
-  assign next_hint           = block_hint(next_kind, block_cat, block_last, block_coded);
-
-  always_comb begin
-    hint_enable = 1'b0;
-    hint_go     = 1'b0;
-    hint_first_next  = '0;
-    hint_count_next  = '0;
-    if (!hint_block_q) begin
-      case (hint_step_q)
-        4'd0: begin
-          hint_enable = 1'b1;
-          hint_go     = 1'b1;
-          hint_first_next  = 9'd11;
-          hint_count_next  = 6'd3;
-        end
-        4'd1: begin
-          hint_enable = !skip_q;
-          hint_go     = header_known;
-          hint_first_next  = 9'd14;
-          hint_count_next  = 6'd7;
-        end
-        4'd2: begin
-          hint_enable = !skip_q && is_8x8;
-          hint_go     = header_known;
-          hint_first_next  = 9'd21;
-          hint_count_next  = 6'd3;
-        end
-        4'd3: begin
-          hint_enable = !skip_q && is_inter && num_ref_minus1 != 5'd0;
-          hint_go     = state_q >= S_SKIP;
-          hint_first_next  = 9'd54;
-          hint_count_next  = 6'd6;
-        end
-        4'd4: begin
-          hint_enable = !skip_q && is_inter;
-          hint_go     = state_q >= S_TYPE;
-          hint_first_next  = 9'd40;
-          hint_count_next  = 6'd14;
-        end
-        4'd5: begin
-          hint_enable = !skip_q && t8x8_mode && is_inxn;
-          hint_go     = state_q >= S_TYPE;
-          hint_first_next  = 9'd399;
-          hint_count_next  = 6'd3;
-        end
-        4'd6: begin
-          hint_enable = !skip_q && is_inxn;
-          hint_go     = state_q >= S_TYPE;
-          hint_first_next  = 9'd68;
-          hint_count_next  = 6'd2;
-        end
-        4'd7: begin
-          hint_enable = !skip_q && (is_inxn || is_i16);
-          hint_go     = state_q >= S_TYPE;
-          hint_first_next  = 9'd64;
-          hint_count_next  = 6'd4;
-        end
-        4'd8: begin
-          hint_enable = !skip_q && !is_i16 && !is_pcm;
-          hint_go     = state_q >= S_MVD_PREFIX;
-          hint_first_next  = 9'd73;
-          hint_count_next  = 6'd12;
-        end
-        4'd9: begin
-          hint_enable = !skip_q && inter_t8_present;
-          hint_go     = state_q >= S_CBP_LUMA;
-          hint_first_next  = 9'd399;
-          hint_count_next  = 6'd3;
-        end
-        4'd10: begin
-          hint_enable = !skip_q && !is_pcm && qp_present;
-          hint_go     = state_q >= S_CHROMA;
-          hint_first_next  = 9'd60;
-          hint_count_next  = 6'd4;
-        end
-        4'd11, 4'd12, 4'd13: begin
-          hint_enable = !skip_q && !is_pcm && qp_present && next_hint[15];
-          hint_go     = state_q >= S_CBP_LUMA && block_full;
-          hint_first_next  = next_hint[14:6];
-          hint_count_next  = next_hint[5:0];
-        end
-        4'd14: begin
-          hint_enable = skip_q || !qp_present;
-          hint_go     = state_q >= S_CBP_CHROMA;
-          hint_first_next  = 9'd11;
-          hint_count_next  = 6'd3;
-        end
-        default: hint_enable = 1'b0;
-      endcase
-    end else begin
-      case (hint_step_q)
-        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: begin
-          hint_enable = current_hint[15];
-          hint_go     = hint_step_q != 4'd5 || state_q > S_SIG || {1'b0, position_q} + 7'd4 >= {1'b0, last_q};
-          hint_first_next  = current_hint[14:6];
-          hint_count_next  = current_hint[5:0];
-        end
-        4'd6: begin
-          hint_enable = 1'b1;
-          hint_go     = level_phase;
-          hint_first_next  = 9'd11;
-          hint_count_next  = 6'd3;
-        end
-        4'd7, 4'd8, 4'd9: begin
-          hint_enable = next_hint[15];
-          hint_go     = level_phase && block_full;
-          hint_first_next  = next_hint[14:6];
-          hint_count_next  = next_hint[5:0];
-        end
-        default: hint_enable = 1'b0;
-      endcase
-    end
-  end
-
-  // A new hint restarts the walk of the window, so each one is held for about the cycles its walk takes.
-  assign hint_valid_next = hint_enable && hint_go && hint_wait_q == '0 && !release_next;
-
-  // hints leave through registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hint_valid    <= 1'b0;
-      hint_first    <= '0;
-      hint_count    <= '0;
-      release_hints <= 1'b0;
-    end else begin
-      hint_valid    <= hint_valid_next;
-      hint_first    <= hint_first_next;
-      hint_count    <= hint_count_next;
-      release_hints <= release_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hint_block_q <= 1'b0;
-      hint_step_q  <= 4'd15;
-      hint_wait_q  <= '0;
-    end else if (restart_mb_hints) begin
-      hint_block_q <= 1'b0;
-      hint_step_q  <= '0;
-      hint_wait_q  <= '0;
-    end else if (restart_block_hints) begin
-      hint_block_q <= 1'b1;
-      hint_step_q  <= '0;
-      hint_wait_q  <= '0;
-    end else if (hint_wait_q != '0) begin
-      hint_wait_q <= hint_wait_q - 4'd1;
-    end else if (hint_step_q != 4'd15 && (!hint_enable || (hint_valid_next && hint_ready))) begin
-      hint_step_q <= (hint_block_q && hint_step_q == 4'd9) ? 4'd15 : hint_step_q + 4'd1;
-      if (hint_enable)
-        hint_wait_q <= hint_count_next[4:1] + 4'd1;
     end
   end
 

@@ -1,7 +1,5 @@
 // Unit bench of cabac_enc: model records and decisions in, slice data bytes compared with the model
-module cabac_enc_tb #(
-  parameter int CTX_WINDOW = 32
-);
+module cabac_enc_tb;
 
   localparam int MAX_WORDS = 1 << 20;
 
@@ -134,9 +132,7 @@ module cabac_enc_tb #(
   logic [7:0]  enc_byte;
   logic        enc_last;
 
-  cabac_enc #(
-    .CTX_WINDOW (CTX_WINDOW)
-  ) u_dut (
+  cabac_enc u_dut (
     .clk,
     .rst_n,
     .scan_en             (1'b0),
@@ -297,8 +293,10 @@ module cabac_enc_tb #(
       ctx_memory[ctx_write_address] <= ctx_write_data;
     if (ctx_read_enable) begin
       if (ctx_write_enable && ctx_write_address == ctx_read_address)
-        $fatal(1, "read and write of context word %0d in one cycle (init write %0d index %0d, window ready %0d, lookup %0d)",
-               ctx_read_address, u_dut.init_write_valid, u_dut.init_write_index, u_dut.u_window.ready, u_dut.lookup_index);
+        $fatal(1, "read and write of context %0d in one cycle", ctx_read_address);
+    if (u_dut.init_write_valid && u_dut.state_write_valid)
+      $fatal(1, "initial state %0d and write-back of context %0d in one cycle", u_dut.init_write_index,
+             u_dut.state_write_ctx);
       ctx_stage <= ctx_memory[ctx_read_address];
     end
     ctx_read_data <= ctx_stage;
@@ -326,9 +324,11 @@ module cabac_enc_tb #(
   int drop_record;
   int skip_select;
   int idle_by_state [64];
-  int miss_by_state [64];
+  int fetch_by_state [64];
   int room_by_state [64];
   int query_by_state [64];
+  int forward_count [5];
+  int flush_count;
 
   always_ff @(posedge clk) begin
     enc_ready <= $urandom_range(99) < ready_percent;
@@ -345,6 +345,8 @@ module cabac_enc_tb #(
       cycles <= 0;
       bin_total <= 0;
       first_cycle <= -1;
+      forward_count <= '{default: 0};
+      flush_count <= 0;
       init_cycles <= 0;
     end else begin
       cycles <= cycles + 1;
@@ -354,26 +356,26 @@ module cabac_enc_tb #(
         drop_rewrite <= drop_rewrite + 1;
       else if (u_dut.u_syntax.state_q == 6'd3 && !u_dut.u_syntax.mb_finish)
         drop_record <= drop_record + 1;
-      if (first_cycle >= 0 && !u_dut.u_window.ready)
+      if (first_cycle >= 0 && !u_dut.u_issue.ready_q)
         init_cycles <= init_cycles + 1;
       if (first_cycle >= 0 && !u_dut.issue_valid) begin
-        // a cycle without a bin: the lookup register waits for the window or for room, or the bin queue is empty
-        if (u_dut.u_issue.head_valid_q && !u_dut.issue_room)
+        // a cycle without a bin: the landing stage waits for room, the fetch stages are refilling, or the bin
+        // queue is empty
+        if (u_dut.u_issue.stage_q[3] && !u_dut.issue_room)
           room_by_state[u_dut.u_syntax.state_q] <= room_by_state[u_dut.u_syntax.state_q] + 1;
-        else if (u_dut.u_issue.head_valid_q)
-          miss_by_state[u_dut.u_syntax.state_q] <= miss_by_state[u_dut.u_syntax.state_q] + 1;
+        else if (u_dut.u_issue.stage_q != 4'd0 || u_dut.u_issue.unread_q != 0)
+          fetch_by_state[u_dut.u_syntax.state_q] <= fetch_by_state[u_dut.u_syntax.state_q] + 1;
         else if (!u_dut.u_syntax.want)
           idle_by_state[u_dut.u_syntax.state_q] <= idle_by_state[u_dut.u_syntax.state_q] + 1;
         else
           query_by_state[u_dut.u_syntax.state_q] <= query_by_state[u_dut.u_syntax.state_q] + 1;
       end
       if ($test$plusargs("cycles") && cycles > 20000 && cycles < 20150)
-        $display("c%0d st %0d pos %0d ctx %0d want %0d lookup %0d hit %0d issue %0d | hv %0d hf %0d hc %0d | ahead %0d",
-          cycles, u_dut.u_syntax.state_q, u_dut.u_syntax.position_q, u_dut.u_syntax.ctx, u_dut.u_syntax.want, u_dut.lookup_index,
-          u_dut.lookup_hit, u_dut.issue_valid, u_dut.hint_valid, u_dut.hint_first, u_dut.hint_count, u_dut.ahead_index);
-      if ($test$plusargs("misses") && u_dut.u_issue.replay)
-        $display("MISS c%0d ctx %0d queued %0d", cycles, u_dut.u_issue.slots_q[u_dut.u_issue.retire_pointer_q][16:8],
-                 u_dut.u_issue.held_q);
+        $display("c%0d st %0d pos %0d ctx %0d want %0d read %0d stages %b issue %0d",
+          cycles, u_dut.u_syntax.state_q, u_dut.u_syntax.position_q, u_dut.u_syntax.ctx, u_dut.u_syntax.want,
+          u_dut.ctx_read_address, u_dut.u_issue.stage_q, u_dut.issue_valid);
+      if ($test$plusargs("flushes") && u_dut.u_issue.flush)
+        $display("FLUSH c%0d ctx %0d queued %0d", cycles, u_dut.issue_ctx, u_dut.u_issue.held_q);
       if (trace != 0 && enc_mb_info_valid)
         $fwrite(trace, "# info addr %0d skip %0d type %0d sub %02x refs %05x\n", enc_mb_addr, enc_skip_out, enc_mb_type, enc_sub_mb_type, enc_refs);
       if (trace != 0 && enc_mv_valid)
@@ -382,6 +384,19 @@ module cabac_enc_tb #(
         $fwrite(trace, "# mvd part %0d x %0d y %0d\n", mvd_part, $signed(mvd_x), $signed(mvd_y));
       if (trace != 0 && u_dut.select_mb_start)
         $fwrite(trace, "# mb %0d skip %0d type %0d\n", u_dut.select_mb_addr, u_dut.u_syntax.skip_q, u_dut.u_syntax.type_q);
+      // where the state of each regular bin came from: the range stage, the write port, the history, the memory
+      if (u_dut.issue_valid && u_dut.issue_op == 3'd0) begin
+        if (u_dut.u_range.decision_q && u_dut.u_range.ctx_q == u_dut.issue_ctx)
+          forward_count[0] <= forward_count[0] + 1;
+        else if (u_dut.u_issue.write_match_q)
+          forward_count[1] <= forward_count[1] + 1;
+        else if (u_dut.u_issue.history_match_q != 0)
+          forward_count[2] <= forward_count[2] + 1;
+        else
+          forward_count[3] <= forward_count[3] + 1;
+      end
+      if (u_dut.u_issue.flush)
+        flush_count <= flush_count + 1;
       if (u_dut.issue_valid && u_dut.issue_op <= 3'd2) begin
         bin_total <= bin_total + 1;
         if (trace != 0) begin
@@ -452,12 +467,14 @@ module cabac_enc_tb #(
     $display("RESULT %s case %s slices %0d/%0d matched, bytes %0d/%0d matched, bin_total %0d, cycles %0d from first pop, %0d of them in context initialisation",
              errors == 0 ? "PASS" : "FAIL", folder, slices_matched, slice_total, bytes_matched, byte_total,
              bin_total, cycles - first_cycle, init_cycles);
+    $display("STATES from the range stage %0d, the write port %0d, the history %0d, the memory %0d; %0d flushes",
+             forward_count[0], forward_count[1], forward_count[2], forward_count[3], flush_count);
     if ($test$plusargs("stalls"))
       $display("STALL skipped macroblock end: waiting for mb_rewrite %0d, for the next record %0d", drop_rewrite, drop_record);
     if ($test$plusargs("stalls"))
       for (int i = 0; i < 64; i++)
-        if (idle_by_state[i] + miss_by_state[i] + room_by_state[i] + query_by_state[i] != 0)
-          $display("STALL state %0d idle %0d window %0d room %0d answer %0d", i, idle_by_state[i], miss_by_state[i],
+        if (idle_by_state[i] + fetch_by_state[i] + room_by_state[i] + query_by_state[i] != 0)
+          $display("STALL state %0d idle %0d fetch %0d room %0d answer %0d", i, idle_by_state[i], fetch_by_state[i],
                    room_by_state[i], query_by_state[i]);
     $finish;
   end

@@ -17,10 +17,11 @@ module engine_tb;
   logic [8:0]  issue_ctx;
   logic [7:0]  issue_data;
   logic [6:0]  issue_state;
-  logic        current_valid;
-  logic [8:0]  current_entry;
-  logic        update_valid;
-  logic [6:0]  update_state;
+  logic        range_decision;
+  logic [8:0]  range_ctx;
+  logic        state_write_valid;
+  logic [8:0]  state_write_ctx;
+  logic [6:0]  state_write_state;
   logic        low_valid;
   logic [2:0]  low_op;
   logic [8:0]  low_add;
@@ -38,9 +39,9 @@ module engine_tb;
   logic [7:0]  enc_byte;
   logic        enc_last;
 
-  cabac_enc_range #(.ENTRY_BITS(9)) u_range (
+  cabac_enc_range u_range (
     .clk, .rst_n, .issue_valid, .issue_op, .issue_bin, .issue_ctx, .issue_data, .issue_state,
-    .issue_entry(issue_ctx), .current_valid, .current_entry, .update_valid, .update_state,
+    .range_decision, .range_ctx, .state_write_valid, .state_write_ctx, .state_write_state,
     .low_valid, .low_op, .low_add, .low_double, .low_shift, .low_data);
 
   cabac_enc_low u_low (
@@ -62,16 +63,16 @@ module engine_tb;
   assign issue_bin   = ops[op_index][20];
   assign issue_ctx   = ops[op_index][16:8];
   assign issue_data  = ops[op_index][7:0];
-  assign issue_state = states[ops[op_index][16:8]];
+  assign issue_state = (state_write_valid && state_write_ctx == issue_ctx) ? state_write_state : states[issue_ctx];
 
   always_comb begin
     issue_valid = rst_n && issue_room && ops[op_index][27:24] != 4'hf && ($urandom_range(99) >= stall_percent);
   end
 
-  // window stand-in
+  // context memory stand-in, with the write-back of the cycle forwarded
   always_ff @(posedge clk)
-    if (update_valid)
-      states[current_entry] <= update_state;
+    if (state_write_valid)
+      states[state_write_ctx] <= state_write_state;
 
   always_ff @(posedge clk)
     if (issue_valid)
