@@ -67,11 +67,30 @@ def write_ue(writer, value):
 
 def replace_codes(unit, start, count, values):
     """Unit with the count Exp-Golomb codes from RBSP bit start replaced by codes of values."""
-    rbsp = remove_emulation_prevention(unit.body)
-    reader = BitReader(rbsp, start)
+    def write(writer):
+        for value in values:
+            write_ue(writer, value)
+    return rewrite_codes(unit, start, count, write)
+
+
+def write_long_code(writer):
+    # 32 leading zero bits, one more than an Exp-Golomb code of 32 bits may have
+    writer.bits(0, 32)
+    writer.bit(1)
+    writer.bits(0, 32)
+
+
+def rewrite_codes(unit, start, count, write):
+    """Unit with the count Exp-Golomb codes from RBSP bit start replaced by what write puts in."""
+    reader = BitReader(remove_emulation_prevention(unit.body), start)
     for _ in range(count):
         reader.ue()
-    end = reader.position
+    return splice(unit, start, reader.position, write)
+
+
+def splice(unit, start, end, write):
+    """Unit with RBSP bits start to end replaced by what write puts in."""
+    rbsp = remove_emulation_prevention(unit.body)
     last = len(rbsp) - 1
     while rbsp[last] == 0:
         last -= 1
@@ -80,8 +99,7 @@ def replace_codes(unit, start, count, values):
         stop -= 1
     writer = BitWriter()
     copy_bits(writer, rbsp, 0, start)
-    for value in values:
-        write_ue(writer, value)
+    write(writer)
     copy_bits(writer, rbsp, end, stop + 1)
     while not writer.byte_aligned():
         writer.bit(0)
@@ -191,6 +209,318 @@ def pcm_offset(pictures_in, number):
             return offset + unit.body.index(middle[64:96])
         offset += len(unit.body)
     raise ValueError("no slice")
+
+
+def frame_num_position(unit):
+    """RBSP bit position of log2_max_frame_num_minus4 in an SPS."""
+    rbsp = remove_emulation_prevention(unit.body)
+    reader = BitReader(rbsp, 32)
+    reader.ue()
+    if parse_sps(rbsp).profile_idc in HIGH_PROFILES:
+        if reader.ue() == 3:
+            reader.bit()
+        reader.ue()
+        reader.ue()
+        reader.bit()
+        assert reader.bit() == 0
+    return reader.position
+
+
+def slice_header_of(unit, sets):
+    sps = next(parse_sps(remove_emulation_prevention(u.body)) for u in sets if u.nal_unit_type == 7)
+    pps = next(parse_pps(remove_emulation_prevention(u.body)) for u in sets if u.nal_unit_type == 8)
+    rbsp = remove_emulation_prevention(unit.body)
+    return parse_slice_header(rbsp, unit.nal_unit_type, unit.nal_ref_idc, sps, pps)
+
+
+def zero_alignment(unit, header):
+    rbsp = remove_emulation_prevention(unit.body)
+    assert header.header_bits % 8
+    writer = BitWriter()
+    copy_bits(writer, rbsp, 0, header.header_bits)
+    while not writer.byte_aligned():
+        writer.bit(0)
+    return type(unit)(unit.prefix, insert_emulation_prevention(writer.data() + rbsp[header.data_offset:]))
+
+
+def unparseable(name):
+    """Packets of program 2 with parameter sets and slice headers that the parser must reject.
+    A failed set empties its id, so the slices after it pass through, and a slice after a
+    failed slice header in the same packet is transrated again."""
+    main = stream(name)
+    sets = sets_of(main[0])
+    sps, pps = sets
+    good = main[1][1]
+    short = shortened([good], 40)
+    header = slice_header_of(good, sets)
+    frame_num = frame_num_position(sps)
+    reader = BitReader(remove_emulation_prevention(sps.body), frame_num)
+    reader.ue()
+    poc_type = reader.position
+    reader = BitReader(remove_emulation_prevention(pps.body), 8)
+    for _ in range(2):
+        reader.ue()
+    reader.bits(2)
+    reader.ue()
+    ref_default = reader.position
+    qp_position = header.init_idc_bits[1]
+    bad_sets = [
+        splice(sps, frame_num - 1, frame_num, lambda writer: write_fields(writer, [(2, 3), ("se", 200)])),
+        splice(sps, frame_num - 1, frame_num, lambda writer: write_fields(writer, [(2, 3), ("se", 100000)])),
+        replace_codes(sps, frame_num, 1, [13]),
+        replace_codes(sps, poc_type, 1, [3]),
+        rewrite_codes(sps, frame_num, 1, write_long_code),
+        replace_codes(pps, ref_default, 1, [32]),
+        replace_codes(pps, 8, 2, [parse_pps(remove_emulation_prevention(pps.body)).pps_id, 32]),
+    ]
+    packets = [packet(sets + [bad] + short, 2) for bad in bad_sets]
+
+    # slice QP 52, cabac_init_idc 3, a first_mb_in_slice of 33 bits, first_mb_in_slice at
+    # PicSizeInMbs and far above it, zero alignment bits, a NAL unit that ends inside the
+    # header, and a PPS id above 3, which passes through without an error
+    fields = parse_sps(remove_emulation_prevention(sps.body))
+    pic_size = fields.pic_width_in_mbs * fields.frame_height_in_mbs
+    qp_delta = 52 - parse_pps(remove_emulation_prevention(pps.body)).pic_init_qp
+    bad_slices = [
+        replace_codes(good, qp_position, 1, [2 * qp_delta - 1]),
+        replace_codes(good, header.init_idc_bits[0], 1, [3]),
+        rewrite_codes(good, 8, 1, write_long_code),
+        replace_codes(good, 8, 1, [pic_size]),
+        replace_codes(good, 8, 1, [200000]),
+        zero_alignment(good, header),
+        type(good)(good.prefix, good.body[:5].rstrip(b"\x00")),
+        replace_codes(good, 8, 3, [header.first_mb_in_slice, header.slice_type, 7]),
+    ]
+    packets.append(packet(sets + bad_slices + [good], 2))
+    return packets
+
+
+def write_se(writer, value):
+    write_ue(writer, 2 * value - 1 if value > 0 else -2 * value)
+
+
+def pps_positions(unit):
+    """RBSP bit positions of the PPS flags that the header variants change."""
+    reader = BitReader(remove_emulation_prevention(unit.body), 8)
+    reader.ue()
+    reader.ue()
+    reader.bit()
+    at = {"bottom": reader.position}
+    reader.bit()
+    assert reader.ue() == 0
+    reader.ue()
+    reader.ue()
+    at["weighted"] = reader.position
+    reader.bits(3)
+    for _ in range(3):
+        reader.se()
+    at["deblocking"] = reader.position
+    reader.bit()
+    reader.bit()
+    at["redundant"] = reader.position
+    return at
+
+
+def slice_positions(unit, sps, pps):
+    """RBSP bit positions in a P slice header of a pic_order_cnt_type 0 stream with weighted
+    prediction and deblocking filter control, where each group of fields that the header
+    variants change begins, and the number of active references."""
+    rbsp = remove_emulation_prevention(unit.body)
+    reader = BitReader(rbsp, 8)
+    reader.ue()
+    reader.ue()
+    at = {"pps_id": reader.position}
+    reader.ue()
+    at["frame_num"] = reader.position
+    reader.bits(sps.log2_max_frame_num)
+    at["poc"] = reader.position
+    assert sps.pic_order_cnt_type == 0 and not pps.bottom_field_pic_order_in_frame_present_flag
+    assert not pps.redundant_pic_cnt_present_flag
+    reader.bits(sps.log2_max_poc_lsb)
+    at["override"] = reader.position
+    active = pps.num_ref_idx_l0_default_active
+    if reader.bit():
+        active = reader.ue() + 1
+    at["lists"] = reader.position
+    assert reader.bit() == 0
+    at["weights"] = reader.position
+    assert pps.weighted_pred_flag and pps.deblocking_filter_control_present_flag
+    reader.ue()
+    reader.ue()
+    for _ in range(active):
+        if reader.bit():
+            reader.se()
+            reader.se()
+        if reader.bit():
+            for _ in range(4):
+                reader.se()
+    at["marking"] = reader.position
+    assert reader.bit() == 0
+    at["init_idc"] = reader.position
+    reader.ue()
+    reader.se()
+    at["deblocking"] = reader.position
+    return at, active
+
+
+def write_fields(writer, values):
+    for kind, value in values:
+        if kind == "ue":
+            write_ue(writer, value)
+        elif kind == "se":
+            write_se(writer, value)
+        else:
+            writer.bits(value, kind)
+
+
+def header_variants(name):
+    """Packets of program 2 whose parameter sets and slice headers use syntax that the other
+    streams leave out, each with the slice data of the same P slice, which is transrated unless
+    its SPS is not transratable."""
+    main = stream(name)
+    sps, pps = sets_of(main[0])
+    sps_fields = parse_sps(remove_emulation_prevention(sps.body))
+    pps_fields = parse_pps(remove_emulation_prevention(pps.body))
+    good = main[1][1]
+    header = slice_header_of(good, [sps, pps])
+    at, active = slice_positions(good, sps_fields, pps_fields)
+    flags = pps_positions(pps)
+    frame_num = frame_num_position(sps)
+    reader = BitReader(remove_emulation_prevention(sps.body), 32)
+    reader.ue()
+    after_sps_id = reader.position
+    reader = BitReader(remove_emulation_prevention(sps.body), frame_num)
+    reader.ue()
+    poc_type = reader.position
+    reader.ue()
+    reader.ue()
+    after_poc_type = reader.position
+
+    # parameter sets
+    def set_flag(unit, position, value):
+        return splice(unit, position, position + 1, lambda writer: writer.bit(value))
+
+    def scaling_lists(writer):
+        # lists 0, 1 and 6 sent: deltas of every size, one falling back to the default list
+        # (next scale 0 at once), and one that keeps its last scale from the second entry on
+        writer.bit(1)
+        for index in range(8):
+            writer.bit(int(index in (0, 1, 6)))
+            if index == 0:
+                for step in range(16):
+                    write_se(writer, [3, -2, 127, -128][step % 4])
+            elif index == 1:
+                write_se(writer, -8)
+            elif index == 6:
+                write_se(writer, 5)
+                write_se(writer, -13)
+
+    def four_four_four(writer):
+        # chroma_format_idc 3 with separate colour planes, and the twelve list flags of 4:4:4
+        write_fields(writer, [("ue", 3), (1, 1), ("ue", 0), ("ue", 0), (1, 0), (1, 1)])
+        for index in range(12):
+            writer.bit(int(index == 11))
+        write_se(writer, -8)
+
+    def poc_one(always_zero, cycle):
+        def write(writer):
+            write_fields(writer, [("ue", 1), (1, always_zero), ("se", -2), ("se", 1), ("ue", len(cycle))])
+            write_fields(writer, [("se", offset) for offset in cycle])
+        return write
+
+    main_profile = splice(splice(sps, 8, 16, lambda writer: writer.bits(77, 8)), after_sps_id, frame_num,
+                          lambda writer: None)
+    poc_cycle = splice(sps, poc_type, after_poc_type, poc_one(0, [2, -3, 0]))
+    poc_deltas = splice(sps, poc_type, after_poc_type, poc_one(0, []))
+    poc_zero = splice(sps, poc_type, after_poc_type, poc_one(1, [4]))
+    poc_two = splice(sps, poc_type, after_poc_type, lambda writer: write_ue(writer, 2))
+    bottom = set_flag(pps, flags["bottom"], 1)
+    redundant = set_flag(pps, flags["redundant"], 1)
+    bottom_redundant = set_flag(bottom, flags["redundant"], 1)
+    unweighted = set_flag(pps, flags["weighted"], 0)
+    no_deblocking = set_flag(unweighted, flags["deblocking"], 0)
+
+    # slices
+    def slice_with(reference=2, idr=False, poc=None, redundant_count=None, lists=None, weights=True,
+                   marking=None, deblocking=True):
+        """The good slice with the NAL header and header fields given, and its own slice data."""
+        rbsp = remove_emulation_prevention(good.body)
+        writer = BitWriter()
+        writer.bits(reference << 5 | (5 if idr else 1), 8)
+        copy_bits(writer, rbsp, 8, at["poc"])
+        if idr:
+            write_ue(writer, 3)
+        if poc is None:
+            copy_bits(writer, rbsp, at["poc"], at["override"])
+        else:
+            write_fields(writer, poc)
+        if redundant_count is not None:
+            write_ue(writer, redundant_count)
+        copy_bits(writer, rbsp, at["override"], at["lists"])
+        writer.bit(int(lists is not None))
+        write_fields(writer, lists or [])
+        if weights is True:
+            copy_bits(writer, rbsp, at["weights"], at["marking"])
+        elif weights:
+            weights(writer)
+        if reference and idr:
+            write_fields(writer, [(1, 0), (1, 1)])
+        elif reference:
+            writer.bit(int(marking is not None))
+            write_fields(writer, marking or [])
+        copy_bits(writer, rbsp, at["init_idc"], at["deblocking"])
+        if deblocking:
+            copy_bits(writer, rbsp, at["deblocking"], header.header_bits)
+        while not writer.byte_aligned():
+            writer.bit(1)
+        body = writer.data() + rbsp[header.data_offset:]
+        return type(good)(good.prefix, insert_emulation_prevention(body))
+
+    def chroma_weights(writer):
+        write_fields(writer, [("ue", 5), ("ue", 3)])
+        for index in range(active):
+            writer.bit(index % 2)
+            if index % 2:
+                write_fields(writer, [("se", 30), ("se", -4)])
+            writer.bit(1)
+            write_fields(writer, [("se", value) for value in (9, -1, 7, 2)])
+
+    lsb = [(sps_fields.log2_max_poc_lsb, 5)]
+    reorder = [("ue", 0), ("ue", 0), ("ue", 1), ("ue", 2), ("ue", 3)]
+    operations = [("ue", value) for value in (1, 0, 3, 1, 0, 2, 0, 4, 1, 6, 0, 5, 0)]
+    variants = [
+        # profiles and scaling lists
+        (splice(sps, frame_num - 1, frame_num, scaling_lists), pps, good),
+        (main_profile, pps, good),
+        (splice(sps, after_sps_id, frame_num, four_four_four), pps, good),
+
+        # picture order count types and PPS flags
+        (poc_cycle, pps, slice_with(poc=[("se", -1)])),
+        (poc_deltas, bottom, slice_with(poc=[("se", 3), ("se", -2)])),
+        (poc_zero, pps, slice_with(poc=[])),
+        (poc_two, redundant, slice_with(poc=[], redundant_count=1)),
+        (sps, bottom, slice_with(poc=lsb + [("se", 5)])),
+        (sps, redundant, slice_with(redundant_count=3)),
+        (sps, bottom_redundant, slice_with(poc=lsb + [("se", 0)], redundant_count=0)),
+        (poc_deltas, redundant, slice_with(poc=[("se", 1)], redundant_count=2)),
+        (poc_deltas, bottom_redundant, slice_with(poc=[("se", 1), ("se", 1)], redundant_count=1)),
+
+        # IDR P slices
+        (sps, pps, slice_with(idr=True)),
+        (poc_deltas, pps, slice_with(idr=True, poc=[("se", 2)])),
+        (poc_two, redundant, slice_with(idr=True, poc=[], redundant_count=0)),
+        (poc_two, unweighted, slice_with(idr=True, poc=[], weights=None)),
+        (sps, unweighted, slice_with(idr=True, lists=reorder, weights=None)),
+
+        # reference list modification, weights, marking and deblocking
+        (sps, pps, slice_with(weights=chroma_weights, marking=operations)),
+        (sps, no_deblocking, slice_with(weights=None, deblocking=False)),
+        (sps, unweighted, slice_with(lists=reorder, weights=None)),
+        (sps, unweighted, slice_with(reference=0, weights=None)),
+        (sps, unweighted, slice_with(reference=0, lists=reorder, weights=None)),
+        (sps, pps, slice_with(reference=0, weights=chroma_weights)),
+    ]
+    return [picture_packet(list(units), 2, nonref=units[2].nal_ref_idc == 0) for units in variants]
 
 
 def parameter_sets(name):
@@ -336,13 +666,17 @@ def case_damaged():
         packet(rows[0], 3),
         packet(corrupt(rows, 1, 0, 9, 1500), 3),
         packet(rows[2], 3),
+    ] + unparseable("mixed_main") + header_variants("mixed_main") + [
+        # nal_ref_idc against the header's flag, both ways, in kept pictures
+        picture_packet(sets_of(main[0]) + [main[1][1]], 2, nonref=True),
+        picture_packet([main[2][1]], 2, nonref=False),
         LOAD[:1001],
         packet(main[6]),
         LOAD + bytes(range(16)),
         packet(main[6]),
         END,
     ]
-    return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 10), (INT_ENABLE, 0x02)], []
+    return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 10), (INT_ENABLE, 0x16)], []
 
 
 def case_qp_rule():
@@ -359,6 +693,21 @@ def simple(name, threshold):
     return build
 
 
+def case_passthrough():
+    # the first program 0 stream of mixed, then a picture of the NAL unit types that are neither
+    # slices nor parameter sets, with bytes before its first start code, start codes of three
+    # and four bytes, emulation prevention and trailing zero bytes
+    packets = [LOAD] + [packet(units) for units in stream("mixed_main")]
+    units = b""
+    for kind in [0, 10, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 27, 31, 11]:
+        start = b"\x00\x00\x00\x01" if kind % 2 else b"\x00\x00\x01"
+        body = bytes([(kind % 4) << 5 | kind, 0xFF, kind | 0x40, 0x00, 0x00, 0x03, 0x01, 0x80])
+        units += start + body
+    packets.append(bytes([0x03, 0x12, 0x34]) + units + b"\x00\x00\x00")
+    packets.append(END)
+    return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 0)], []
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "mixed": case_mixed,
@@ -367,7 +716,7 @@ CASE_BUILDERS = {
     "qp_rule": case_qp_rule,
     "alternate": simple("alternate", 30),
     "pcm": simple("pcm", 10),
-    "passthrough": simple("mixed_main", 0),
+    "passthrough": case_passthrough,
 }
 
 

@@ -29,6 +29,7 @@ module coot_trx_tb;
   localparam int SLICE_ERROR = 1;
   localparam int REF_MISMATCH = 2;
   localparam int INIT_SHORT = 3;
+  localparam int PARSE_ERROR = 4;
 
   // packets
   localparam logic [1:0] KIND_PICTURE = 2'b00;
@@ -108,10 +109,15 @@ module coot_trx_tb;
   bit expect_slice_error = 1'b0;
   int error_count = 0;
 
-  // clocks, asynchronous to each other
+  // clocks, asynchronous to each other; core_clk can be stopped low
+  bit core_clock_held = 1'b0;
+
   initial begin
     #1.3;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_clk || !core_clock_held) core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -1123,15 +1129,14 @@ module coot_trx_tb;
     if (expect_slice_error) begin
       if (interrupt_rises == 0 && (case_writes_int_enable ? case_int_enable[SLICE_ERROR] : 1'b1)) report_error("no interrupt for the damaged slices");
       enable = case_writes_int_enable ? case_int_enable : enable;
-      if (enable == (32'h1 << SLICE_ERROR)) begin
-        write_and_check_interrupt(ADDRESS_STATUS, 32'h1 << SLICE_ERROR, 1'b0);
-      end else begin
-        register_write(ADDRESS_STATUS, 32'h1 << SLICE_ERROR);
-        check_interrupt_matches();
-      end
-      register_read(ADDRESS_STATUS, status);
-      if (status[3:0] !== {case_init_short, case_ref_mismatch, 1'b0, case_init_loaded}) begin
-        report_error($sformatf("STATUS reads %08h after SLICE_ERROR was cleared", status));
+      status = status_memory[0];
+
+      // each set bit cleared alone, SLICE_ERROR first, with interrupt following what is left
+      for (int bit_index = SLICE_ERROR; bit_index <= PARSE_ERROR; bit_index++) begin
+        if (!status[bit_index]) continue;
+        status[bit_index] = 1'b0;
+        write_and_check_interrupt(ADDRESS_STATUS, 32'h1 << bit_index, |(status[4:1] & enable[4:1]));
+        check_register(ADDRESS_STATUS, status);
       end
     end
   endtask
@@ -1315,6 +1320,71 @@ module coot_trx_tb;
     if (case_control[1] && bins_expected > 0 && slices_after == slices_during) begin
       report_error($sformatf("no slice transrated after the release (SLICES %0d)", slices_after));
     end
+
+    // in test mode the soft reset bit holds nothing, so an end of stream still goes through
+    test_mode = 1'b1;
+    register_write(ADDRESS_CONTROL, control | (32'h1 << bit_index));
+    repeat (PORT_RESET_CYCLES + 1) @(posedge io_clk);
+    if (in_ready !== 1'b1) report_error("in_ready low after a soft reset bit was set in test mode");
+    input_prefix[0] = END_OF_STREAM;
+    output_prefix[0] = END_OF_STREAM;
+    output_prefix_length = 1;
+    start_input(1, 1'b0);
+    expect_output(1'b1);
+    output_total = 1;
+    repeat (300) @(posedge io_clk);
+    if (input_sent != 1 || output_received != 1) begin
+      report_error($sformatf("in test mode with CONTROL bit %0d set, %0d of 1 end-of-stream bytes went in and %0d came back",
+                             bit_index, input_sent, output_received));
+    end
+    register_write(ADDRESS_CONTROL, control);
+    test_mode = 1'b0;
+    check_register(ADDRESS_CONTROL, control);
+
+    // and after test mode the chip goes on as before
+    start_input(1, 1'b0);
+    expect_output(1'b1);
+    output_total = 1;
+    wait_traffic_done();
+
+    // a load cut by the reset: CORE_RESET abandons it, and with STREAM_RESET it ends short at the next header
+    if (input_memory[0] !== 12'h140) report_error("the case does not begin with a load packet");
+    for (int i = 0; i < 600; i++) input_prefix[i] = input_memory[i];
+    start_input(600, 1'b0);
+    expect_output(1'b1);
+    output_total = 0;
+    while (input_sent < 600) @(posedge io_clk);
+    register_write(ADDRESS_CONTROL, control | (32'h1 << bit_index));
+    repeat (PORT_RESET_CYCLES + 1) @(posedge io_clk);
+    register_write(ADDRESS_CONTROL, control);
+    input_prefix[0] = END_OF_STREAM;
+    output_prefix[0] = END_OF_STREAM;
+    output_prefix_length = 1;
+    start_input(1, 1'b0);
+    expect_output(1'b1);
+    output_total = 1;
+    wait_traffic_done();
+    register_read(ADDRESS_STATUS, value);
+    if (value[INIT_LOADED] !== 1'b0 || value[INIT_SHORT] !== (bit_index == STREAM_RESET)) begin
+      report_error($sformatf("STATUS %08h after a load cut by CONTROL bit %0d", value, bit_index));
+    end
+
+    // a short load sets INIT_SHORT, whose interrupt stays up through the soft reset
+    register_write(ADDRESS_STATUS, 32'h0000_001E);
+    input_prefix[0] = 12'h140;
+    for (int i = 1; i <= 10; i++) input_prefix[i] = 12'(i);
+    input_prefix[11] = END_OF_STREAM;
+    start_input(12, 1'b0);
+    expect_output(1'b1);
+    output_total = 1;
+    wait_traffic_done();
+    write_and_check_interrupt(ADDRESS_INT_ENABLE, 32'h1 << INIT_SHORT, 1'b1);
+    register_write(ADDRESS_CONTROL, control | (32'h1 << bit_index));
+    repeat (PORT_RESET_CYCLES + 1) @(posedge io_clk);
+    if (interrupt !== 1'b1 || in_ready !== 1'b0) report_error($sformatf("interrupt %b and in_ready %b in the soft reset", interrupt, in_ready));
+    check_register(ADDRESS_STATUS, 32'h1 << INIT_SHORT);
+    write_and_check_interrupt(ADDRESS_CONTROL, control, 1'b1);
+    write_and_check_interrupt(ADDRESS_STATUS, 32'h1 << INIT_SHORT, 1'b0);
   endtask
 
   // register access against traffic
@@ -1424,6 +1494,45 @@ module coot_trx_tb;
     check_register(ADDRESS_PICTURES, case_pictures);
     $display("%0d ring_sync pauses", ring_pause_count);
     if (ring_pause_count < 10) report_error($sformatf("only %0d ring_sync pauses in the run", ring_pause_count));
+    check_core_clock_stop();
+  endtask
+
+  // With core_clk stopped the register file cannot answer. A read is served when the clock
+  // returns after the node has the whole frame but before the acknowledge bit leaves, and one
+  // still waiting when that bit leaves comes back unserved, with its data unchanged.
+  task automatic check_core_clock_stop();
+    logic [47:0] sent;
+    logic [47:0] reply;
+    bit lenient;
+    bit in_reset;
+    int ticket;
+    ring_pauses = 1'b0;
+    while (ring_pausing) @(posedge ring_clk);
+    core_clock_held = 1'b1;
+    #(4.0 * core_period_ns);
+
+    sent = request_frame(1'b0, ADDRESS_ID, 32'h0BAD_F00D);
+    ring_post(sent, ticket);
+    @(ring_request_launched);
+    repeat (48) @(posedge ring_clk);
+    #20.0;
+    core_clock_held = 1'b0;
+    ring_collect(ticket, reply, lenient, in_reset);
+    if (reply !== {4'hF, 4'b1010, ADDRESS_ID, CHIP_ID}) begin
+      report_error($sformatf("read answered after its frame was in came back as %012h", reply));
+    end
+
+    core_clock_held = 1'b1;
+    #(4.0 * core_period_ns);
+    sent = request_frame(1'b0, ADDRESS_STATUS, 32'h1357_9BDF);
+    ring_post(sent, ticket);
+    ring_collect(ticket, reply, lenient, in_reset);
+    core_clock_held = 1'b0;
+    if (reply !== {4'hF, 4'b1000, ADDRESS_STATUS, 32'h1357_9BDF}) begin
+      report_error($sformatf("read with core_clk stopped came back as %012h", reply));
+    end
+    check_register(ADDRESS_ID, CHIP_ID);
+    check_register(ADDRESS_INT_ENABLE, INT_ENABLE_BITS);
   endtask
 
   // run selection
