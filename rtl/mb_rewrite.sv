@@ -4,7 +4,11 @@
 // of the record. From the same predictor it learns whether a P_L0_16x16 macroblock with ref_idx 0 sits
 // on its P_Skip vector, adds the residual measure and the QP, and queues one decision a record for the
 // encoder. The rewritten view follows the encoder, which may lag by more than a row, and re-predicts
-// each MVD from the record's vectors and its own neighbours.
+// each MVD from the record's vectors and its own neighbours. Every event of the decoder and every
+// notice of the encoder is registered on entry, because both units sit apart from this one on the
+// die and the encoder's macroblock start follows our own ready in the same cycle. So mv_pending also
+// covers a vector difference held there, and each ready falls while a held slice or macroblock start
+// has not yet reached its view.
 module mb_rewrite #(
   parameter int QUEUE_DEPTH = 16
 ) (
@@ -88,6 +92,48 @@ module mb_rewrite #(
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
 
+  // decoder events, registered
+  logic                  event_slice_start;
+  logic [63:0]           event_params;
+  logic                  event_mb_start;
+  logic                  event_mb_skip;
+  logic                  event_type_valid;
+  logic [4:0]            event_type;
+  logic                  event_sub_valid;
+  logic [7:0]            event_sub_type;
+  logic                  event_ref_valid;
+  logic [1:0]            event_ref_index;
+  logic [4:0]            event_ref_value;
+  logic                  event_mvd_valid;
+  logic [3:0]            event_mvd_part;
+  logic [14:0]           event_mvd_x;
+  logic [12:0]           event_mvd_y;
+  logic                  event_cbp_valid;
+  logic [5:0]            event_cbp;
+  logic                  event_qp_valid;
+  logic [6:0]            event_qp_delta;
+  logic                  event_coef_valid;
+  logic [15:0]           event_coef_abs;
+  logic                  event_mb_done;
+  logic                  event_mb_abort;
+
+  // encoder notices, registered
+  logic                  notice_slice_start;
+  logic [63:0]           notice_params;
+  logic                  notice_mb_start;
+  logic                  notice_info_valid;
+  logic                  notice_skip_out;
+  logic [4:0]            notice_mb_type;
+  logic [7:0]            notice_sub_type;
+  logic [19:0]           notice_refs;
+  logic                  notice_mv_valid;
+  logic [3:0]            notice_mv_part;
+  logic [13:0]           notice_mv_x;
+  logic [11:0]           notice_mv_y;
+  logic                  rew_ready;
+  logic                  dec_ready_late;
+  logic                  enc_ready_late;
+
   logic [4:0]            orig_type;
   logic [7:0]            orig_sub_type;
   logic [19:0]           orig_refs;
@@ -98,6 +144,7 @@ module mb_rewrite #(
   logic                  orig_skip_match;
   logic                  orig_pending;
   logic                  decision_open;
+  logic                  deciding;
   logic                  push;
   logic                  push_skip;
   logic                  push_qp_present;
@@ -115,9 +162,63 @@ module mb_rewrite #(
   // The macroblock address follows from first_mb and the count of macroblocks, and the encoder's
   // end of macroblock adds nothing that the view does not already know, so these inputs stay open.
   logic                  unused;
-  assign unused = ^{dec_mb_addr, enc_mb_addr, enc_mb_done, dec_slice_params[63:33], dec_slice_params[25:21],
-                    dec_slice_params[7:6], enc_slice_params[63:33], enc_slice_params[25:21], enc_slice_params[7:0],
+  assign unused = ^{dec_mb_addr, enc_mb_addr, enc_mb_done, event_params[63:33], event_params[25:21],
+                    event_params[7:6], notice_params[63:33], notice_params[25:21], notice_params[7:0],
                     orig_result_x[14], orig_result_y[12], rew_skip_match, rew_pending};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_slice_start <= 1'b0;
+      event_params <= 64'd0;
+      event_mb_start <= 1'b0;
+      event_mb_skip <= 1'b0;
+      event_type_valid <= 1'b0;
+      event_type <= 5'd0;
+      event_sub_valid <= 1'b0;
+      event_sub_type <= 8'd0;
+      event_ref_valid <= 1'b0;
+      event_ref_index <= 2'd0;
+      event_ref_value <= 5'd0;
+      event_mvd_valid <= 1'b0;
+      event_mvd_part <= 4'd0;
+      event_mvd_x <= 15'd0;
+      event_mvd_y <= 13'd0;
+      event_cbp_valid <= 1'b0;
+      event_cbp <= 6'd0;
+      event_qp_valid <= 1'b0;
+      event_qp_delta <= 7'd0;
+      event_coef_valid <= 1'b0;
+      event_coef_abs <= 16'd0;
+      event_mb_done <= 1'b0;
+      event_mb_abort <= 1'b0;
+    end else begin
+      event_slice_start <= dec_slice_start;
+      if (dec_slice_start) begin
+        event_params <= dec_slice_params;
+      end
+      event_mb_start <= dec_mb_start;
+      event_mb_skip <= dec_mb_skip;
+      event_type_valid <= dec_mb_type_valid;
+      event_type <= dec_mb_type;
+      event_sub_valid <= dec_sub_mb_valid;
+      event_sub_type <= dec_sub_mb_type;
+      event_ref_valid <= dec_ref_valid;
+      event_ref_index <= dec_ref_index;
+      event_ref_value <= dec_ref_value;
+      event_mvd_valid <= dec_mvd_valid;
+      event_mvd_part <= dec_mvd_part;
+      event_mvd_x <= dec_mvd_x;
+      event_mvd_y <= dec_mvd_y;
+      event_cbp_valid <= dec_cbp_valid;
+      event_cbp <= dec_cbp;
+      event_qp_valid <= dec_qp_valid;
+      event_qp_delta <= dec_qp_delta;
+      event_coef_valid <= dec_coef_valid;
+      event_coef_abs <= dec_coef_abs;
+      event_mb_done <= dec_mb_done;
+      event_mb_abort <= dec_mb_abort;
+    end
+  end
 
   // Original view: macroblock fields. A skipped macroblock keeps the cleared fields, which
   // describe one 16x16 partition with ref_idx 0.
@@ -126,23 +227,23 @@ module mb_rewrite #(
       orig_type <= 5'd0;
       orig_sub_type <= 8'd0;
       orig_refs <= 20'd0;
-    end else if (dec_mb_start) begin
+    end else if (event_mb_start) begin
       orig_type <= 5'd0;
       orig_sub_type <= 8'd0;
       orig_refs <= 20'd0;
     end else begin
-      if (dec_mb_type_valid) begin
-        orig_type <= dec_mb_type;
+      if (event_type_valid) begin
+        orig_type <= event_type;
       end
-      if (dec_sub_mb_valid) begin
-        orig_sub_type <= dec_sub_mb_type;
+      if (event_sub_valid) begin
+        orig_sub_type <= event_sub_type;
       end
       // constant selects only, because a variable-offset part-select write
       // comes back from Yosys in a form that Verilator simulates wrongly
-      if (dec_ref_valid) begin
+      if (event_ref_valid) begin
         for (int p = 0; p < 4; p++) begin
-          if (dec_ref_index == 2'(p)) begin
-            orig_refs[5*p +: 5] <= dec_ref_value;
+          if (event_ref_index == 2'(p)) begin
+            orig_refs[5*p +: 5] <= event_ref_value;
           end
         end
       end
@@ -154,20 +255,20 @@ module mb_rewrite #(
   ) u_orig (
     .clk              (clk),
     .rst_n            (rst_n),
-    .slice_start      (dec_slice_start),
-    .first_mb         (dec_slice_params[20:8]),
-    .width            (dec_slice_params[32:26]),
+    .slice_start      (event_slice_start),
+    .first_mb         (event_params[20:8]),
+    .width            (event_params[32:26]),
     .ready            (orig_ready),
-    .mb_start         (dec_mb_start),
-    .intra            (dec_mb_type_valid && dec_mb_type >= 5'd5),
-    .skip             (dec_mb_skip),
+    .mb_start         (event_mb_start),
+    .intra            (event_type_valid && event_type >= 5'd5),
+    .skip             (event_mb_skip),
     .mb_type          (orig_type),
     .sub_mb_type      (orig_sub_type),
     .refs             (orig_refs),
-    .part_valid       (dec_mvd_valid),
-    .part_index       (dec_mvd_part),
-    .part_x           (dec_mvd_x),
-    .part_y           (dec_mvd_y),
+    .part_valid       (event_mvd_valid),
+    .part_index       (event_mvd_part),
+    .part_x           (event_mvd_x),
+    .part_y           (event_mvd_y),
     .result_valid     (orig_result_valid),
     .result_index     (dec_mv_part),
     .result_x         (orig_result_x),
@@ -184,34 +285,35 @@ module mb_rewrite #(
   assign dec_mv_valid = orig_result_valid;
   assign dec_mv_x = orig_result_x[13:0];
   assign dec_mv_y = orig_result_y[11:0];
-  assign dec_mv_pending = orig_pending;
+  assign dec_mv_pending = orig_pending || event_mvd_valid;
 
   // skip decision and QP
   mb_rewrite_decide u_decide (
     .clk            (clk),
     .rst_n          (rst_n),
-    .slice_start    (dec_slice_start),
-    .slice_qp       (dec_slice_params[5:0]),
+    .slice_start    (event_slice_start),
+    .slice_qp       (event_params[5:0]),
     .skip_threshold (skip_threshold),
-    .mb_start       (dec_mb_start),
-    .mb_skip        (dec_mb_skip),
-    .mb_type_valid  (dec_mb_type_valid),
-    .mb_type        (dec_mb_type),
-    .ref_valid      (dec_ref_valid),
-    .ref_index      (dec_ref_index),
-    .ref_value      (dec_ref_value),
-    .cbp_valid      (dec_cbp_valid),
-    .cbp            (dec_cbp),
-    .qp_valid       (dec_qp_valid),
-    .qp_delta       (dec_qp_delta),
-    .coef_valid     (dec_coef_valid),
-    .coef_abs       (dec_coef_abs),
-    .mb_done        (dec_mb_done),
-    .mb_abort       (dec_mb_abort),
+    .mb_start       (event_mb_start),
+    .mb_skip        (event_mb_skip),
+    .mb_type_valid  (event_type_valid),
+    .mb_type        (event_type),
+    .ref_valid      (event_ref_valid),
+    .ref_index      (event_ref_index),
+    .ref_value      (event_ref_value),
+    .cbp_valid      (event_cbp_valid),
+    .cbp            (event_cbp),
+    .qp_valid       (event_qp_valid),
+    .qp_delta       (event_qp_delta),
+    .coef_valid     (event_coef_valid),
+    .coef_abs       (event_coef_abs),
+    .mb_done        (event_mb_done),
+    .mb_abort       (event_mb_abort),
     .vector_valid   (orig_result_valid),
     .vector_match   (orig_skip_match),
     .vector_pending (orig_pending),
     .open           (decision_open),
+    .deciding       (deciding),
     .push           (push),
     .push_skip      (push_skip),
     .push_qp_present(push_qp_present),
@@ -233,9 +335,54 @@ module mb_rewrite #(
     .count    (queue_count)
   );
 
-  // A macroblock may start once the open one's decision leaves for the queue and both fit in it.
-  assign dec_ready_for_mb = orig_ready && (!decision_open || push) &&
-                            (queue_count + COUNT_BITS'(decision_open) < COUNT_BITS'(QUEUE_DEPTH));
+  // A macroblock may start once the open one's decision is taken, and when the decision in the
+  // register, the open one and the new one all fit in the queue. Both readies leave from flops one
+  // cycle late. Neither can fall but by a start, and a held start clears them at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_ready_late <= 1'b0;
+      enc_ready_late <= 1'b0;
+    end else begin
+      dec_ready_late <= orig_ready && !event_slice_start && !event_mb_start && (!decision_open || deciding) &&
+                        (queue_count + COUNT_BITS'(push) + COUNT_BITS'(decision_open) < COUNT_BITS'(QUEUE_DEPTH));
+      enc_ready_late <= rew_ready && !notice_slice_start && !notice_mb_start;
+    end
+  end
+
+  assign dec_ready_for_mb = dec_ready_late && !event_slice_start && !event_mb_start;
+  assign enc_ready_for_mb = enc_ready_late && !notice_slice_start && !notice_mb_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_slice_start <= 1'b0;
+      notice_params <= 64'd0;
+      notice_mb_start <= 1'b0;
+      notice_info_valid <= 1'b0;
+      notice_skip_out <= 1'b0;
+      notice_mb_type <= 5'd0;
+      notice_sub_type <= 8'd0;
+      notice_refs <= 20'd0;
+      notice_mv_valid <= 1'b0;
+      notice_mv_part <= 4'd0;
+      notice_mv_x <= 14'd0;
+      notice_mv_y <= 12'd0;
+    end else begin
+      notice_slice_start <= enc_slice_start;
+      if (enc_slice_start) begin
+        notice_params <= enc_slice_params;
+      end
+      notice_mb_start <= enc_mb_start;
+      notice_info_valid <= enc_mb_info_valid;
+      notice_skip_out <= enc_skip_out;
+      notice_mb_type <= enc_mb_type;
+      notice_sub_type <= enc_sub_mb_type;
+      notice_refs <= enc_refs;
+      notice_mv_valid <= enc_mv_valid;
+      notice_mv_part <= enc_mv_part;
+      notice_mv_x <= enc_mv_x;
+      notice_mv_y <= enc_mv_y;
+    end
+  end
 
   // Rewritten view: macroblock fields from the record, cleared at the start like the original
   // view's so that a skip finds the 16x16 shape at once.
@@ -245,12 +392,12 @@ module mb_rewrite #(
       rew_sub_type <= 8'd0;
       rew_refs <= 20'd0;
       rew_skip <= 1'b0;
-    end else if (enc_mb_info_valid) begin
-      rew_type <= enc_skip_out ? 5'd0 : enc_mb_type;
-      rew_sub_type <= enc_sub_mb_type;
-      rew_refs <= enc_skip_out ? 20'd0 : enc_refs;
-      rew_skip <= enc_skip_out;
-    end else if (enc_mb_start) begin
+    end else if (notice_info_valid) begin
+      rew_type <= notice_skip_out ? 5'd0 : notice_mb_type;
+      rew_sub_type <= notice_sub_type;
+      rew_refs <= notice_skip_out ? 20'd0 : notice_refs;
+      rew_skip <= notice_skip_out;
+    end else if (notice_mb_start) begin
       rew_type <= 5'd0;
       rew_sub_type <= 8'd0;
       rew_refs <= 20'd0;
@@ -263,20 +410,20 @@ module mb_rewrite #(
   ) u_rew (
     .clk              (clk),
     .rst_n            (rst_n),
-    .slice_start      (enc_slice_start),
-    .first_mb         (enc_slice_params[20:8]),
-    .width            (enc_slice_params[32:26]),
-    .ready            (enc_ready_for_mb),
-    .mb_start         (enc_mb_start),
-    .intra            (enc_mb_info_valid && !enc_skip_out && enc_mb_type >= 5'd5),
-    .skip             (enc_mb_info_valid && enc_skip_out),
+    .slice_start      (notice_slice_start),
+    .first_mb         (notice_params[20:8]),
+    .width            (notice_params[32:26]),
+    .ready            (rew_ready),
+    .mb_start         (notice_mb_start),
+    .intra            (notice_info_valid && !notice_skip_out && notice_mb_type >= 5'd5),
+    .skip             (notice_info_valid && notice_skip_out),
     .mb_type          (rew_type),
     .sub_mb_type      (rew_sub_type),
     .refs             (rew_refs),
-    .part_valid       (enc_mv_valid && !rew_skip),
-    .part_index       (enc_mv_part),
-    .part_x           ({enc_mv_x[13], enc_mv_x}),
-    .part_y           ({enc_mv_y[11], enc_mv_y}),
+    .part_valid       (notice_mv_valid && !rew_skip),
+    .part_index       (notice_mv_part),
+    .part_x           ({notice_mv_x[13], notice_mv_x}),
+    .part_y           ({notice_mv_y[11], notice_mv_y}),
     .result_valid     (enc_mvd_valid),
     .result_index     (enc_mvd_part),
     .result_x         (rew_result_x),

@@ -1,4 +1,7 @@
-// Skip decision and output QP delta of each macroblock record of the original view
+// Skip decision and output QP delta of each macroblock record of the original view. The events
+// arrive registered, so a coefficient is added in the cycle it arrives and the end of the
+// macroblock counts in its own cycle. The decision is registered (push) and enters the queue in
+// the next cycle. SKIP_THRESHOLD is sampled at the slice start.
 module mb_rewrite_decide (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +31,7 @@ module mb_rewrite_decide (
   input  logic        vector_pending,
 
   output logic        open,
+  output logic        deciding,
   output logic        push,
   output logic        push_skip,
   output logic        push_qp_present,
@@ -42,10 +46,13 @@ module mb_rewrite_decide (
   logic [5:0]  cbp_r;
   logic        qp_seen;
   logic [6:0]  qp_delta_r;
+  logic [15:0] threshold;
   logic [15:0] residual;
   logic [16:0] residual_sum;
-  logic        level_valid;
-  logic [15:0] level;
+  logic [15:0] residual_next;
+  logic [15:0] threshold_next;
+  logic        below;
+  logic        done;
   logic        vector_seen;
   logic        vector_equal;
   logic [5:0]  qp_in;
@@ -53,38 +60,45 @@ module mb_rewrite_decide (
   logic [7:0]  qp_sum;
   logic [5:0]  qp_next;
   logic [6:0]  qp_difference;
+  logic        candidate;
+  logic        decide;
   logic        made;
   logic        skip_out;
   logic        intra_16x16;
   logic        qp_present;
 
-  // Residual measure, saturating. The level is registered before the adder because it comes
-  // straight from the decoder's debinarizer.
+  // residual measure, saturating
+  assign residual_sum = {1'b0, residual} + {1'b0, coef_abs};
+
+  // The threshold compare is registered on the next measure, so the decision reads a flop.
+  always_comb begin
+    if (mb_start) begin
+      residual_next = 16'd0;
+    end else if (coef_valid) begin
+      residual_next = residual_sum[16] ? 16'hFFFF : residual_sum[15:0];
+    end else begin
+      residual_next = residual;
+    end
+    threshold_next = slice_start ? skip_threshold : threshold;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level_valid <= 1'b0;
-      level <= 16'd0;
+      threshold <= 16'd0;
+      below <= 1'b0;
     end else begin
-      level_valid <= coef_valid;
-      level <= coef_abs;
+      threshold <= threshold_next;
+      below <= residual_next < threshold_next;
     end
   end
 
-  assign residual_sum = {1'b0, residual} + {1'b0, level};
-
+  // Record state. Events come one a cycle, and none but the start comes with a decision, so the
+  // fields follow their events alone and only the record state waits for the decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
       done_seen <= 1'b0;
       skip_in <= 1'b0;
-      type_r <= 5'd31;
-      first_ref <= 5'd0;
-      cbp_r <= 6'd0;
-      qp_seen <= 1'b0;
-      qp_delta_r <= 7'd0;
-      residual <= 16'd0;
-      vector_seen <= 1'b0;
-      vector_equal <= 1'b0;
     end else if (slice_start || mb_abort) begin
       open <= 1'b0;
       done_seen <= 1'b0;
@@ -92,15 +106,7 @@ module mb_rewrite_decide (
       open <= 1'b1;
       done_seen <= mb_skip;
       skip_in <= mb_skip;
-      type_r <= 5'd31;
-      first_ref <= 5'd0;
-      cbp_r <= 6'd0;
-      qp_seen <= 1'b0;
-      qp_delta_r <= 7'd0;
-      residual <= 16'd0;
-      vector_seen <= 1'b0;
-      vector_equal <= 1'b0;
-    end else if (push) begin
+    end else if (decide) begin
       open <= 1'b0;
       done_seen <= 1'b0;
     end else begin
@@ -110,6 +116,30 @@ module mb_rewrite_decide (
       if (mb_skip) begin
         skip_in <= 1'b1;
       end
+    end
+  end
+
+  // macroblock fields
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      type_r <= 5'd31;
+      first_ref <= 5'd0;
+      cbp_r <= 6'd0;
+      qp_seen <= 1'b0;
+      qp_delta_r <= 7'd0;
+      residual <= 16'd0;
+      vector_seen <= 1'b0;
+      vector_equal <= 1'b0;
+    end else if (mb_start) begin
+      type_r <= 5'd31;
+      first_ref <= 5'd0;
+      cbp_r <= 6'd0;
+      qp_seen <= 1'b0;
+      qp_delta_r <= 7'd0;
+      residual <= 16'd0;
+      vector_seen <= 1'b0;
+      vector_equal <= 1'b0;
+    end else begin
       if (mb_type_valid) begin
         type_r <= mb_type;
       end
@@ -123,9 +153,7 @@ module mb_rewrite_decide (
         qp_seen <= 1'b1;
         qp_delta_r <= qp_delta;
       end
-      if (level_valid) begin
-        residual <= residual_sum[16] ? 16'hFFFF : residual_sum[15:0];
-      end
+      residual <= residual_next;
       if (vector_valid && !vector_seen) begin
         vector_seen <= 1'b1;
         vector_equal <= vector_match;
@@ -134,10 +162,13 @@ module mb_rewrite_decide (
   end
 
   // decision once the last bin and every vector are in
-  assign push = open && done_seen && !level_valid && (skip_in || !vector_pending);
-  assign made = push && !skip_in && type_r == 5'd0 && first_ref == 5'd0 && vector_seen && vector_equal &&
-                residual < skip_threshold;
-  assign skip_out = skip_in || made;
+  assign done = done_seen || mb_done;
+  assign decide = open && done && !coef_valid && (skip_in || !vector_pending);
+  assign deciding = decide;
+  assign candidate = !skip_in && type_r == 5'd0 && first_ref == 5'd0 && vector_seen && vector_equal &&
+                     below;
+  assign made = decide && candidate;
+  assign skip_out = skip_in || candidate;
 
   // counter pulse, registered because it crosses to the register file
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,7 +214,7 @@ module mb_rewrite_decide (
     end else if (slice_start) begin
       qp_in <= slice_qp;
       qp_pred <= slice_qp;
-    end else if (push) begin
+    end else if (decide) begin
       qp_in <= qp_next;
       if (qp_present) begin
         qp_pred <= qp_next;
@@ -191,8 +222,19 @@ module mb_rewrite_decide (
     end
   end
 
-  assign push_skip = skip_out;
-  assign push_qp_present = qp_present;
-  assign push_qp_delta = qp_present ? qp_difference : 7'd0;
+  // decision register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+      push_skip <= 1'b0;
+      push_qp_present <= 1'b0;
+      push_qp_delta <= 7'd0;
+    end else begin
+      push <= decide;
+      push_skip <= skip_out;
+      push_qp_present <= qp_present;
+      push_qp_delta <= qp_present ? qp_difference : 7'd0;
+    end
+  end
 
 endmodule

@@ -5,7 +5,10 @@
 // single-port memory, 4 words a macroblock. A partition takes a select cycle and a predict cycle.
 // While a macroblock runs, the next one's above words are prefetched, and once its vectors are
 // final its bottom row is written back. A partition's request waits in one register until its
-// select cycle, so the next partition must not arrive in the cycle right after it.
+// select cycle, so the next partition must not arrive in the cycle right after it. The memory port
+// is registered twice, the second time beside the macro, so a read returns in the third cycle
+// after its issue. Reads and writes keep their order through both registers, so a read that
+// follows a write of the same word sees the new word without a bypass.
 module mb_rewrite_view #(
   parameter bit REWRITTEN = 1'b0
 ) (
@@ -69,6 +72,10 @@ module mb_rewrite_view #(
   logic        available_b;
   logic        available_c;
   logic        available_d;
+  logic        next_available_a;
+  logic        next_available_b;
+  logic        next_available_c;
+  logic        next_available_d;
 
   // current macroblock
   logic [25:0] vectors [16];
@@ -76,6 +83,7 @@ module mb_rewrite_view #(
   logic        mb_open;
   logic        mb_intra;
   logic        finish;
+  logic        finished;
   logic [1:0]  part_count;
   logic [1:0]  sub_count;
 
@@ -93,7 +101,12 @@ module mb_rewrite_view #(
   logic [3:0]  tag_1;
   logic [3:0]  tag_2;
   logic [3:0]  tag_3;
+  logic [3:0]  tag_4;
   logic        reads_in_flight;
+  logic        port_enable;
+  logic        port_write;
+  logic [8:0]  port_address;
+  logic [31:0] port_write_data;
 
   // partition pipeline
   logic        request_valid;
@@ -102,10 +115,8 @@ module mb_rewrite_view #(
   logic [14:0] request_x;
   logic [12:0] request_y;
   logic        select_fire;
-  logic [1:0]  block_x;
-  logic [1:0]  block_y;
-  logic [2:0]  block_w;
-  logic [2:0]  block_h;
+  logic        block_right;
+  logic        block_lower;
   logic        last_sub;
   logic        last_part;
   logic [1:0]  next_x;
@@ -123,8 +134,16 @@ module mb_rewrite_view #(
   logic [32:0] fetch_a;
   logic [32:0] fetch_b;
   logic [32:0] fetch_c;
-  logic [32:0] row_above [6];
-  logic [32:0] row_level [4];
+  logic [32:0] fetch_d;
+  logic [29:0] position_a;
+  logic [29:0] position_b;
+  logic [29:0] position_c;
+  logic [29:0] position_d;
+  logic [32:0] neighbour_word [30];
+  logic [29:0] neighbour_still;
+  logic        still_a;
+  logic        still_b;
+  logic        lone_a;
   logic        stage_valid;
   logic        stage_skip;
   logic        stage_last;
@@ -133,13 +152,15 @@ module mb_rewrite_view #(
   logic [12:0] stage_y;
   logic [15:0] stage_mask;
   logic [25:0] prediction;
-  logic [25:0] skip_prediction;
-  logic        skip_zero;
-  logic [13:0] negated_x;
-  logic [11:0] negated_y;
-  logic [25:0] stored;
+  logic [25:0] sum;
   logic [14:0] difference_x;
   logic [12:0] difference_y;
+  logic        skip_zero;
+  logic [25:0] stored;
+
+  function automatic logic [4:0] grid(logic [2:0] column_index, logic [2:0] row_index);
+    grid = 5'(row_index) * 5'd6 + 5'(column_index);
+  endfunction
 
   // ref_idx of the partition that covers 8x8 quadrant (right, lower)
   function automatic logic [4:0] ref_of_block(logic [4:0] kind, logic [19:0] ref_list, logic right, logic lower);
@@ -193,11 +214,26 @@ module mb_rewrite_view #(
     end
   end
 
-  // neighbour availability inside one slice group
-  assign available_a = (column != 7'd0) && (count >= 8'd1);
-  assign available_b = count >= {1'b0, width_r};
-  assign available_c = (column != width_r - 7'd1) && ({1'b0, count} + 9'd1 >= {2'b0, width_r});
-  assign available_d = (column != 7'd0) && (count >= {1'b0, width_r} + 8'd1);
+  // Neighbour availability inside one slice group, registered. It settles in the cycle after the
+  // macroblock start, and no partition is selected before the second cycle after it.
+  assign next_available_a = (column != 7'd0) && (count >= 8'd1);
+  assign next_available_b = count >= {1'b0, width_r};
+  assign next_available_c = (column != width_r - 7'd1) && ({1'b0, count} + 9'd1 >= {2'b0, width_r});
+  assign next_available_d = (column != 7'd0) && (count >= {1'b0, width_r} + 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      available_a <= 1'b0;
+      available_b <= 1'b0;
+      available_c <= 1'b0;
+      available_d <= 1'b0;
+    end else begin
+      available_a <= next_available_a;
+      available_b <= next_available_b;
+      available_c <= next_available_c;
+      available_d <= next_available_d;
+    end
+  end
 
   // memory schedule
   // With one or two macroblocks a row the next prefetch reads words that this macroblock
@@ -208,13 +244,17 @@ module mb_rewrite_view #(
   assign read_issue = prefetch_go || early_read;
   assign write_issue = writeback_active && !read_issue;
   assign read_tag = early_read ? first_step : prefetch_step;
-  assign reads_in_flight = tag_1[3] | tag_2[3] | tag_3[3];
+  assign reads_in_flight = tag_1[3] | tag_2[3] | tag_3[3] | tag_4[3];
 
   assign ready = in_slice && !dividing && !prefetch_active && !reads_in_flight &&
                  !writeback_active && !mb_open && !request_valid && !stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_enable <= 1'b0;
+      port_write <= 1'b0;
+      port_address <= 9'd0;
+      port_write_data <= 32'd0;
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_address <= 9'd0;
@@ -222,29 +262,42 @@ module mb_rewrite_view #(
       tag_1 <= 4'd0;
       tag_2 <= 4'd0;
       tag_3 <= 4'd0;
+      tag_4 <= 4'd0;
     end else begin
-      memory_enable <= read_issue || write_issue;
-      memory_write <= write_issue;
+      port_enable <= read_issue || write_issue;
+      port_write <= write_issue;
       if (early_read) begin
-        memory_address <= {following_column, first_step[1:0]};
+        port_address <= {following_column, first_step[1:0]};
       end else if (read_issue) begin
-        memory_address <= (prefetch_step == 3'd4) ? {following_column_of_next, 2'b00} : {next_column, prefetch_step[1:0]};
+        port_address <= (prefetch_step == 3'd4) ? {following_column_of_next, 2'b00} : {next_column, prefetch_step[1:0]};
       end else if (write_issue) begin
-        memory_address <= {column, writeback_step};
-        memory_write_data <= block_word(writeback_step, 2'd3);
+        port_address <= {column, writeback_step};
       end
+
+      // The write word follows the writeback step alone, because it only counts with a write.
+      if (writeback_active) begin
+        port_write_data <= block_word(writeback_step, 2'd3);
+      end
+
+      // beside the macro
+      memory_enable <= port_enable;
+      memory_write <= port_write;
+      memory_address <= port_address;
+      memory_write_data <= port_write_data;
+
       tag_1 <= (read_issue && !slice_start) ? {1'b1, read_tag} : 4'd0;
       tag_2 <= slice_start ? 4'd0 : tag_1;
       tag_3 <= slice_start ? 4'd0 : tag_2;
+      tag_4 <= slice_start ? 4'd0 : tag_3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_3[3]) begin
-      if (tag_3[2]) begin
+    if (tag_4[3]) begin
+      if (tag_4[2]) begin
         next_above_right <= memory_read_data;
       end else begin
-        next_above[tag_3[1:0]] <= memory_read_data;
+        next_above[tag_4[1:0]] <= memory_read_data;
       end
     end
   end
@@ -317,11 +370,26 @@ module mb_rewrite_view #(
     end
   end
 
+  // The right column becomes the next macroblock's left column in the cycle after the finish,
+  // when its vectors are final and its fields still hold, so that no start has to reach it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished <= 1'b0;
+    end else begin
+      finished <= finish;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (mb_start) begin
+    if (finished) begin
       for (int i = 0; i < 4; i++) begin
         left[i] <= block_word(2'd3, 2'(i));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
       above[0] <= (next_column == 7'd0 || first_pending) ? next_above[0] : above_right;
       above[1] <= next_above[1];
       above[2] <= next_above[2];
@@ -421,24 +489,33 @@ module mb_rewrite_view #(
   end
 
   always_ff @(posedge clk) begin
-    block_x <= next_x;
-    block_y <= next_y;
-    block_w <= next_w;
-    block_h <= next_h;
+    block_right <= next_x[1];
+    block_lower <= next_y[1];
     last_sub <= next_last_sub;
     last_part <= next_last_part;
     shape_16x8 <= mb_type == 5'd1;
     shape_8x16 <= mb_type == 5'd2;
-  end
-
-  always_comb begin
     for (int i = 0; i < 16; i++) begin
-      block_mask[i] = ({1'b0, 2'(i % 4)} >= {1'b0, block_x}) && ({1'b0, 2'(i % 4)} < {1'b0, block_x} + block_w) &&
-                      ({1'b0, 2'(i / 4)} >= {1'b0, block_y}) && ({1'b0, 2'(i / 4)} < {1'b0, block_y} + block_h);
+      block_mask[i] <= ({1'b0, 2'(i % 4)} >= {1'b0, next_x}) && ({1'b0, 2'(i % 4)} < {1'b0, next_x} + next_w) &&
+                       ({1'b0, 2'(i / 4)} >= {1'b0, next_y}) && ({1'b0, 2'(i / 4)} < {1'b0, next_y} + next_h);
     end
+
+    // neighbour positions, one-hot over the grid of fetch (six columns, five rows)
+    for (int i = 0; i < 30; i++) begin
+      position_a[i] <= 5'(i) == grid({1'b0, next_x}, {1'b0, next_y} + 3'd1);
+      position_b[i] <= 5'(i) == grid({1'b0, next_x} + 3'd1, {1'b0, next_y});
+      position_c[i] <= 5'(i) == grid({1'b0, next_x} + next_w + 3'd1, {1'b0, next_y});
+      position_d[i] <= 5'(i) == grid({1'b0, next_x}, {1'b0, next_y});
+    end
+
+    // A lone A stands in for B and C. Only a partition in the top block row can miss B, and then A,
+    // B, C and D all follow from the availability of the neighbouring macroblocks.
+    lone_a <= (next_y == 2'd0) && (next_x == 2'd0 ? next_available_a : 1'b1) && !next_available_b &&
+              !({1'b0, next_x} + next_w == 3'd4 ? next_available_c : next_available_b) &&
+              !(next_x == 2'd0 ? next_available_d : next_available_b);
   end
 
-  assign part_ref = ref_of_block(mb_type, refs, block_x[1], block_y[1]);
+  assign part_ref = ref_of_block(mb_type, refs, block_right, block_lower);
 
   // neighbour at block column and row, both offset by one so that the left column and the
   // above row are 0
@@ -464,28 +541,36 @@ module mb_rewrite_view #(
     end
   endfunction
 
-  // A, B, and C or else D. B, C and D all lie in the block row above the partition, so that row
-  // is selected once and the three are picked from it by column.
+  // A, B, C and D, each picked by its one-hot position from the part of the grid it can reach. The
+  // zero rule of P_Skip looks for a still neighbour (inter, ref_idx 0, zero vector), and that is
+  // told for every grid word at once and picked like the words.
   always_comb begin
-    logic [2:0] right_index;
-    logic       c_present;
-    right_index = {1'b0, block_x} + block_w + 3'd1;
-    if (block_y == 2'd0) begin
-      c_present = right_index == 3'd5 ? available_c : available_b;
-    end else if (right_index == 3'd5) begin
-      c_present = 1'b0;
-    end else begin
-      c_present = decoded[{2'(block_y - 2'd1), 2'(right_index - 3'd1)}];
+    for (int i = 0; i < 30; i++) begin
+      neighbour_word[i] = fetch(3'(i % 6), 3'(i / 6));
+      neighbour_still[i] = neighbour_word[i][32] && neighbour_word[i][31] && neighbour_word[i][30:0] == 31'd0;
     end
-    for (int i = 0; i < 6; i++) begin
-      row_above[i] = fetch(3'(i), {1'b0, block_y});
+    still_a = 1'b0;
+    still_b = 1'b0;
+    fetch_a = 33'd0;
+    fetch_b = 33'd0;
+    fetch_c = 33'd0;
+    fetch_d = 33'd0;
+    for (int i = 0; i < 30; i++) begin
+      if (i / 6 >= 1 && i % 6 <= 3) begin
+        fetch_a = fetch_a | (position_a[i] ? neighbour_word[i] : 33'd0);
+        still_a = still_a | (position_a[i] && neighbour_still[i]);
+      end
+      if (i / 6 <= 3 && i % 6 >= 1 && i % 6 <= 4) begin
+        fetch_b = fetch_b | (position_b[i] ? neighbour_word[i] : 33'd0);
+        still_b = still_b | (position_b[i] && neighbour_still[i]);
+      end
+      if (i / 6 <= 3 && i % 6 >= 2) begin
+        fetch_c = fetch_c | (position_c[i] ? neighbour_word[i] : 33'd0);
+      end
+      if (i / 6 <= 3 && i % 6 <= 3) begin
+        fetch_d = fetch_d | (position_d[i] ? neighbour_word[i] : 33'd0);
+      end
     end
-    for (int i = 0; i < 4; i++) begin
-      row_level[i] = fetch(3'(i), {1'b0, block_y} + 3'd1);
-    end
-    fetch_a = row_level[block_x];
-    fetch_b = row_above[{1'b0, block_x} + 3'd1];
-    fetch_c = row_above[c_present ? right_index : {1'b0, block_x}];
   end
 
   // select stage
@@ -511,50 +596,47 @@ module mb_rewrite_view #(
     end
   end
 
+  // The stage words are only read in the cycle after a select, so they follow the request always.
   always_ff @(posedge clk) begin
-    if (select_fire) begin
-      stage_skip <= request_skip;
-      stage_last <= last_part;
-      stage_index <= request_index;
-      stage_x <= request_x;
-      stage_y <= request_y;
-      stage_mask <= block_mask;
-    end
+    stage_skip <= request_skip;
+    stage_last <= last_part;
+    stage_index <= request_index;
+    stage_x <= request_x;
+    stage_y <= request_y;
+    stage_mask <= block_mask;
   end
 
   // prediction and store stage
   mb_rewrite_predict u_predict (
-    .clk        (clk),
-    .load       (select_fire),
-    .neighbour_a(fetch_a),
-    .neighbour_b(fetch_b),
-    .neighbour_c(fetch_c),
-    .ref_index  (part_ref),
-    .shape_16x8 (shape_16x8),
-    .shape_8x16 (shape_8x16),
-    .second_part(part_count[0]),
-    .prediction (prediction),
-    .skip_zero  (skip_zero)
+    .clk         (clk),
+    .neighbour_a (fetch_a),
+    .neighbour_b (fetch_b),
+    .neighbour_c (fetch_c),
+    .neighbour_d (fetch_d),
+    .still_a     (still_a),
+    .still_b     (still_b),
+    .copy_a      (lone_a),
+    .ref_index   (part_ref),
+    .shape_16x8  (shape_16x8),
+    .shape_8x16  (shape_8x16),
+    .second_part (part_count[0]),
+    .offset_x    (stage_x),
+    .offset_y    (stage_y),
+    .prediction  (prediction),
+    .sum         (sum),
+    .difference_x(difference_x),
+    .difference_y(difference_y),
+    .skip_zero   (skip_zero)
   );
 
-  assign skip_prediction = skip_zero ? 26'd0 : prediction;
-
-  // The P_Skip match of the original view compares the prediction with the negated MVD,
-  // so that it does not wait for the adder.
-  assign negated_x = 14'd0 - stage_x[13:0];
-  assign negated_y = 12'd0 - stage_y[11:0];
-
-  assign difference_x = stage_x - {prediction[25], prediction[25:12]};
-  assign difference_y = stage_y - {prediction[11], prediction[11:0]};
-
+  // A skip request carries a zero offset, so its sum is the prediction.
   always_comb begin
     if (stage_skip) begin
-      stored = skip_prediction;
+      stored = skip_zero ? 26'd0 : (REWRITTEN ? prediction : sum);
     end else if (REWRITTEN) begin
       stored = {stage_x[13:0], stage_y[11:0]};
     end else begin
-      stored[25:12] = prediction[25:12] + stage_x[13:0];
-      stored[11:0] = prediction[11:0] + stage_y[11:0];
+      stored = sum;
     end
   end
 
@@ -580,7 +662,8 @@ module mb_rewrite_view #(
     end
   end
 
-  // result to the decoder or encoder
+  // Result to the decoder or encoder. The original view is on its P_Skip vector when the vector
+  // is zero under the zero rule, and otherwise when the MVD is zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -594,11 +677,20 @@ module mb_rewrite_view #(
         result_index <= stage_index;
         result_x <= REWRITTEN ? difference_x : {stored[25], stored[25:12]};
         result_y <= REWRITTEN ? difference_y : {stored[11], stored[11:0]};
-        skip_match <= skip_zero ? ({negated_x, negated_y} == prediction) : ({stage_x[13:0], stage_y[11:0]} == 26'd0);
+        skip_match <= skip_zero ? (sum == 26'd0) : ({stage_x[13:0], stage_y[11:0]} == 26'd0);
       end
     end
   end
 
-  assign pending = request_valid || stage_valid || result_valid;
+  // pending is the OR of the request, stage and result valids, kept as a flop of their next values
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (!slice_start && (part_valid || skip || (request_valid && !select_fire))) ||
+                 (!slice_start && !mb_start && select_fire) ||
+                 (stage_valid && !stage_skip && !slice_start);
+    end
+  end
 
 endmodule

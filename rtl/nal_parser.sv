@@ -5,7 +5,9 @@
 // byte after the header is known to be slice data, and the sequencer's zero
 // count over the RAW bytes then places emulation prevention in front of the
 // encoder's first bytes. Load packets are written into the initialization
-// memory.
+// memory. The stream hold is registered once more here (flush), because it
+// reaches every routing decision. The sequencer drops whatever the parser sends
+// in that one late cycle, as it drops everything up to the next fresh header.
 module nal_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -114,8 +116,11 @@ module nal_parser (
   logic [11:0] load_count;
   logic [63:0] load_word;
   logic        load_pending;
+  logic        load_take;
 
   logic [5:0]  outstanding;
+  logic        slice_opened;
+  logic        flush;
 
   // syntax reader
   logic        syntax_start;
@@ -143,7 +148,7 @@ module nal_parser (
   nal_parser_tokenizer u_tokenizer (
     .clk         (clk),
     .rst_n       (rst_n),
-    .flush       (stream_flush),
+    .flush       (flush),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .in_start    (in_start),
@@ -173,10 +178,10 @@ module nal_parser (
     .parse_error (parse_error)
   );
 
-  assign token_ready  = ~current_valid & ~stream_flush;
+  assign token_ready  = ~current_valid & ~flush;
 
-  // byte of the current step: held zeros first, then the token's own byte
-  assign zero_unit = (zeros_left != 16'd0);
+  // Byte of the current step: held zeros first, then the token's own byte. zero_unit is kept as a
+  // flop beside zeros_left, because a compare of the count would ripple into every routing decision.
   assign unit_byte = zero_unit ? 8'h00 : current_byte;
 
   assign unit_type          = unit_byte[4:0];
@@ -209,7 +214,7 @@ module nal_parser (
     syntax_feed     = 1'b0;
     syntax_nal_end  = 1'b0;
 
-    if (stream_flush) begin
+    if (flush) begin
       // a slice already handed to the decoder still gets its end
       if (nal_mode == NAL_DATA) begin
         want_slice      = 1'b1;
@@ -241,7 +246,7 @@ module nal_parser (
             advance   = 1'b1;
           end else if (current_byte[7:6] == 2'b01) begin
             // an initialization load waits for the encoder to drain
-            advance = (outstanding == 6'd0);
+            advance = (outstanding == 6'd0) && !slice_opened;
           end else if (current_byte[7:6] == 2'b10) begin
             want_side = 1'b1;
             push_kind = SIDE_HEADER;
@@ -360,6 +365,9 @@ module nal_parser (
   assign side_push = push_side;
   assign side_data = {fresh_pending & (push_kind == SIDE_HEADER), push_kind, push_byte};
 
+  // A load byte never waits for the side queue or the decoder, so it is taken apart from the routing.
+  assign load_take = current_valid & (current_kind == TOKEN_LOAD) & ~load_pending & ~flush & ~resolve;
+
   // loader memory port
   assign load_enable     = load_pending & load_grant;
   assign load_write      = 1'b1;
@@ -371,6 +379,7 @@ module nal_parser (
       current_kind          <= TOKEN_HEADER;
       current_byte          <= 8'h00;
       zeros_left            <= '0;
+      zero_unit             <= 1'b0;
       packet_kind           <= PACKET_NONE;
       picture_kept          <= 1'b0;
       nonref                <= 1'b0;
@@ -391,6 +400,8 @@ module nal_parser (
       load_begin            <= 1'b0;
       load_complete         <= 1'b0;
       outstanding           <= '0;
+      slice_opened          <= 1'b0;
+      flush                 <= 1'b1;
       slice_valid           <= 1'b0;
       slice_kind            <= SLICE_PARAMS;
       slice_word            <= '0;
@@ -406,19 +417,30 @@ module nal_parser (
       load_begin       <= 1'b0;
       load_complete    <= 1'b0;
 
-      // slice stream register
+      // slice stream register, loaded whenever it is empty because only slice_valid needs the routing
+      if (!slice_valid) begin
+        slice_kind <= push_slice_kind;
+        slice_word <= push_slice_word;
+      end
       if (push_slice) begin
         slice_valid <= 1'b1;
-        slice_kind  <= push_slice_kind;
-        slice_word  <= push_slice_word;
       end else if (slice_ready) begin
         slice_valid <= 1'b0;
       end
 
       // slices between the parser and the end of the encoder
-      outstanding <= outstanding + 6'(resolve & push_slice) - 6'(slice_left);
+      slice_opened <= resolve & push_slice;
+      outstanding  <= outstanding + 6'(slice_opened) - 6'(slice_left);
+      flush        <= stream_flush;
 
       // initialization memory writes
+      if (load_take && load_count != 12'(LOAD_BYTES)) begin
+        load_word  <= {load_word[55:0], current_byte};
+        load_count <= load_count + 1'b1;
+        if (load_count[2:0] == 3'd7) begin
+          load_pending <= 1'b1;
+        end
+      end
       if (load_enable) begin
         load_pending <= 1'b0;
         load_address <= load_address + 1'b1;
@@ -427,7 +449,7 @@ module nal_parser (
         end
       end
 
-      if (stream_flush) begin
+      if (flush) begin
         // reset of the stream side: the packet in progress is abandoned
         current_valid <= 1'b0;
         fresh_pending <= 1'b1;
@@ -452,8 +474,10 @@ module nal_parser (
           if (token_kind == TOKEN_START) begin
             start_zeros <= token_zeros;
             zeros_left  <= '0;
+            zero_unit   <= 1'b0;
           end else begin
             zeros_left  <= token_zeros;
+            zero_unit   <= (token_zeros != 16'd0);
           end
         end
 
@@ -502,6 +526,7 @@ module nal_parser (
           if (advance) begin
             if (zero_unit) begin
               zeros_left <= zeros_left - 1'b1;
+              zero_unit  <= (zeros_left != 16'd1);
             end else begin
               current_valid <= 1'b0;
             end
@@ -545,16 +570,6 @@ module nal_parser (
               TOKEN_END: begin
                 nal_mode   <= NAL_OUTSIDE;
                 head_phase <= 2'd0;
-              end
-
-              TOKEN_LOAD: begin
-                if (load_count != 12'(LOAD_BYTES)) begin
-                  load_word  <= {load_word[55:0], current_byte};
-                  load_count <= load_count + 1'b1;
-                  if (load_count[2:0] == 3'd7) begin
-                    load_pending <= 1'b1;
-                  end
-                end
               end
 
               default: begin

@@ -1,8 +1,12 @@
 // Syntax reader for sequence and picture parameter sets and slice headers. It
 // takes one RBSP byte at a time and reads one bit a cycle into the field named
-// by its state (fixed length, ue or se Exp-Golomb), acting on the value in the
-// next cycle. A slice header ends in a decision: transrate with the slice
+// by its state (fixed length, ue or se Exp-Golomb). The value of a finished
+// field and its sums are registered first, and the state acts on them in the
+// cycle after. A slice header ends in a decision: transrate with the slice
 // parameter word, or pass through (with parse_error when the syntax is broken).
+// The requests of the parser (start, byte, NAL end) are registered on entry, so
+// no request follows in the next cycle. byte_ready and finished are flops that
+// rise one cycle after the state that raises them.
 module nal_parser_syntax (
   input  logic        clk,
   input  logic        rst_n,
@@ -52,6 +56,18 @@ module nal_parser_syntax (
   state_t      state;
   state_t      next_state;
 
+  // requests of the parser, registered
+  logic        start_held;
+  logic [4:0]  nal_type_held;
+  logic        reference_held;
+  logic [1:0]  program_held;
+  logic        byte_held;
+  logic [7:0]  byte_data_held;
+  logic        nal_end_held;
+  logic        final_state;
+  logic        ready_now;
+  logic        ready_late;
+
   // bit reader
   logic [7:0]  bits;
   logic [3:0]  bits_left;
@@ -59,6 +75,9 @@ module nal_parser_syntax (
   logic        field_done;
   logic [1:0]  field_kind;
   logic [4:0]  field_length;
+  logic [1:0]  state_kind;
+  logic [4:0]  state_length;
+  state_t      state_previous;
   logic [16:0] accumulator;
   logic        big;
   logic [5:0]  leading_zeros;
@@ -72,6 +91,14 @@ module nal_parser_syntax (
   logic        value_big;
   logic signed [17:0] value_signed;
   logic        long_code;
+
+  // finished field, registered
+  logic        field_complete;
+  logic [16:0] field_value;
+  logic        field_big;
+  logic signed [17:0] field_signed;
+  logic [8:0]  scale_sum;
+  logic signed [18:0] qp_total;
 
   // NAL context
   logic [1:0]  nal_program;
@@ -160,52 +187,67 @@ module nal_parser_syntax (
     .lookup_sps      (lookup_sps)
   );
 
-  // field of each state
+  // Field of each state, registered. A new state reads no bit until its field shows here.
   always_comb begin
-    field_kind   = KIND_UE;
-    field_length = 5'd1;
+    state_kind   = KIND_UE;
+    state_length = 5'd1;
     case (state)
       SPS_PROFILE, SPS_CONSTRAINT, SPS_LEVEL: begin
-        field_kind   = KIND_U;
-        field_length = 5'd8;
+        state_kind   = KIND_U;
+        state_length = 5'd8;
       end
       SPS_SEPARATE, SPS_BYPASS, SPS_MATRIX, SPS_LIST_FLAG, SPS_POC_ZERO,
       SPS_GAPS, SPS_FRAME_MBS, PPS_ENTROPY, PPS_BOTTOM, PPS_WEIGHTED,
       PPS_DEBLOCK, PPS_CONSTRAINED, PPS_REDUNDANT, PPS_T8X8, SH_OVERRIDE,
       SH_RPLM_FLAG, SH_LUMA_FLAG, SH_CHROMA_FLAG, SH_NO_OUTPUT, SH_LONG_TERM,
       SH_ADAPTIVE: begin
-        field_kind   = KIND_U;
-        field_length = 5'd1;
+        state_kind   = KIND_U;
+        state_length = 5'd1;
       end
       PPS_BIPRED: begin
-        field_kind   = KIND_U;
-        field_length = 5'd2;
+        state_kind   = KIND_U;
+        state_length = 5'd2;
       end
       SH_FRAME_NUM: begin
-        field_kind   = KIND_U;
-        field_length = active_sps[6:2];
+        state_kind   = KIND_U;
+        state_length = active_sps[6:2];
       end
       SH_POC_LSB: begin
-        field_kind   = KIND_U;
-        field_length = active_sps[13:9];
+        state_kind   = KIND_U;
+        state_length = active_sps[13:9];
       end
       SPS_DELTA_SCALE, SPS_OFFSET_NONREF, SPS_OFFSET_FIELD, SPS_OFFSET_REF,
       PPS_QP, PPS_QS, PPS_CHROMA_OFFSET, SH_POC_BOTTOM, SH_POC_DELTA0,
       SH_POC_DELTA1, SH_LUMA_WEIGHT, SH_LUMA_OFFSET, SH_CHROMA_VALUE,
       SH_QP_DELTA, SH_ALPHA, SH_BETA: begin
-        field_kind = KIND_SE;
+        state_kind = KIND_SE;
       end
       default: begin
-        field_kind = KIND_UE;
+        state_kind = KIND_UE;
       end
     endcase
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_kind     <= KIND_UE;
+      field_length   <= 5'd1;
+      state_previous <= IDLE;
+    end else begin
+      field_kind     <= state_kind;
+      field_length   <= state_length;
+      state_previous <= state;
+    end
+  end
+
   assign bit_in     = bits[7];
-  assign reading    = field_active & ~field_done & ~long_code & (bits_left != 4'd0);
+  assign reading    = field_active & ~field_done & ~field_complete & ~long_code & (bits_left != 4'd0) &
+                      (state == state_previous);
   assign tail_state = (state == PPS_TAIL);
-  assign byte_ready = (bits_left == 4'd0) & ((field_active & ~field_done) | tail_state);
-  assign finished   = (state == DONE) | (state == ABORT) | (state == FAIL);
+  assign ready_now  = (bits_left == 4'd0) & ((field_active & ~field_done & ~field_complete) | tail_state) &
+                      ~start_held & ~byte_held & ~nal_end_held;
+  assign byte_ready = ready_late;
+  assign finished   = final_state;
 
   // value of the finished field
   assign value        = (field_kind == KIND_UE) ? accumulator - 1'b1 : accumulator;
@@ -214,6 +256,66 @@ module nal_parser_syntax (
                                          $signed({2'b00, accumulator[16:1]});
   assign next_scale   = {1'b0, last_scale} + value_signed[8:0];
   assign qp_sum       = $signed({13'd0, active_pps[15:10]}) + value_signed;
+
+  // parser requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held     <= 1'b0;
+      nal_type_held  <= 5'd0;
+      reference_held <= 1'b0;
+      program_held   <= 2'd0;
+      byte_held      <= 1'b0;
+      byte_data_held <= 8'h00;
+      nal_end_held   <= 1'b0;
+    end else begin
+      start_held   <= start;
+      byte_held    <= byte_valid & byte_ready;
+      nal_end_held <= nal_end;
+      if (start) begin
+        nal_type_held  <= nal_type;
+        reference_held <= (nal_ref_idc != 2'd0);
+        program_held   <= program_index;
+      end
+      if (byte_valid & byte_ready) begin
+        byte_data_held <= byte_data;
+      end
+    end
+  end
+
+  // End of the NAL unit's syntax and room for a byte, both flops for the parser's routing, and
+  // both cleared by a request in the cycle it is made. ready_now falls on its own only when a code
+  // runs too long, and a byte taken in the cycle after that only goes on with a unit that then
+  // passes through.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_state <= 1'b0;
+      ready_late  <= 1'b0;
+    end else begin
+      final_state <= ((state == DONE) | (state == ABORT) | (state == FAIL)) & ~start_held & ~start;
+      ready_late  <= ready_now & ~start & ~(byte_valid & byte_ready) & ~nal_end;
+    end
+  end
+
+  // finished field and its sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_complete <= 1'b0;
+      field_value    <= '0;
+      field_big      <= 1'b0;
+      field_signed   <= '0;
+      scale_sum      <= '0;
+      qp_total       <= '0;
+    end else begin
+      field_complete <= field_done;
+      if (field_done) begin
+        field_value  <= value;
+        field_big    <= value_big;
+        field_signed <= value_signed;
+        scale_sum    <= next_scale;
+        qp_total     <= qp_sum;
+      end
+    end
+  end
 
   // bit reader
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,11 +335,11 @@ module nal_parser_syntax (
       field_done <= 1'b0;
       long_code  <= 1'b0;
 
-      if (start) begin
+      if (start_held) begin
         bits_left <= 4'd0;
         tail_one  <= 1'b0;
-      end else if (byte_valid & byte_ready) begin
-        bits      <= byte_data;
+      end else if (byte_held) begin
+        bits      <= byte_data_held;
         bits_left <= 4'd8;
       end else if (tail_state & (bits_left != 4'd0)) begin
         tail_one  <= tail_one | (bits != 8'h00);
@@ -338,11 +440,11 @@ module nal_parser_syntax (
       pps_write   <= 1'b0;
       parse_error <= 1'b0;
 
-      if (start) begin
+      if (start_held) begin
         // new NAL unit
-        nal_program  <= program_index;
-        idr          <= (nal_type == 5'd5);
-        reference    <= (nal_ref_idc != 2'd0);
+        nal_program  <= program_held;
+        idr          <= (nal_type_held == 5'd5);
+        reference    <= reference_held;
         sps_slot_ok  <= 1'b0;
         pps_slot_ok  <= 1'b0;
         high_profile <= 1'b0;
@@ -350,12 +452,12 @@ module nal_parser_syntax (
         format_ok    <= 1'b1;
         field_active <= 1'b1;
         transrate    <= 1'b0;
-        case (nal_type)
+        case (nal_type_held)
           5'd7:    state <= SPS_PROFILE;
           5'd8:    state <= PPS_ID;
           default: state <= SH_FIRST_MB;
         endcase
-      end else if (nal_end & ~finished) begin
+      end else if (nal_end_held & ~finished) begin
         // NAL unit over before its syntax
         field_active <= 1'b0;
         state        <= DONE;
@@ -376,28 +478,28 @@ module nal_parser_syntax (
         field_active <= 1'b0;
         parse_error  <= 1'b1;
         state        <= FAIL;
-      end else if (field_done) begin
+      end else if (field_complete) begin
         field_active <= 1'b1;
         state        <= next_state;
         case (state)
           // sequence parameter set
           SPS_PROFILE: begin
-            case (accumulator[7:0])
+            case (field_value[7:0])
               8'd100, 8'd110, 8'd122, 8'd244, 8'd44, 8'd83, 8'd86, 8'd118,
               8'd128, 8'd138, 8'd139, 8'd134, 8'd135: high_profile <= 1'b1;
               default: high_profile <= 1'b0;
             endcase
           end
           SPS_ID: begin
-            sps_slot    <= value[0];
-            sps_slot_ok <= (value < 17'd2) & ~value_big;
+            sps_slot    <= field_value[0];
+            sps_slot_ok <= (field_value < 17'd2) & ~field_big;
           end
           SPS_CHROMA: begin
-            chroma_format <= value[1:0];
-            format_ok     <= format_ok & (value == 17'd1);
+            chroma_format <= field_value[1:0];
+            format_ok     <= format_ok & (field_value == 17'd1);
           end
           SPS_DEPTH_LUMA, SPS_DEPTH_CHROMA: begin
-            format_ok <= format_ok & (value == 17'd0) & ~value_big;
+            format_ok <= format_ok & (field_value == 17'd0) & ~field_big;
           end
           SPS_MATRIX: begin
             list_index <= '0;
@@ -405,69 +507,69 @@ module nal_parser_syntax (
           SPS_LIST_FLAG: begin
             list_position <= '0;
             last_scale    <= 8'd8;
-            if (!accumulator[0]) begin
+            if (!field_value[0]) begin
               list_index <= list_index + 1'b1;
             end
           end
           SPS_DELTA_SCALE: begin
             list_position <= list_position + 1'b1;
-            if (next_scale[7:0] != 8'd0) begin
-              last_scale <= next_scale[7:0];
+            if (scale_sum[7:0] != 8'd0) begin
+              last_scale <= scale_sum[7:0];
             end
             if (next_state != SPS_DELTA_SCALE) begin
               list_index <= list_index + 1'b1;
             end
           end
           SPS_LOG2_FRAME: begin
-            log2_frame <= value[4:0] + 5'd4;
+            log2_frame <= field_value[4:0] + 5'd4;
           end
           SPS_POC_TYPE: begin
-            poc_type <= value[1:0];
+            poc_type <= field_value[1:0];
             poc_zero <= 1'b0;
           end
           SPS_LOG2_POC: begin
-            log2_poc <= value[4:0] + 5'd4;
+            log2_poc <= field_value[4:0] + 5'd4;
           end
           SPS_POC_ZERO: begin
-            poc_zero <= accumulator[0];
+            poc_zero <= field_value[0];
           end
           SPS_CYCLE: begin
-            loop_count <= value[7:0];
+            loop_count <= field_value[7:0];
           end
           SPS_OFFSET_REF: begin
             loop_count <= loop_count - 1'b1;
           end
           SPS_WIDTH: begin
-            width   <= value[6:0] + 1'b1;
-            size_ok <= (value < 17'd120) & ~value_big;
+            width   <= field_value[6:0] + 1'b1;
+            size_ok <= (field_value < 17'd120) & ~field_big;
           end
           SPS_HEIGHT: begin
-            height  <= value[6:0] + 1'b1;
-            size_ok <= size_ok & (value < 17'd68) & ~value_big;
+            height  <= field_value[6:0] + 1'b1;
+            size_ok <= size_ok & (field_value < 17'd68) & ~field_big;
           end
           SPS_FRAME_MBS: begin
-            format_ok    <= format_ok & accumulator[0];
+            format_ok    <= format_ok & field_value[0];
             field_active <= 1'b0;
           end
 
           // picture parameter set
           PPS_ID: begin
-            pps_slot    <= value[1:0];
-            pps_slot_ok <= (value < 17'd4) & ~value_big;
+            pps_slot    <= field_value[1:0];
+            pps_slot_ok <= (field_value < 17'd4) & ~field_big;
           end
           PPS_SPS_ID: begin
-            pps_sps    <= value[0];
-            pps_sps_ok <= (value < 17'd2) & ~value_big;
+            pps_sps    <= field_value[0];
+            pps_sps_ok <= (field_value < 17'd2) & ~field_big;
           end
           PPS_ENTROPY: begin
-            entropy <= accumulator[0];
+            entropy <= field_value[0];
           end
           PPS_BOTTOM: begin
-            bottom <= accumulator[0];
+            bottom <= field_value[0];
           end
           PPS_GROUPS: begin
-            groups_ok <= (value == 17'd0) & ~value_big;
-            if (value != 17'd0 || value_big) begin
+            groups_ok <= (field_value == 17'd0) & ~field_big;
+            if (field_value != 17'd0 || field_big) begin
               // later fields depend on the slice group map, which we never need
               field_active <= 1'b0;
               pps_write    <= pps_slot_ok;
@@ -475,46 +577,46 @@ module nal_parser_syntax (
             end
           end
           PPS_REF_L0: begin
-            ref_default <= value[4:0];
+            ref_default <= field_value[4:0];
           end
           PPS_WEIGHTED: begin
-            weighted <= accumulator[0];
+            weighted <= field_value[0];
           end
           PPS_QP: begin
-            init_qp    <= 6'(26 + value_signed);
-            init_qp_ok <= (value_signed >= -18'sd26) & (value_signed <= 18'sd25) & ~value_big;
+            init_qp    <= 6'(26 + field_signed);
+            init_qp_ok <= (field_signed >= -18'sd26) & (field_signed <= 18'sd25) & ~field_big;
           end
           PPS_DEBLOCK: begin
-            deblock <= accumulator[0];
+            deblock <= field_value[0];
           end
           PPS_REDUNDANT: begin
-            redundant <= accumulator[0];
+            redundant <= field_value[0];
           end
           PPS_T8X8: begin
-            t8x8_candidate <= accumulator[0];
+            t8x8_candidate <= field_value[0];
             field_active   <= 1'b0;
           end
 
           // slice header
           SH_FIRST_MB: begin
-            first_mb <= value[12:0];
+            first_mb <= field_value[12:0];
           end
           SH_PPS_ID: begin
-            pps_slot     <= value[1:0];
+            pps_slot     <= field_value[1:0];
             field_active <= 1'b0;
           end
           SH_OVERRIDE: begin
             num_ref <= active_pps[8:4];
           end
           SH_NUM_REF: begin
-            num_ref <= value[4:0];
+            num_ref <= field_value[4:0];
           end
           SH_CHROMA_DENOM: begin
             ref_index <= '0;
           end
           SH_CHROMA_FLAG: begin
             chroma_count <= '0;
-            if (!accumulator[0]) begin
+            if (!field_value[0]) begin
               ref_index <= ref_index + 1'b1;
             end
           end
@@ -525,13 +627,13 @@ module nal_parser_syntax (
             end
           end
           SH_MMCO: begin
-            mmco <= value[2:0];
+            mmco <= field_value[2:0];
           end
           SH_CABAC_IDC: begin
-            init_idc <= value[1:0];
+            init_idc <= field_value[1:0];
           end
           SH_QP_DELTA: begin
-            slice_qp <= qp_sum[5:0];
+            slice_qp <= qp_total[5:0];
           end
           default: begin
           end
@@ -595,13 +697,13 @@ module nal_parser_syntax (
       SPS_CONSTRAINT:    next_state = SPS_LEVEL;
       SPS_LEVEL:         next_state = SPS_ID;
       SPS_ID: begin
-        if (value_big || value > 17'd31)  next_state = FAIL;
+        if (field_big || field_value > 17'd31)  next_state = FAIL;
         else if (high_profile)            next_state = SPS_CHROMA;
         else                              next_state = SPS_LOG2_FRAME;
       end
       SPS_CHROMA: begin
-        if (value_big || value > 17'd3)   next_state = FAIL;
-        else if (value == 17'd3)          next_state = SPS_SEPARATE;
+        if (field_big || field_value > 17'd3)   next_state = FAIL;
+        else if (field_value == 17'd3)          next_state = SPS_SEPARATE;
         else                              next_state = SPS_DEPTH_LUMA;
       end
       SPS_SEPARATE:      next_state = SPS_DEPTH_LUMA;
@@ -609,41 +711,41 @@ module nal_parser_syntax (
       SPS_DEPTH_CHROMA:  next_state = SPS_BYPASS;
       SPS_BYPASS:        next_state = SPS_MATRIX;
       SPS_MATRIX: begin
-        if (accumulator[0]) next_state = SPS_LIST_FLAG;
+        if (field_value[0]) next_state = SPS_LIST_FLAG;
         else next_state = SPS_LOG2_FRAME;
       end
       SPS_LIST_FLAG: begin
-        if (accumulator[0])                                             next_state = SPS_DELTA_SCALE;
+        if (field_value[0])                                             next_state = SPS_DELTA_SCALE;
         else if (list_index + 1'b1 == ((chroma_format == 2'd3) ? 4'd12 : 4'd8)) next_state = SPS_LOG2_FRAME;
         else                                                            next_state = SPS_LIST_FLAG;
       end
       SPS_DELTA_SCALE: begin
-        if (value_big)                                                  next_state = FAIL;
-        else if (next_scale[7:0] != 8'd0 &&
+        if (field_big)                                                  next_state = FAIL;
+        else if (scale_sum[7:0] != 8'd0 &&
                  list_position + 1'b1 != ((list_index < 4'd6) ? 7'd16 : 7'd64)) next_state = SPS_DELTA_SCALE;
         else if (list_index + 1'b1 == ((chroma_format == 2'd3) ? 4'd12 : 4'd8)) next_state = SPS_LOG2_FRAME;
         else                                                            next_state = SPS_LIST_FLAG;
       end
       SPS_LOG2_FRAME: begin
-        if (value_big || value > 17'd12) next_state = FAIL;
+        if (field_big || field_value > 17'd12) next_state = FAIL;
         else next_state = SPS_POC_TYPE;
       end
       SPS_POC_TYPE: begin
-        if (value == 17'd0)               next_state = SPS_LOG2_POC;
-        else if (value == 17'd1)          next_state = SPS_POC_ZERO;
-        else if (value == 17'd2)          next_state = SPS_MAX_REF;
+        if (field_value == 17'd0)               next_state = SPS_LOG2_POC;
+        else if (field_value == 17'd1)          next_state = SPS_POC_ZERO;
+        else if (field_value == 17'd2)          next_state = SPS_MAX_REF;
         else                              next_state = FAIL;
       end
       SPS_LOG2_POC: begin
-        if (value_big || value > 17'd12) next_state = FAIL;
+        if (field_big || field_value > 17'd12) next_state = FAIL;
         else next_state = SPS_MAX_REF;
       end
       SPS_POC_ZERO:      next_state = SPS_OFFSET_NONREF;
       SPS_OFFSET_NONREF: next_state = SPS_OFFSET_FIELD;
       SPS_OFFSET_FIELD:  next_state = SPS_CYCLE;
       SPS_CYCLE: begin
-        if (value_big || value > 17'd255) next_state = FAIL;
-        else if (value == 17'd0)          next_state = SPS_MAX_REF;
+        if (field_big || field_value > 17'd255) next_state = FAIL;
+        else if (field_value == 17'd0)          next_state = SPS_MAX_REF;
         else                              next_state = SPS_OFFSET_REF;
       end
       SPS_OFFSET_REF: begin
@@ -658,27 +760,27 @@ module nal_parser_syntax (
 
       PPS_ID: begin
 
-        if (value_big || value > 17'd255) next_state = FAIL;
+        if (field_big || field_value > 17'd255) next_state = FAIL;
 
         else next_state = PPS_SPS_ID;
 
       end
       PPS_SPS_ID: begin
-        if (value_big || value > 17'd31) next_state = FAIL;
+        if (field_big || field_value > 17'd31) next_state = FAIL;
         else next_state = PPS_ENTROPY;
       end
       PPS_ENTROPY:       next_state = PPS_BOTTOM;
       PPS_BOTTOM:        next_state = PPS_GROUPS;
       PPS_GROUPS: begin
-        if (value == 17'd0 && !value_big) next_state = PPS_REF_L0;
+        if (field_value == 17'd0 && !field_big) next_state = PPS_REF_L0;
         else next_state = DONE;
       end
       PPS_REF_L0: begin
-        if (value_big || value > 17'd31) next_state = FAIL;
+        if (field_big || field_value > 17'd31) next_state = FAIL;
         else next_state = PPS_REF_L1;
       end
       PPS_REF_L1: begin
-        if (value_big || value > 17'd31) next_state = FAIL;
+        if (field_big || field_value > 17'd31) next_state = FAIL;
         else next_state = PPS_WEIGHTED;
       end
       PPS_WEIGHTED:      next_state = PPS_BIPRED;
@@ -693,19 +795,19 @@ module nal_parser_syntax (
 
       SH_FIRST_MB: begin
 
-        if (value_big) next_state = FAIL;
+        if (field_big) next_state = FAIL;
 
         else next_state = SH_TYPE;
 
       end
       SH_TYPE: begin
-        if (value_big || value > 17'd9)       next_state = FAIL;
-        else if (value == 17'd0 || value == 17'd5) next_state = SH_PPS_ID;
+        if (field_big || field_value > 17'd9)       next_state = FAIL;
+        else if (field_value == 17'd0 || field_value == 17'd5) next_state = SH_PPS_ID;
         else                                  next_state = ABORT;
       end
       SH_PPS_ID: begin
-        if (value_big || value > 17'd255)     next_state = FAIL;
-        else if (value > 17'd3)               next_state = ABORT;
+        if (field_big || field_value > 17'd255)     next_state = FAIL;
+        else if (field_value > 17'd3)               next_state = ABORT;
         else                                  next_state = SH_LOOKUP_PPS;
       end
       SH_FRAME_NUM: begin
@@ -737,23 +839,23 @@ module nal_parser_syntax (
       end
       SH_REDUNDANT:      next_state = SH_OVERRIDE;
       SH_OVERRIDE: begin
-        if (accumulator[0]) next_state = SH_NUM_REF;
+        if (field_value[0]) next_state = SH_NUM_REF;
         else next_state = SH_RPLM_FLAG;
       end
       SH_NUM_REF: begin
-        if (value_big || value > 17'd31) next_state = FAIL;
+        if (field_big || field_value > 17'd31) next_state = FAIL;
         else next_state = SH_RPLM_FLAG;
       end
       SH_RPLM_FLAG: begin
-        if (accumulator[0])                           next_state = SH_RPLM_IDC;
+        if (field_value[0])                           next_state = SH_RPLM_IDC;
         else if (active_pps[9])                       next_state = SH_LUMA_DENOM;
         else if (reference && idr)                    next_state = SH_NO_OUTPUT;
         else if (reference)                           next_state = SH_ADAPTIVE;
         else                                          next_state = SH_CABAC_IDC;
       end
       SH_RPLM_IDC: begin
-        if (value_big || value > 17'd3)               next_state = FAIL;
-        else if (value != 17'd3)                      next_state = SH_RPLM_VALUE;
+        if (field_big || field_value > 17'd3)               next_state = FAIL;
+        else if (field_value != 17'd3)                      next_state = SH_RPLM_VALUE;
         else if (active_pps[9])                       next_state = SH_LUMA_DENOM;
         else if (reference && idr)                    next_state = SH_NO_OUTPUT;
         else if (reference)                           next_state = SH_ADAPTIVE;
@@ -763,13 +865,13 @@ module nal_parser_syntax (
       SH_LUMA_DENOM:     next_state = SH_CHROMA_DENOM;
       SH_CHROMA_DENOM:   next_state = SH_LUMA_FLAG;
       SH_LUMA_FLAG: begin
-        if (accumulator[0]) next_state = SH_LUMA_WEIGHT;
+        if (field_value[0]) next_state = SH_LUMA_WEIGHT;
         else next_state = SH_CHROMA_FLAG;
       end
       SH_LUMA_WEIGHT:    next_state = SH_LUMA_OFFSET;
       SH_LUMA_OFFSET:    next_state = SH_CHROMA_FLAG;
       SH_CHROMA_FLAG, SH_CHROMA_VALUE: begin
-        if (state == SH_CHROMA_FLAG && accumulator[0])  next_state = SH_CHROMA_VALUE;
+        if (state == SH_CHROMA_FLAG && field_value[0])  next_state = SH_CHROMA_VALUE;
         else if (state == SH_CHROMA_VALUE && chroma_count != 2'd3) next_state = SH_CHROMA_VALUE;
         else if (ref_index != num_ref)                next_state = SH_LUMA_FLAG;
         else if (reference && idr)                    next_state = SH_NO_OUTPUT;
@@ -779,13 +881,13 @@ module nal_parser_syntax (
       SH_NO_OUTPUT:      next_state = SH_LONG_TERM;
       SH_LONG_TERM:      next_state = SH_CABAC_IDC;
       SH_ADAPTIVE: begin
-        if (accumulator[0]) next_state = SH_MMCO;
+        if (field_value[0]) next_state = SH_MMCO;
         else next_state = SH_CABAC_IDC;
       end
       SH_MMCO: begin
-        if (value_big || value > 17'd6)               next_state = FAIL;
-        else if (value == 17'd0)                      next_state = SH_CABAC_IDC;
-        else if (value == 17'd5)                      next_state = SH_MMCO;
+        if (field_big || field_value > 17'd6)               next_state = FAIL;
+        else if (field_value == 17'd0)                      next_state = SH_CABAC_IDC;
+        else if (field_value == 17'd5)                      next_state = SH_MMCO;
         else                                          next_state = SH_MMCO_FIRST;
       end
       SH_MMCO_FIRST: begin
@@ -794,17 +896,17 @@ module nal_parser_syntax (
       end
       SH_MMCO_SECOND:    next_state = SH_MMCO;
       SH_CABAC_IDC: begin
-        if (value_big || value > 17'd2) next_state = FAIL;
+        if (field_big || field_value > 17'd2) next_state = FAIL;
         else next_state = SH_QP_DELTA;
       end
       SH_QP_DELTA: begin
-        if (value_big || qp_sum < 0 || qp_sum > 19'sd51) next_state = FAIL;
+        if (field_big || qp_total < 0 || qp_total > 19'sd51) next_state = FAIL;
         else if (active_pps[16])                      next_state = SH_DEBLOCK_IDC;
         else                                          next_state = SH_ALIGN;
       end
       SH_DEBLOCK_IDC: begin
-        if (value_big || value > 17'd2)               next_state = FAIL;
-        else if (value == 17'd1)                      next_state = SH_ALIGN;
+        if (field_big || field_value > 17'd2)               next_state = FAIL;
+        else if (field_value == 17'd1)                      next_state = SH_ALIGN;
         else                                          next_state = SH_ALPHA;
       end
       SH_ALPHA:          next_state = SH_BETA;

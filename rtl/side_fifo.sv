@@ -1,6 +1,9 @@
 // Side queue from the parser to the output sequencer, one clock domain.
-// Every entry has its own clock gate, so a push clocks only the entry it
-// writes. The head item is shown in a register (valid/data), taken with pop.
+// A push is registered on entry and written into its entry in the next cycle,
+// so that no logic of the parser reaches the pointers, and full counts the
+// registered push. Every entry has its own clock gate, so a write clocks only
+// the entry it fills. The head item is shown in a register (valid/data), taken
+// with pop.
 module side_fifo #(
   parameter int WIDTH = 11,
   parameter int DEPTH = 32
@@ -25,10 +28,22 @@ module side_fifo #(
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   count;
   logic                  write_accept;
+  logic [WIDTH-1:0]      write_data;
   logic                  read_load;
 
-  assign full         = count[INDEX_BITS];
-  assign write_accept = push & ~full;
+  assign full = count[INDEX_BITS] | (write_accept & (count == (INDEX_BITS+1)'(DEPTH - 1)));
+
+  // push register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_accept <= 1'b0;
+      write_data   <= '0;
+    end else begin
+      write_accept <= push & ~full;
+      write_data   <= push_data;
+    end
+  end
+
   assign read_load    = (count != '0) & (~valid | pop);
 
   // storage, one gated clock per entry
@@ -45,7 +60,7 @@ module side_fifo #(
     logic [WIDTH-1:0] stored;
 
     always_ff @(posedge entry_clk) begin
-      stored <= push_data;
+      stored <= write_data;
     end
 
     assign entry[i] = stored;

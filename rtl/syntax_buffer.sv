@@ -2,8 +2,11 @@
 //
 // The decoder appends to an open record, may patch words of it, and then commits or discards it.
 // The encoder reads committed words only, and free space counts the open record's words as used.
-// Writes reach the macro one cycle after they are accepted, so a commit shows in read_count one
-// cycle later too. The encoder then never reads a word in the cycle that it is written.
+// Every request of the writer is registered on entry and acts on the pointers one cycle later, so
+// no logic of the decoder reaches them. The accepted append still in that register is not yet in
+// append_pointer, so full is raised one word early. Writes reach the macro one cycle after they
+// act, and a commit shows in read_count one cycle after it acts too, so the encoder never reads a
+// word in the cycle that it is written.
 module syntax_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +42,14 @@ module syntax_buffer (
   input  logic [31:0] syn1_read_data
 );
 
+  // writer requests, registered
+  logic        append_held;
+  logic        patch_held;
+  logic [9:0]  patch_offset_held;
+  logic [31:0] data_held;
+  logic        commit_held;
+  logic        discard_held;
+
   // pointers carry one wrap bit above the 1,024-word address
   logic [10:0] append_pointer;
   logic [10:0] commit_pointer;
@@ -49,14 +60,34 @@ module syntax_buffer (
   logic [9:0]  write_address;
   logic [31:0] write_data;
   logic [10:0] append_next;
+  logic [10:0] used;
   logic        pop;
   logic [1:0]  pop_delay;
   logic [1:0]  macro_delay;
 
-  assign full = (append_pointer[9:0] == read_pointer[9:0]) && (append_pointer[10] != read_pointer[10]);
+  assign used = append_pointer - read_pointer;
+  assign full = used[10] || (used[9:0] == 10'h3FF);
   assign append_ready = !patch_valid && !full;
-  assign append = append_valid && append_ready;
+  assign append = append_held;
   assign append_next = append ? append_pointer + 11'd1 : append_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_held <= 1'b0;
+      patch_held <= 1'b0;
+      patch_offset_held <= 10'd0;
+      data_held <= 32'd0;
+      commit_held <= 1'b0;
+      discard_held <= 1'b0;
+    end else begin
+      append_held <= append_valid && append_ready;
+      patch_held <= patch_valid;
+      commit_held <= commit;
+      discard_held <= discard;
+      patch_offset_held <= patch_offset;
+      data_held <= patch_valid ? patch_data : append_data;
+    end
+  end
 
   // write port, registered towards the macros
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,13 +96,13 @@ module syntax_buffer (
       write_address <= 10'd0;
       write_data <= 32'd0;
     end else begin
-      write_enable <= patch_valid || append;
-      if (patch_valid) begin
-        write_address <= 10'(commit_pointer[9:0] + patch_offset);
-        write_data <= patch_data;
+      write_enable <= patch_held || append;
+      if (patch_held) begin
+        write_address <= 10'(commit_pointer[9:0] + patch_offset_held);
+        write_data <= data_held;
       end else if (append) begin
         write_address <= append_pointer[9:0];
-        write_data <= append_data;
+        write_data <= data_held;
       end
     end
   end
@@ -87,11 +118,11 @@ module syntax_buffer (
     if (!rst_n) begin
       append_pointer <= 11'd0;
       commit_pointer <= 11'd0;
-    end else if (discard) begin
+    end else if (discard_held) begin
       append_pointer <= commit_pointer;
     end else begin
       append_pointer <= append_next;
-      if (commit) begin
+      if (commit_held) begin
         commit_pointer <= append_next;
       end
     end

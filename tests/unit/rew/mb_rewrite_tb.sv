@@ -434,6 +434,38 @@ module mb_rewrite_tb;
           errors++;
         end
       end
+      // pending is a flop that must equal the OR of the partition valids of its view
+      if (dut.u_orig.pending != (dut.u_orig.request_valid || dut.u_orig.stage_valid || dut.u_orig.result_valid) ||
+          dut.u_rew.pending != (dut.u_rew.request_valid || dut.u_rew.stage_valid || dut.u_rew.result_valid)) begin
+        $display("ERROR %0d: pending differs from the partition valids", cycle);
+        errors++;
+      end
+      // each ready leaves a cycle late and must never offer what the unit cannot take
+      if (dec_ready_for_mb && !(dut.u_orig.ready && !dut.event_slice_start && !dut.event_mb_start &&
+                                (!dut.decision_open || dut.deciding))) begin
+        $display("ERROR %0d: ready_for_mb offered while the original view is busy", cycle);
+        errors++;
+      end
+      if (enc_ready_for_mb && !(dut.u_rew.ready && !dut.notice_slice_start && !dut.notice_mb_start)) begin
+        $display("ERROR %0d: enc_ready_for_mb offered while the rewritten view is busy", cycle);
+        errors++;
+      end
+      // the lone-A flag of each view is worked out ahead from the shape and must match its neighbours
+      if (dut.u_orig.select_fire && dut.u_orig.lone_a != (dut.u_orig.fetch_a[32] && !dut.u_orig.fetch_b[32] &&
+                                                          !dut.u_orig.fetch_c[32] && !dut.u_orig.fetch_d[32])) begin
+        $display("ERROR %0d: original view lone A flag %0d differs from its neighbours", cycle, dut.u_orig.lone_a);
+        errors++;
+      end
+      if (dut.u_rew.select_fire && dut.u_rew.lone_a != (dut.u_rew.fetch_a[32] && !dut.u_rew.fetch_b[32] &&
+                                                        !dut.u_rew.fetch_c[32] && !dut.u_rew.fetch_d[32])) begin
+        $display("ERROR %0d: rewritten view lone A flag %0d differs from its neighbours", cycle, dut.u_rew.lone_a);
+        errors++;
+      end
+      // the views take their neighbour availability from a flop that settles one cycle after the start
+      if ((dut.u_orig.started && dut.u_orig.select_fire) || (dut.u_rew.started && dut.u_rew.select_fire)) begin
+        $display("ERROR %0d: partition selected in the cycle after a macroblock start", cycle);
+        errors++;
+      end
       if (dec_mb_abort) begin
         void'(end_cycles.size());
       end

@@ -67,6 +67,9 @@ module syntax_buffer_tb;
   int          committed_total = 0;
   int          discarded_total = 0;
   int          full_cycles = 0;
+  time         accept_time = 0;
+  time         discard_time = 0;
+  int          discard_words = 0;
   int          read_stall_mode = 0;
   bit          draining = 0;
 
@@ -93,6 +96,7 @@ module syntax_buffer_tb;
         accepted = append_valid && append_ready;
         @(posedge clk);
         if (patch_valid) open_record[patch_offset] = patch_data;
+        if (accepted) accept_time = $time;
         if (accepted) begin
           open_record.push_back(append_data);
           written++;
@@ -103,7 +107,9 @@ module syntax_buffer_tb;
       end
       if ($urandom_range(0, 9) == 0) begin
         discard = 1;
+        discard_words = open_record.size();
         @(posedge clk);
+        discard_time = $time;
         open_record.delete();
         discarded_total++;
       end else begin
@@ -149,25 +155,34 @@ module syntax_buffer_tb;
     end
   end
 
-  // Checks in the middle of each cycle, after the reference has taken the last edge. A commit
-  // shows in read_count one cycle after the edge that takes it.
+  // Checks in the middle of each cycle, after the reference has taken the last edge. A request
+  // acts on the pointers one cycle after the edge that takes it, and a commit shows in read_count
+  // one cycle after that. Free space is judged on the pointers, so an append taken at the last
+  // edge counts only from the next cycle, a discard frees its words one cycle late, and the
+  // buffer reports full from 1,023 words.
   always @(negedge clk) begin
-    while (committing.size() != 0 && committing_time[0] + 10 < $time) begin
+    while (committing.size() != 0 && committing_time[0] + 20 < $time) begin
       committed.push_back(committing.pop_front());
       void'(committing_time.pop_front());
     end
     if (rst_n) begin
       int used;
+      int pointer_used;
       used = open_record.size() + committing.size() + committed.size();
+      pointer_used = used - ((accept_time == $time - 5) ? 1 : 0) + ((discard_time == $time - 5) ? discard_words : 0);
+      if (used > 1024) begin
+        $display("ERROR %0d: %0d words in use", cycle, used);
+        errors++;
+      end
       if (read_count != 11'(committed.size())) begin
         $display("ERROR %0d: read_count %0d, expected %0d", cycle, read_count, committed.size());
         errors++;
       end
-      if (append_ready != (!patch_valid && used < 1024)) begin
+      if (append_ready != (!patch_valid && pointer_used < 1023)) begin
         $display("ERROR %0d: append_ready %0d with %0d words in use", cycle, append_ready, used);
         errors++;
       end
-      if (used == 1024) full_cycles++;
+      if (pointer_used >= 1023) full_cycles++;
       if (read_valid) begin
         if (in_flight.size() == 0) begin
           $display("ERROR %0d: read_valid without a pop", cycle);
