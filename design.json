@@ -13,6 +13,7 @@
     "rtl/cabac_dec_hint.sv",
     "rtl/cabac_dec_output.sv",
     "rtl/cabac_dec_step.sv",
+    "rtl/cabac_dec_window.sv",
     "rtl/ctx_select_init.sv",
     "rtl/ctx_select.sv",
     "rtl/ctx_window.sv",

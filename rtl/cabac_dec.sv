@@ -1,17 +1,18 @@
 // CABAC decoder of progressive P slices, original view.
 // A slice starts with its parameters: the contexts are initialised through ctx_select while the first bytes fill
 // the bit window, then one bin is decoded per cycle. Two syntax steps, one for each value of the bin, prepare the
-// next state and the record entries, the candidate contexts of the next bin are looked up in the window, or in
-// the resident file for the contexts that take a neighbour increment, and the decoded bin selects among them at
-// the clock edge. Records go to the syntax buffer and events to the vector reconstruction through one ordered
-// queue. A damaged slice drops its open macroblock, closes the slice record and discards the rest of its bytes.
+// next state and the record entries. The candidate contexts of the next bin are read at fixed places, in the flop
+// file for the header contexts or in the residual window for the significance, last and level contexts, and the
+// decoded bin selects among them at the clock edge. Records go to the syntax buffer and events to the vector
+// reconstruction through one ordered queue. A damaged slice drops its open macroblock, closes the slice record and
+// discards the rest of its bytes.
 module cabac_dec
   import trx_pkg::*;
   import ctx_select_pkg::*;
   import cabac_dec_pkg::*;
 #(
-  parameter int CTX_WINDOW = 32,
-  localparam int ENTRY_BITS = $clog2(CTX_WINDOW)
+  // The window holds whole residual sets, so its size no longer follows this parameter of trx_core.
+  parameter int CTX_WINDOW = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -110,17 +111,17 @@ module cabac_dec
   syntax_t     syntax;
 
   // bin in flight
-  logic                  cur_valid;
-  logic                  waiting;
-  logic [1:0]            cur_mode;
-  logic [6:0]            cur_state;
-  logic [ENTRY_BITS-1:0] cur_entry;
-  logic [8:0]            cur_ctx;
-  logic [8:0]            miss_ctx;
-  resident_t             miss_resident;
-  logic                  cur_resident;
-  logic [3:0]            cur_group;
-  logic [1:0]            cur_member;
+  logic       cur_valid;
+  logic       waiting;
+  logic [1:0] cur_mode;
+  logic [6:0] cur_state;
+  logic       cur_bank;
+  slot_t      cur_slot;
+  slot_t      miss_slot;
+  resident_t  miss_resident;
+  logic       cur_resident;
+  logic [4:0] cur_group;
+  logic [1:0] cur_member;
 
   // slice stream
   logic take_params;
@@ -227,30 +228,25 @@ module cabac_dec
   logic [3:0] cand_query_kind [2];
   logic [3:0] cand_query_index [2];
   logic [2:0] cand_query_cat [2];
-  logic       cand_known [2];
-  logic [1:0] cand_mode [2];
-  logic [8:0] cand_ctx [2];
-  logic       cand_resident [2];
-  logic [3:0] cand_group [2];
+  target_t    cand_target [2];
   logic [3:0] now_query_kind;
   logic [3:0] now_query_index;
   logic [2:0] now_query_cat;
   logic       now_valid;
   logic [1:0] now_mode;
   logic [8:0] now_ctx;
+  resident_t  now_fixed;
+  logic       now_in_set;
+  slot_t      now_slot;
 
   cabac_dec_candidate u_candidate (
     .syntax             (syntax),
     .transform_8x8_mode (slice_params[PARAM_T8X8_BIT]),
     .multiple_refs      (slice_params[PARAM_NUM_REF_LSB +: 5] != 5'd0),
-    .query_kind  (cand_query_kind),
-    .query_index (cand_query_index),
-    .query_cat   (cand_query_cat),
-    .known       (cand_known),
-    .mode        (cand_mode),
-    .ctx         (cand_ctx),
-    .resident    (cand_resident),
-    .group       (cand_group)
+    .query_kind         (cand_query_kind),
+    .query_index        (cand_query_index),
+    .query_cat          (cand_query_cat),
+    .target             (cand_target)
   );
 
   cabac_dec_context u_context (
@@ -260,7 +256,10 @@ module cabac_dec
     .query_cat   (now_query_cat),
     .bin_valid   (now_valid),
     .bin_mode    (now_mode),
-    .bin_ctx     (now_ctx)
+    .bin_ctx     (now_ctx),
+    .bin_fixed   (now_fixed),
+    .bin_in_set  (now_in_set),
+    .bin_slot    (now_slot)
   );
 
   // neighbour context increments
@@ -336,57 +335,31 @@ module cabac_dec
     .query_inc_1      (query_inc_1)
   );
 
-  // context window, asked for the candidates of the next bin and for the hinted contexts
-  logic                  hint_valid;
-  logic                  hint_ready;
-  logic [8:0]            hint_first;
-  logic [5:0]            hint_count;
-  logic                  hint_done;
-  logic [8:0]            lookup_index_0;
-  logic [8:0]            lookup_index_1;
+  // residual window, filled in the syntax order
+  logic       want_valid [2];
+  logic [2:0] want_cat [2];
+  logic       keep_valid [2];
+  logic [2:0] keep_cat [2];
+  slot_t      lookup_slot [2];
+  logic       lookup_hit [2];
+  logic [6:0] lookup_state [2];
+  logic       lookup_bank [2];
 
-  cabac_dec_hint #(
-    .CTX_WINDOW (CTX_WINDOW)
-  ) u_hint (
+  cabac_dec_hint u_hint (
     .clk                (clk),
     .rst_n              (rst_n),
     .syntax             (syntax),
     .transform_8x8_mode (slice_params[PARAM_T8X8_BIT]),
-    .hint_done          (hint_done),
-    .hint_valid         (hint_valid),
-    .hint_first         (hint_first),
-    .hint_count         (hint_count)
+    .want_valid         (want_valid),
+    .want_cat           (want_cat),
+    .keep_valid         (keep_valid),
+    .keep_cat           (keep_cat)
   );
 
-  always_comb begin
-    lookup_index_0 = 9'h1FF;
-    lookup_index_1 = 9'h1FF;
-    if (waiting) begin
-      if (!miss_resident.valid) begin
-        lookup_index_0 = miss_ctx;
-      end
-    end else if ((phase == PHASE_RUN) && !resolve) begin
-      if (cand_known[0] && (cand_mode[0] == MODE_CONTEXT) && !cand_resident[0]) begin
-        lookup_index_0 = cand_ctx[0];
-      end
-      if (cand_known[1] && (cand_mode[1] == MODE_CONTEXT) && !cand_resident[1]) begin
-        lookup_index_1 = cand_ctx[1];
-      end
-    end
-  end
+  assign lookup_slot[0] = waiting ? miss_slot : cand_target[0].slot;
+  assign lookup_slot[1] = cand_target[1].slot;
 
-  logic                  window_ready;
-  logic                  lookup_hit_0;
-  logic [6:0]            lookup_state_0;
-  logic [ENTRY_BITS-1:0] lookup_entry_0;
-  logic                  lookup_hit_1;
-  logic [6:0]            lookup_state_1;
-  logic [ENTRY_BITS-1:0] lookup_entry_1;
-
-  ctx_window #(
-    .CTX_WINDOW (CTX_WINDOW),
-    .HINT_WORDS (1'b1)
-  ) u_ctx_window (
+  cabac_dec_window u_window (
     .clk               (clk),
     .rst_n             (rst_n),
     .init_start        (take_params),
@@ -394,27 +367,21 @@ module cabac_dec
     .init_write_index  (init_write_index),
     .init_write_state  (init_write_state),
     .init_done         (init_done),
-    .ready             (window_ready),
-    .hint_valid        (hint_valid),
-    .hint_ready        (hint_ready),
-    .hint_first        (hint_first),
-    .hint_count        (hint_count),
-    .release_hints     (1'b0),
-    .hint_done         (hint_done),
-    .lookup_index_0    (lookup_index_0),
-    .lookup_hit_0      (lookup_hit_0),
-    .lookup_state_0    (lookup_state_0),
-    .lookup_entry_0    (lookup_entry_0),
-    .lookup_index_1    (lookup_index_1),
-    .lookup_hit_1      (lookup_hit_1),
-    .lookup_state_1    (lookup_state_1),
-    .lookup_entry_1    (lookup_entry_1),
-    .current_valid     (cur_valid && (cur_mode == MODE_CONTEXT) && !cur_resident),
-    .current_entry     (cur_entry),
+    .init_t8x8         (slice_word[PARAM_T8X8_BIT]),
+    .want_valid        (want_valid),
+    .want_cat          (want_cat),
+    .keep_valid        (keep_valid),
+    .keep_cat          (keep_cat),
+    .busy_valid        (cur_valid && (cur_mode == MODE_CONTEXT) && !cur_resident && (cur_slot.cat != 3'd3)),
+    .busy_bank         (cur_bank),
     .update_valid      (stepping && (cur_mode == MODE_CONTEXT) && !cur_resident),
+    .update_bank       (cur_bank),
+    .update_slot       (cur_slot),
     .update_state      (next_state),
-    .miss_valid        (waiting && !miss_resident.valid),
-    .miss_index        (miss_ctx),
+    .lookup_slot       (lookup_slot),
+    .lookup_hit        (lookup_hit),
+    .lookup_state      (lookup_state),
+    .lookup_bank       (lookup_bank),
     .ctx_write_enable  (ctx_write_enable),
     .ctx_write_address (ctx_write_address),
     .ctx_write_data    (ctx_write_data),
@@ -423,27 +390,27 @@ module cabac_dec
     .ctx_read_data     (ctx_read_data)
   );
 
-  // resident contexts: the increment selects among the members of a group after the file read, so that the
-  // neighbour logic runs beside the lookup instead of ahead of it
+  // Flop file of the header contexts: for a group that takes a neighbour increment, the increment selects the
+  // member after the file read, so that the neighbour logic runs beside the read instead of ahead of it.
   logic [6:0]        resident_file [GROUPS][4];
   logic [GROUPS-1:0] resident_ready;
   resident_t         init_resident;
-  logic [2:0]        cand_inc [2];
+  logic [1:0]        cand_member [2];
   logic              cand_res_hit [2];
   logic [6:0]        cand_res_state [2];
   logic [6:0]        miss_res_state;
-  logic [3:0]        read_group [2];
+  logic [4:0]        read_group [2];
   logic              res_update;
 
-  assign cand_inc[0] = query_inc_0;
-  assign cand_inc[1] = query_inc_1;
+  assign cand_member[0] = cand_target[0].by_inc ? query_inc_0[1:0] : cand_target[0].member;
+  assign cand_member[1] = cand_target[1].by_inc ? query_inc_1[1:0] : cand_target[1].member;
   assign res_update = stepping && (cur_mode == MODE_CONTEXT) && cur_resident;
   assign init_resident = resident_of(init_write_index);
 
   // The state that the present bin writes back is forwarded to a candidate of the same group. Port 0 also
-  // serves a stalled resident context, which needs no forwarding because no bin is in flight then.
-  assign read_group[0] = waiting ? miss_resident.group : cand_group[0];
-  assign read_group[1] = cand_group[1];
+  // serves a stalled context, which needs no forwarding because no bin is in flight then.
+  assign read_group[0] = waiting ? miss_resident.group : cand_target[0].group;
+  assign read_group[1] = cand_target[1].group;
 
   always_comb begin
     miss_res_state = 7'd0;
@@ -455,7 +422,7 @@ module cabac_dec
           members[m] = next_state;
         end
       end
-      cand_res_state[b] = members[cand_inc[b][1:0]];
+      cand_res_state[b] = members[cand_member[b]];
       cand_res_hit[b] = resident_ready[read_group[b]];
       if (b == 0) begin
         miss_res_state = members[miss_resident.member];
@@ -475,16 +442,32 @@ module cabac_dec
       if (take_params) begin
         resident_ready <= '0;
       end else if (init_write_valid && init_resident.valid) begin
-        resident_file[init_resident.group][init_resident.member] <= init_write_state;
-        if (init_write_index == GROUP_LAST[init_resident.group]) begin
-          resident_ready[init_resident.group] <= 1'b1;
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int m = 0; m < 4; m++) begin
+            if ((init_resident.group == 5'(g)) && (init_resident.member == 2'(m))) begin
+              resident_file[g][m] <= init_write_state;
+            end
+          end
+          if ((init_resident.group == 5'(g)) && (init_write_index == GROUP_LAST[g])) begin
+            resident_ready[g] <= 1'b1;
+          end
         end
       end
-      if (res_update) begin
-        resident_file[cur_group][cur_member] <= next_state;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (res_update && (cur_group == 5'(g)) && (cur_member == 2'(m))) begin
+            resident_file[g][m] <= next_state;
+          end
+        end
       end
     end
   end
+
+  // context of the bin in use, for the bin trace of the unit bench
+  logic [8:0] trace_ctx;
+
+  assign trace_ctx = cur_resident ? FIXED_CONTEXT[cur_group][cur_member]
+                     : context_of(SET_BASE[cur_slot.cat] + {3'd0, cur_slot.word}, cur_slot.half);
 
   // record and event queue
   logic    push_0;
@@ -564,38 +547,30 @@ module cabac_dec
 
   // bin stepping
   logic       damage_now;
-  logic       step_known_sel;
-  logic [1:0] step_mode_sel;
-  logic [8:0] step_ctx_sel;
+  target_t    step_target;
   logic       step_hit_sel;
   logic [6:0] step_state_sel;
-  logic [ENTRY_BITS-1:0] step_entry_sel;
+  logic [1:0] step_member_sel;
+  logic       step_bank_sel;
+  logic       same_0;
+  logic       same_1;
+  logic       same_sel;
 
   assign stepping = (phase == PHASE_RUN) && cur_valid && bits_ready && out_space && mb_ready;
-  logic same_0;
-  logic same_1;
-  logic same_sel;
 
-  logic       step_resident_sel;
-  logic [3:0] step_group_sel;
-  logic [1:0] step_member_sel;
-
-  assign same_0 = (cand_ctx[0] == cur_ctx) && !cand_resident[0] && !cur_resident && (cand_mode[0] == MODE_CONTEXT)
-                  && (cur_mode == MODE_CONTEXT);
-  assign same_1 = (cand_ctx[1] == cur_ctx) && !cand_resident[1] && !cur_resident && (cand_mode[1] == MODE_CONTEXT)
-                  && (cur_mode == MODE_CONTEXT);
+  // A residual candidate that names the context in use takes the state that the present bin writes back.
+  assign same_0 = !cand_target[0].fixed && (cand_target[0].slot == cur_slot) && !cur_resident
+                  && (cand_target[0].mode == MODE_CONTEXT) && (cur_mode == MODE_CONTEXT);
+  assign same_1 = !cand_target[1].fixed && (cand_target[1].slot == cur_slot) && !cur_resident
+                  && (cand_target[1].mode == MODE_CONTEXT) && (cur_mode == MODE_CONTEXT);
   assign same_sel = bin ? same_1 : same_0;
-  assign step_known_sel = bin ? cand_known[1] : cand_known[0];
-  assign step_mode_sel = bin ? cand_mode[1] : cand_mode[0];
-  assign step_ctx_sel = bin ? cand_ctx[1] : cand_ctx[0];
-  assign step_resident_sel = bin ? cand_resident[1] : cand_resident[0];
-  assign step_group_sel = bin ? cand_group[1] : cand_group[0];
-  assign step_member_sel = bin ? cand_inc[1][1:0] : cand_inc[0][1:0];
-  assign step_hit_sel = bin ? (cand_resident[1] ? cand_res_hit[1] : lookup_hit_1)
-                        : (cand_resident[0] ? cand_res_hit[0] : lookup_hit_0);
-  assign step_state_sel = bin ? (cand_resident[1] ? cand_res_state[1] : lookup_state_1)
-                          : (cand_resident[0] ? cand_res_state[0] : lookup_state_0);
-  assign step_entry_sel = bin ? lookup_entry_1 : lookup_entry_0;
+  assign step_target = bin ? cand_target[1] : cand_target[0];
+  assign step_hit_sel = bin ? (cand_target[1].fixed ? cand_res_hit[1] : lookup_hit[1])
+                        : (cand_target[0].fixed ? cand_res_hit[0] : lookup_hit[0]);
+  assign step_bank_sel = bin ? lookup_bank[1] : lookup_bank[0];
+  assign step_member_sel = bin ? cand_member[1] : cand_member[0];
+  assign step_state_sel = bin ? (cand_target[1].fixed ? cand_res_state[1] : lookup_state[1])
+                          : (cand_target[0].fixed ? cand_res_state[0] : lookup_state[0]);
 
   // The successor state is picked with gates rather than a multiplexer, which keeps synthesis from sharing
   // arithmetic of the two syntax steps behind the late bin.
@@ -606,51 +581,69 @@ module cabac_dec
                       || ((phase == PHASE_PCM) && overrun && (align || pcm_pop || pcm_start))
                       || (first_start && overrun);
 
-  // queue entries
+  // Queue entries: a step's single entry always comes first, so that the queue can store both entries of the
+  // cycle at fixed places ahead of the bin and only its pointers wait for the bin and the damage checks.
+  logic    step_push [2][2];
+  output_t step_entry [2][2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      step_push[b][0] = step_push_0[b] || step_push_1[b];
+      step_entry[b][0] = step_push_0[b] ? step_entry_0[b] : step_entry_1[b];
+      step_push[b][1] = step_push_0[b] && step_push_1[b];
+      step_entry[b][1] = step_entry_1[b];
+    end
+  end
+
   always_comb begin
     push_0 = 1'b0;
-    entry_0 = '0;
+    entry_0 = bin ? step_entry[1][0] : step_entry[0][0];
     push_1 = 1'b0;
-    entry_1 = '0;
+    entry_1 = bin ? step_entry[1][1] : step_entry[0][1];
     if (take_params) begin
       push_0 = 1'b1;
+      entry_0 = '0;
       entry_0.word_op = WORD_APPEND;
       entry_0.word = {REC_SLICE_LO, slice_word[27:0]};
       entry_0.commit = 1'b1;
       entry_0.event_kind = EVENT_SLICE;
       push_1 = 1'b1;
+      entry_1 = '0;
       entry_1.word_op = WORD_APPEND;
       entry_1.word = {REC_SLICE_HI, slice_word[55:28]};
       entry_1.commit = 1'b1;
-    end else if (first_start && !overrun) begin
-      push_0 = 1'b1;
+    end else if (first_start) begin
+      push_0 = !overrun;
+      entry_0 = '0;
       entry_0.word_op = WORD_APPEND;
       entry_0.word = {REC_MB_HEAD, 15'd0, slice_params[PARAM_FIRST_MB_LSB +: 13]};
       entry_0.event_kind = EVENT_MB_START;
       entry_0.event_data = {19'd0, slice_params[PARAM_FIRST_MB_LSB +: 13]};
     end else if (pcm_pop && (pcm_count[1:0] == 2'd3)) begin
       push_0 = 1'b1;
+      entry_0 = '0;
       entry_0.word_op = WORD_APPEND;
       entry_0.word = {pcm_word, pcm_byte};
-    end else if (pcm_start && !overrun) begin
-      push_0 = 1'b1;
+    end else if (pcm_start) begin
+      push_0 = !overrun;
+      entry_0 = '0;
       entry_0.word_op = WORD_HEAD;
       entry_0.word = pcm_head;
       entry_0.commit = 1'b1;
       entry_0.event_kind = EVENT_DONE;
     end else if (phase == PHASE_DAMAGE) begin
       push_0 = out_space;
+      entry_0 = '0;
       entry_0.discard = 1'b1;
       entry_0.event_kind = damage_open ? EVENT_ABORT : EVENT_NONE;
       push_1 = out_space;
+      entry_1 = '0;
       entry_1.word_op = WORD_APPEND;
       entry_1.word = {REC_SLICE_END, 27'd0, 1'b1};
       entry_1.commit = 1'b1;
     end else if (stepping && !damage_now) begin
-      push_0 = bin ? step_push_0[1] : step_push_0[0];
-      entry_0 = bin ? step_entry_0[1] : step_entry_0[0];
-      push_1 = bin ? step_push_1[1] : step_push_1[0];
-      entry_1 = bin ? step_entry_1[1] : step_entry_1[0];
+      push_0 = bin ? step_push[1][0] : step_push[0][0];
+      push_1 = bin ? step_push[1][1] : step_push[0][1];
     end
   end
 
@@ -665,13 +658,13 @@ module cabac_dec
       waiting <= 1'b0;
       cur_mode <= MODE_CONTEXT;
       cur_state <= 7'd0;
-      cur_entry <= '0;
-      cur_ctx <= 9'd0;
-      miss_ctx <= 9'd0;
+      cur_member <= 2'd0;
+      cur_bank <= 1'b0;
+      cur_slot <= '0;
+      miss_slot <= '0;
       miss_resident <= '0;
       cur_resident <= 1'b0;
-      cur_group <= 4'd0;
-      cur_member <= 2'd0;
+      cur_group <= 5'd0;
       pcm_count <= 9'd0;
       pcm_word <= 24'd0;
       pcm_aligned <= 1'b0;
@@ -729,9 +722,11 @@ module cabac_dec
                 cur_valid <= 1'b1;
               end else begin
                 waiting <= 1'b1;
-                miss_ctx <= now_ctx;
-                miss_resident <= resident_of(now_ctx);
-                miss_resident.member <= query_inc_0[1:0];
+                miss_slot <= now_slot;
+                miss_resident <= now_fixed;
+                if (now_fixed.by_inc) begin
+                  miss_resident.member <= query_inc_0[1:0];
+                end
               end
             end
           end else if (waiting) begin
@@ -744,30 +739,29 @@ module cabac_dec
                 cur_resident <= 1'b1;
                 cur_group <= miss_resident.group;
                 cur_member <= miss_resident.member;
-                cur_ctx <= GROUP_BASE[miss_resident.group];
               end
-            end else if (lookup_hit_0) begin
+            end else if (lookup_hit[0]) begin
               waiting <= 1'b0;
               cur_valid <= 1'b1;
               cur_mode <= MODE_CONTEXT;
-              cur_state <= lookup_state_0;
-              cur_entry <= lookup_entry_0;
+              cur_state <= lookup_state[0];
+              cur_bank <= lookup_bank[0];
               cur_resident <= 1'b0;
-              cur_ctx <= miss_ctx;
+              cur_slot <= miss_slot;
             end
           end else if (stepping) begin
             syntax <= step_pick;
-            miss_ctx <= step_ctx_sel;
+            miss_slot <= step_target.slot;
             miss_resident <= '0;
             damage_open <= syntax.mb_open;
-            cur_ctx <= step_ctx_sel;
-            cur_mode <= step_mode_sel;
+            cur_slot <= step_target.slot;
+            cur_mode <= step_target.mode;
             cur_valid <= 1'b1;
-            if (!step_known_sel) begin
+            if (!step_target.known) begin
               cur_valid <= 1'b0;
-            end else if (step_mode_sel == MODE_CONTEXT) begin
-              cur_resident <= step_resident_sel;
-              cur_group <= step_group_sel;
+            end else if (step_target.mode == MODE_CONTEXT) begin
+              cur_resident <= step_target.fixed;
+              cur_group <= step_target.group;
               cur_member <= step_member_sel;
               // A resident group that is not initialised yet is asked again through the resolve step, which
               // keeps the late increment away from the stall registers.
@@ -775,8 +769,8 @@ module cabac_dec
                 cur_state <= next_state;
               end else if (step_hit_sel) begin
                 cur_state <= step_state_sel;
-                cur_entry <= step_entry_sel;
-              end else if (!step_resident_sel) begin
+                cur_bank <= step_bank_sel;
+              end else if (!step_target.fixed) begin
                 cur_valid <= 1'b0;
                 waiting <= 1'b1;
               end else begin

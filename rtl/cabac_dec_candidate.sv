@@ -1,6 +1,7 @@
 // Context of the next bin for both values of the bin being decoded.
-// A context of the resident file is given by its group and the first context of the group, and the increment of
-// the query port of the same bin value selects the member.
+// A context of the flop file is given by its group, and for the groups that take a neighbour increment the
+// increment of the query port of the same bin value selects the member. A context of a residual set is given by
+// its category, word and half, which the window reads at a fixed place.
 // Only transitions inside an element, from one coefficient to the next, from a residual block to the next, between
 // the components of a vector difference, through the CBP and from a macroblock to the next are covered, from
 // fields of the registered syntax state alone, so that the window lookup still fits in the cycle. Any other
@@ -16,11 +17,7 @@ module cabac_dec_candidate
   output logic [3:0] query_kind [2],
   output logic [3:0] query_index [2],
   output logic [2:0] query_cat [2],
-  output logic       known [2],
-  output logic [1:0] mode [2],
-  output logic [8:0] ctx [2],
-  output logic       resident [2],
-  output logic [3:0] group [2]
+  output target_t    target [2]
 );
 
   logic [2:0]  cat;
@@ -30,7 +27,6 @@ module cabac_dec_candidate
   logic        last_level;
   logic [2:0]  eq1_after;
   logic [2:0]  gt1_after;
-  logic [8:0]  mvd_base;
   logic [5:0]  coef_next;
 
   assign cat = syntax.cat;
@@ -39,7 +35,6 @@ module cabac_dec_candidate
   assign last_mode = (syntax.intra_count == 4'd15) || (syntax.t8x8 && (syntax.intra_count == 4'd3));
   assign eq1_after = (syntax.value == 17'd1 && syntax.eq1 != 3'd7) ? syntax.eq1 + 3'd1 : syntax.eq1;
   assign gt1_after = (syntax.value != 17'd1 && syntax.gt1 != 3'd7) ? syntax.gt1 + 3'd1 : syntax.gt1;
-  assign mvd_base = syntax.comp_y ? 9'd47 : 9'd40;
   assign coef_next = syntax.coef + 6'd1;
 
   assign last_level = syntax.sig_count == 7'd1;
@@ -71,21 +66,21 @@ module cabac_dec_candidate
   end
 
   // first bin of the next residual block, or the end of the macroblock
-  function automatic void next_block_bin(output logic k, output logic [1:0] m, output logic [8:0] c,
-                                         output logic r, output logic [3:0] g);
-    k = 1'b1;
-    m = MODE_CONTEXT;
-    c = 9'd85 + {4'd0, next_cat, 2'd0};
-    r = 1'b1;
-    g = 4'd9 + {1'b0, next_cat};
-    if (syntax.next_slot == NO_SLOT) begin
-      m = MODE_TERMINATE;
-      r = 1'b0;
-    end else if (next_cat == 3'd5) begin
-      c = 9'd402;
-      r = 1'b0;
+  target_t next_block;
+
+  always_comb begin
+    next_block = plain_target(MODE_TERMINATE);
+    if (syntax.next_slot != NO_SLOT) begin
+      if (next_cat == 3'd5) begin
+        next_block = set_target(3'd5, 6'd0);
+      end else begin
+        next_block = plain_target(MODE_CONTEXT);
+        next_block.fixed = 1'b1;
+        next_block.group = 5'd9 + {2'd0, next_cat};
+        next_block.by_inc = 1'b1;
+      end
     end
-  endfunction
+  end
 
   // neighbour queries, from the state alone
   logic next_block_query;
@@ -189,255 +184,166 @@ module cabac_dec_candidate
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      known[b] = 1'b0;
-      mode[b] = MODE_CONTEXT;
-      ctx[b] = 9'd0;
-      resident[b] = 1'b0;
-      group[b] = 4'd0;
+      target[b] = '0;
       case (syntax.elem)
-        ELEM_SKIP: begin
-          known[b] = 1'b1;
-          if (b == 0) begin
-            ctx[b] = 9'd14;
-          end else begin
-            mode[b] = MODE_TERMINATE;
-          end
-        end
+        ELEM_SKIP: target[b] = (b == 0) ? fixed_target(9'd14) : plain_target(MODE_TERMINATE);
         ELEM_EOS: begin
           if (b == 0) begin
-            known[b] = 1'b1;
-            ctx[b] = 9'd11;
-            resident[b] = 1'b1;
+            target[b] = fixed_target(9'd11);
           end
         end
         ELEM_MB_TYPE: begin
-          known[b] = 1'b1;
           if (syntax.bin_index == 6'd0) begin
-            ctx[b] = (b == 0) ? 9'd15 : 9'd17;
+            target[b] = (b == 0) ? fixed_target(9'd15) : fixed_target(9'd17);
           end else if (syntax.bin_index == 6'd1) begin
-            ctx[b] = (b == 0) ? 9'd16 : 9'd17;
+            target[b] = (b == 0) ? fixed_target(9'd16) : fixed_target(9'd17);
           end else if ((b == 1) && !syntax.value[0]) begin
-            ctx[b] = 9'd21;
+            target[b] = fixed_target(9'd21);
           end else begin
-            ctx[b] = multiple_refs ? 9'd54 : 9'd40;
-            resident[b] = 1'b1;
-            group[b] = multiple_refs ? 4'd3 : 4'd1;
+            target[b] = multiple_refs ? fixed_target(9'd54) : fixed_target(9'd40);
           end
         end
         ELEM_MB_TYPE_I: begin
           case (syntax.bin_index)
             6'd0: begin
-              known[b] = 1'b1;
               if (b == 1) begin
-                mode[b] = MODE_TERMINATE;
-              end else if (transform_8x8_mode) begin
-                ctx[b] = 9'd399;
-                resident[b] = 1'b1;
-                group[b] = 4'd14;
+                target[b] = plain_target(MODE_TERMINATE);
               end else begin
-                ctx[b] = 9'd68;
+                target[b] = transform_8x8_mode ? fixed_target(9'd399) : fixed_target(9'd68);
               end
             end
             6'd1: begin
-              known[b] = b == 0;
-              ctx[b] = 9'd18;
-            end
-            6'd2: begin
-              known[b] = 1'b1;
-              ctx[b] = 9'd19;
-            end
-            6'd3: begin
-              known[b] = 1'b1;
-              ctx[b] = (b == 1) ? 9'd19 : 9'd20;
-            end
-            6'd4: begin
-              known[b] = 1'b1;
-              ctx[b] = 9'd20;
-            end
-            6'd5: begin
-              known[b] = 1'b1;
-              ctx[b] = 9'd20;
-              if (!syntax.value[1]) begin
-                ctx[b] = 9'd64;
-                resident[b] = 1'b1;
-                group[b] = 4'd5;
+              if (b == 0) begin
+                target[b] = fixed_target(9'd18);
               end
             end
-            default: begin
-              known[b] = 1'b1;
-              ctx[b] = 9'd64;
-              resident[b] = 1'b1;
-              group[b] = 4'd5;
-            end
+            6'd2: target[b] = fixed_target(9'd19);
+            6'd3: target[b] = (b == 1) ? fixed_target(9'd19) : fixed_target(9'd20);
+            6'd4: target[b] = fixed_target(9'd20);
+            6'd5: target[b] = syntax.value[1] ? fixed_target(9'd20) : fixed_target(9'd64);
+            default: target[b] = fixed_target(9'd64);
           endcase
         end
         ELEM_SUB: begin
           case (syntax.bin_index)
             6'd0: begin
-              known[b] = (b == 0) || (syntax.part != 2'd3);
-              ctx[b] = (b == 0) ? 9'd22 : 9'd21;
+              if (b == 0) begin
+                target[b] = fixed_target(9'd22);
+              end else if (syntax.part != 2'd3) begin
+                target[b] = fixed_target(9'd21);
+              end
             end
             6'd1: begin
-              known[b] = (b == 1) || (syntax.part != 2'd3);
-              ctx[b] = (b == 1) ? 9'd23 : 9'd21;
+              if (b == 1) begin
+                target[b] = fixed_target(9'd23);
+              end else if (syntax.part != 2'd3) begin
+                target[b] = fixed_target(9'd21);
+              end
             end
             default: begin
-              known[b] = syntax.part != 2'd3;
-              ctx[b] = 9'd21;
+              if (syntax.part != 2'd3) begin
+                target[b] = fixed_target(9'd21);
+              end
             end
           endcase
         end
         ELEM_REF: begin
-          known[b] = b == 1;
-          ctx[b] = (syntax.bin_index == 6'd0) ? 9'd58 : 9'd59;
+          if (b == 1) begin
+            target[b] = (syntax.bin_index == 6'd0) ? fixed_target(9'd58) : fixed_target(9'd59);
+          end
         end
         ELEM_MVD: begin
           if (b == 1) begin
-            known[b] = 1'b1;
             if (syntax.bin_index == 6'd8) begin
-              mode[b] = MODE_BYPASS;
+              target[b] = plain_target(MODE_BYPASS);
             end else if (syntax.bin_index >= 6'd3) begin
-              ctx[b] = mvd_base + 9'd6;
+              target[b] = syntax.comp_y ? fixed_target(9'd53) : fixed_target(9'd46);
+            end else if (syntax.bin_index == 6'd2) begin
+              target[b] = syntax.comp_y ? fixed_target(9'd52) : fixed_target(9'd45);
+            end else if (syntax.bin_index == 6'd1) begin
+              target[b] = syntax.comp_y ? fixed_target(9'd51) : fixed_target(9'd44);
             end else begin
-              ctx[b] = mvd_base + 9'd3 + {3'd0, syntax.bin_index};
+              target[b] = syntax.comp_y ? fixed_target(9'd50) : fixed_target(9'd43);
             end
           end else if (syntax.bin_index != 6'd0) begin
-            known[b] = 1'b1;
-            mode[b] = MODE_BYPASS;
+            target[b] = plain_target(MODE_BYPASS);
           end else if (!syntax.comp_y) begin
-            known[b] = 1'b1;
-            ctx[b] = 9'd47;
-            resident[b] = 1'b1;
-            group[b] = 4'd2;
+            target[b] = fixed_target(9'd47);
           end else if (!more_parts) begin
-            known[b] = 1'b1;
-            ctx[b] = 9'd73;
-            resident[b] = 1'b1;
-            group[b] = 4'd6;
+            target[b] = fixed_target(9'd73);
           end
         end
         ELEM_MVD_SIGN: begin
           if (!syntax.comp_y) begin
-            known[b] = 1'b1;
-            ctx[b] = 9'd47;
-            resident[b] = 1'b1;
-            group[b] = 4'd2;
+            target[b] = fixed_target(9'd47);
           end else if (!more_parts) begin
-            known[b] = 1'b1;
-            ctx[b] = 9'd73;
-            resident[b] = 1'b1;
-            group[b] = 4'd6;
+            target[b] = fixed_target(9'd73);
           end
         end
-        ELEM_T8X8: begin
-          known[b] = 1'b1;
-          if (inxn) begin
-            ctx[b] = 9'd68;
-          end else begin
-            ctx[b] = 9'd60;
-            resident[b] = 1'b1;
-            group[b] = 4'd4;
-          end
-        end
-        ELEM_CBP_LUMA: begin
-          known[b] = 1'b1;
-          resident[b] = 1'b1;
-          if (syntax.bin_index == 6'd3) begin
-            ctx[b] = 9'd77;
-            group[b] = 4'd7;
-          end else begin
-            ctx[b] = 9'd73;
-            group[b] = 4'd6;
-          end
-        end
+        ELEM_T8X8: target[b] = inxn ? fixed_target(9'd68) : fixed_target(9'd60);
+        ELEM_CBP_LUMA: target[b] = (syntax.bin_index == 6'd3) ? fixed_target(9'd77) : fixed_target(9'd73);
         ELEM_CBP_CHROMA: begin
-          known[b] = 1'b1;
-          resident[b] = 1'b1;
           if ((syntax.bin_index == 6'd0) && (b == 1)) begin
-            ctx[b] = 9'd81;
-            group[b] = 4'd8;
+            target[b] = fixed_target(9'd81);
           end else if (t8x8_next) begin
-            ctx[b] = 9'd399;
-            group[b] = 4'd14;
+            target[b] = fixed_target(9'd399);
           end else if ((syntax.bin_index != 6'd0) || (syntax.cbp[3:0] != 4'd0)) begin
-            ctx[b] = 9'd60;
-            group[b] = 4'd4;
+            target[b] = fixed_target(9'd60);
           end else begin
-            mode[b] = MODE_TERMINATE;
-            resident[b] = 1'b0;
+            target[b] = plain_target(MODE_TERMINATE);
           end
         end
-        ELEM_MVD_SUFFIX, ELEM_ABS_SUFFIX: begin
-          known[b] = 1'b1;
-          mode[b] = MODE_BYPASS;
-        end
+        ELEM_MVD_SUFFIX, ELEM_ABS_SUFFIX: target[b] = plain_target(MODE_BYPASS);
         ELEM_PREV_MODE: begin
-          known[b] = 1'b1;
-          ctx[b] = (b == 0) ? 9'd69 : 9'd68;
-          if ((b == 1) && last_mode) begin
-            ctx[b] = 9'd64;
-            resident[b] = 1'b1;
-            group[b] = 4'd5;
+          if (b == 0) begin
+            target[b] = fixed_target(9'd69);
+          end else begin
+            target[b] = last_mode ? fixed_target(9'd64) : fixed_target(9'd68);
           end
         end
         ELEM_REM_MODE: begin
-          known[b] = 1'b1;
-          ctx[b] = (syntax.bin_index == 6'd2) ? 9'd68 : 9'd69;
-          if ((syntax.bin_index == 6'd2) && last_mode) begin
-            ctx[b] = 9'd64;
-            resident[b] = 1'b1;
-            group[b] = 4'd5;
+          if (syntax.bin_index == 6'd2) begin
+            target[b] = last_mode ? fixed_target(9'd64) : fixed_target(9'd68);
+          end else begin
+            target[b] = fixed_target(9'd69);
           end
         end
         ELEM_CHROMA_MODE: begin
-          known[b] = 1'b1;
-          ctx[b] = 9'd67;
           if ((b == 0) || (syntax.bin_index == 6'd2)) begin
-            ctx[b] = i16 ? 9'd60 : 9'd73;
-            resident[b] = 1'b1;
-            group[b] = i16 ? 4'd4 : 4'd6;
+            target[b] = i16 ? fixed_target(9'd60) : fixed_target(9'd73);
+          end else begin
+            target[b] = fixed_target(9'd67);
           end
         end
         ELEM_QP: begin
           if (b == 1) begin
-            known[b] = 1'b1;
-            ctx[b] = (syntax.bin_index == 6'd0) ? 9'd62 : 9'd63;
+            target[b] = (syntax.bin_index == 6'd0) ? fixed_target(9'd62) : fixed_target(9'd63);
           end else begin
-            next_block_bin(known[b], mode[b], ctx[b], resident[b], group[b]);
+            target[b] = next_block;
           end
         end
-        ELEM_CBF: begin
-          if (b == 1) begin
-            known[b] = 1'b1;
-            ctx[b] = sig_ctx(cat, 6'd0);
-          end else begin
-            next_block_bin(known[b], mode[b], ctx[b], resident[b], group[b]);
-          end
-        end
+        ELEM_CBF: target[b] = (b == 1) ? set_target(cat, sig_slot(cat, 6'd0)) : next_block;
         ELEM_SIG, ELEM_LAST: begin
-          known[b] = 1'b1;
           if ((syntax.elem == ELEM_SIG) && (b == 1)) begin
-            ctx[b] = syntax.last_here;
+            target[b] = set_target(cat, syntax.last_here);
           end else if (((syntax.elem == ELEM_LAST) && (b == 1)) || (coef_next == limit)) begin
-            ctx[b] = abs_first_ctx(cat, 3'd0, 3'd0);
+            target[b] = set_target(cat, abs_slot(cat, 4'd1));
           end else begin
-            ctx[b] = syntax.sig_ahead;
+            target[b] = set_target(cat, syntax.sig_ahead);
           end
         end
         ELEM_ABS: begin
-          known[b] = 1'b1;
           if ((b == 0) || (syntax.bin_index == 6'd13)) begin
-            mode[b] = MODE_BYPASS;
+            target[b] = plain_target(MODE_BYPASS);
           end else begin
-            ctx[b] = abs_later_ctx(cat, syntax.gt1);
+            target[b] = set_target(cat, abs_slot(cat, abs_later_offset(cat, syntax.gt1)));
           end
         end
         ELEM_SIGN: begin
           if (last_level) begin
-            next_block_bin(known[b], mode[b], ctx[b], resident[b], group[b]);
+            target[b] = next_block;
           end else begin
-            known[b] = 1'b1;
-            ctx[b] = abs_first_ctx(cat, eq1_after, gt1_after);
+            target[b] = set_target(cat, abs_slot(cat, abs_first_offset(eq1_after, gt1_after)));
           end
         end
         default: ;

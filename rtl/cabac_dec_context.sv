@@ -1,5 +1,6 @@
-// Context of the bin that a syntax state is about to decode. A context of the resident file is given as the first
-// of its group; the increment of query port 0 then selects the member.
+// Context of the bin that a syntax state is about to decode. A context of the flop file is also given by its group
+// and member, or for a group that takes a neighbour increment by the group alone, whose member the increment of
+// query port 0 then selects. A residual context is also given by its place in the set.
 module cabac_dec_context
   import ctx_select_pkg::*;
   import cabac_dec_pkg::*;
@@ -10,7 +11,10 @@ module cabac_dec_context
   output logic [2:0] query_cat,
   output logic       bin_valid,
   output logic [1:0] bin_mode,
-  output logic [8:0] bin_ctx
+  output logic [8:0] bin_ctx,
+  output resident_t  bin_fixed,
+  output logic       bin_in_set,
+  output slot_t      bin_slot
 );
 
   logic [2:0] cat;
@@ -26,37 +30,81 @@ module cabac_dec_context
     bin_valid = 1'b1;
     bin_mode = MODE_CONTEXT;
     bin_ctx = 9'd0;
+    bin_fixed = '0;
+    bin_in_set = 1'b0;
+    bin_slot = {cat, 6'd0};
     case (syntax.elem)
       ELEM_SKIP: begin
         query_kind = QUERY_SKIP;
         bin_ctx = 9'd11;
+        bin_fixed = resident_of(9'd11);
       end
       ELEM_EOS: bin_mode = MODE_TERMINATE;
       ELEM_MB_TYPE: begin
         case (syntax.bin_index)
-          6'd0: bin_ctx = 9'd14;
-          6'd1: bin_ctx = 9'd15;
-          default: bin_ctx = syntax.value[0] ? 9'd17 : 9'd16;
+          6'd0: begin
+            bin_ctx = 9'd14;
+            bin_fixed = resident_of(9'd14);
+          end
+          6'd1: begin
+            bin_ctx = 9'd15;
+            bin_fixed = resident_of(9'd15);
+          end
+          default: begin
+            bin_ctx = syntax.value[0] ? 9'd17 : 9'd16;
+            bin_fixed = syntax.value[0] ? resident_of(9'd17) : resident_of(9'd16);
+          end
         endcase
       end
       ELEM_MB_TYPE_I: begin
         case (syntax.bin_index)
-          6'd0: bin_ctx = 9'd17;
+          6'd0: begin
+            bin_ctx = 9'd17;
+            bin_fixed = resident_of(9'd17);
+          end
           6'd1: bin_mode = MODE_TERMINATE;
-          6'd2: bin_ctx = 9'd18;
-          6'd3: bin_ctx = 9'd19;
-          6'd4: bin_ctx = syntax.value[1] ? 9'd19 : 9'd20;
-          default: bin_ctx = 9'd20;
+          6'd2: begin
+            bin_ctx = 9'd18;
+            bin_fixed = resident_of(9'd18);
+          end
+          6'd3: begin
+            bin_ctx = 9'd19;
+            bin_fixed = resident_of(9'd19);
+          end
+          6'd4: begin
+            bin_ctx = syntax.value[1] ? 9'd19 : 9'd20;
+            bin_fixed = syntax.value[1] ? resident_of(9'd19) : resident_of(9'd20);
+          end
+          default: begin
+            bin_ctx = 9'd20;
+            bin_fixed = resident_of(9'd20);
+          end
         endcase
       end
-      ELEM_SUB: bin_ctx = 9'd21 + {3'd0, syntax.bin_index};
+      ELEM_SUB: begin
+        bin_ctx = 9'd21 + {3'd0, syntax.bin_index};
+        case (syntax.bin_index)
+          6'd0: bin_fixed = resident_of(9'd21);
+          6'd1: bin_fixed = resident_of(9'd22);
+          default: bin_fixed = resident_of(9'd23);
+        endcase
+      end
       ELEM_REF: begin
         query_kind = QUERY_REF;
         query_index = {2'd0, syntax.part};
         case (syntax.bin_index)
-          6'd0: bin_ctx = 9'd54;
-          6'd1: bin_ctx = 9'd58;
-          default: bin_ctx = 9'd59;
+          6'd0: begin
+            bin_ctx = 9'd54;
+            bin_fixed = resident_of(9'd54);
+          end
+          6'd1: begin
+            bin_ctx = 9'd58;
+            bin_fixed = resident_of(9'd58);
+          end
+          default: begin
+            bin_ctx = 9'd59;
+            bin_fixed = resident_of(9'd59);
+          end
         endcase
       end
       ELEM_MVD: begin
@@ -70,46 +118,86 @@ module cabac_dec_context
           default: bin_ctx = 9'd6;
         endcase
         bin_ctx = bin_ctx + (syntax.comp_y ? 9'd47 : 9'd40);
+        case (syntax.bin_index)
+          6'd0: bin_fixed = syntax.comp_y ? resident_of(9'd47) : resident_of(9'd40);
+          6'd1: bin_fixed = syntax.comp_y ? resident_of(9'd50) : resident_of(9'd43);
+          6'd2: bin_fixed = syntax.comp_y ? resident_of(9'd51) : resident_of(9'd44);
+          6'd3: bin_fixed = syntax.comp_y ? resident_of(9'd52) : resident_of(9'd45);
+          default: bin_fixed = syntax.comp_y ? resident_of(9'd53) : resident_of(9'd46);
+        endcase
       end
       ELEM_MVD_SUFFIX, ELEM_MVD_SIGN, ELEM_ABS_SUFFIX, ELEM_SIGN: bin_mode = MODE_BYPASS;
       ELEM_T8X8: begin
         query_kind = QUERY_T8X8;
         bin_ctx = 9'd399;
+        bin_fixed = resident_of(9'd399);
       end
-      ELEM_PREV_MODE: bin_ctx = 9'd68;
-      ELEM_REM_MODE: bin_ctx = 9'd69;
+      ELEM_PREV_MODE: begin
+        bin_ctx = 9'd68;
+        bin_fixed = resident_of(9'd68);
+      end
+      ELEM_REM_MODE: begin
+        bin_ctx = 9'd69;
+        bin_fixed = resident_of(9'd69);
+      end
       ELEM_CHROMA_MODE: begin
         query_kind = QUERY_CHROMA_MODE;
         bin_ctx = (syntax.bin_index == 6'd0) ? 9'd64 : 9'd67;
+        bin_fixed = (syntax.bin_index == 6'd0) ? resident_of(9'd64) : resident_of(9'd67);
       end
       ELEM_CBP_LUMA: begin
         query_kind = QUERY_CBP_LUMA;
         query_index = syntax.bin_index[3:0];
         bin_ctx = 9'd73;
+        bin_fixed = resident_of(9'd73);
       end
       ELEM_CBP_CHROMA: begin
         query_kind = QUERY_CBP_CHROMA;
         query_index = syntax.bin_index[3:0];
         bin_ctx = (syntax.bin_index == 6'd0) ? 9'd77 : 9'd81;
+        bin_fixed = (syntax.bin_index == 6'd0) ? resident_of(9'd77) : resident_of(9'd81);
       end
       ELEM_QP: begin
         query_kind = QUERY_QP;
         case (syntax.bin_index)
-          6'd0: bin_ctx = 9'd60;
-          6'd1: bin_ctx = 9'd62;
-          default: bin_ctx = 9'd63;
+          6'd0: begin
+            bin_ctx = 9'd60;
+            bin_fixed = resident_of(9'd60);
+          end
+          6'd1: begin
+            bin_ctx = 9'd62;
+            bin_fixed = resident_of(9'd62);
+          end
+          default: begin
+            bin_ctx = 9'd63;
+            bin_fixed = resident_of(9'd63);
+          end
         endcase
       end
       ELEM_CBF: begin
         query_kind = QUERY_CBF;
         query_index = (cat == 3'd4) ? {1'b0, block[2:0]} : block[3:0];
         bin_ctx = 9'd85 + {4'd0, cat, 2'd0};
+        bin_fixed.valid = 1'b1;
+        bin_fixed.group = 5'd9 + {2'd0, cat};
+        bin_fixed.by_inc = 1'b1;
       end
-      ELEM_SIG: bin_ctx = sig_ctx(cat, syntax.coef);
-      ELEM_LAST: bin_ctx = last_ctx(cat, syntax.coef);
+      ELEM_SIG: begin
+        bin_ctx = sig_ctx(cat, syntax.coef);
+        bin_in_set = 1'b1;
+        bin_slot = {cat, sig_slot(cat, syntax.coef)};
+      end
+      ELEM_LAST: begin
+        bin_ctx = last_ctx(cat, syntax.coef);
+        bin_in_set = 1'b1;
+        bin_slot = {cat, last_slot(cat, syntax.coef)};
+      end
       ELEM_ABS: begin
         bin_ctx = (syntax.bin_index == 6'd0) ? abs_first_ctx(cat, syntax.eq1, syntax.gt1)
                   : abs_later_ctx(cat, syntax.gt1);
+        bin_in_set = 1'b1;
+        bin_slot = {cat, abs_slot(cat, (syntax.bin_index == 6'd0) ? abs_first_offset(syntax.eq1, syntax.gt1)
+                                       : abs_later_offset(cat, syntax.gt1))};
       end
       default: bin_valid = 1'b0;
     endcase

@@ -1,6 +1,6 @@
 // Record and event queue of the decoder.
 // Record words and the events for the vector reconstruction leave in one ordered queue, two entries a cycle in
-// and one out, so that an event never overtakes the words before it. Returned vectors are patched into their
+// (the second only with the first) and one out, so that an event never overtakes the words before it. Returned vectors are patched into their
 // slots of the open record, ahead of everything else. A commit waits until no vector of the macroblock is
 // outstanding.
 module cabac_dec_output
@@ -167,17 +167,17 @@ module cabac_dec_output
         queue[i] <= '0;
       end
     end else begin
-      if (push_0 && push_1) begin
-        queue[tail] <= entry_0;
-        queue[tail + 2'd1] <= entry_1;
-        tail <= tail + 2'd2;
-      end else if (push_0) begin
-        queue[tail] <= entry_0;
-        tail <= tail + 2'd1;
-      end else if (push_1) begin
-        queue[tail] <= entry_1;
-        tail <= tail + 2'd1;
+      // Both entries are stored while there is space, and push_1 implies push_0, so only the pointers depend on
+      // the pushes.
+      for (int i = 0; i < DEPTH; i++) begin
+        if (space && (tail == 2'(i))) begin
+          queue[i] <= entry_0;
+        end
+        if (space && (tail + 2'd1 == 2'(i))) begin
+          queue[i] <= entry_1;
+        end
       end
+      tail <= tail + {1'b0, push_0} + {1'b0, push_1};
       if (pop) begin
         head <= head + 2'd1;
       end

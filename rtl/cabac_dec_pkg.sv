@@ -230,58 +230,166 @@ package cabac_dec_pkg;
     return abs_base_of(cat) + 9'd5 + ((gt1 > limit) ? {6'd0, limit} : {6'd0, gt1});
   endfunction
 
-  // Contexts whose first bin takes a neighbour increment live in a flop file beside the engine, in groups of
-  // up to four that the increment selects from: 0 skip, 1 and 2 mvd, 3 ref_idx, 4 mb_qp_delta, 5 chroma mode,
-  // 6 to 8 CBP luma and chroma, 9 to 13 coded_block_flag of ctxBlockCat 0 to 4, 14 transform size.
-  localparam int GROUPS = 15;
-  localparam logic [8:0] GROUP_LAST [GROUPS] = '{
-    9'd13, 9'd42, 9'd49, 9'd57, 9'd61, 9'd66, 9'd76, 9'd80, 9'd84, 9'd88, 9'd92, 9'd96, 9'd100, 9'd104, 9'd401
+  // Contexts outside the residual sets live in a flop file beside the engine, in groups of four. The groups of
+  // the contexts that take a neighbour increment come first, and the increment selects the member: 0 skip, 1 and 2
+  // mvd, 3 ref_idx, 4 mb_qp_delta, 5 chroma mode, 6 to 8 CBP luma and chroma, 9 to 13 coded_block_flag of
+  // ctxBlockCat 0 to 4, 14 transform size. Groups 15 to 21 hold the other header contexts at fixed members.
+  localparam int GROUPS = 22;
+  localparam int INC_GROUPS = 15;
+  localparam logic [8:0] NO_CONTEXT = 9'h1FF;
+  localparam logic [8:0] FIXED_CONTEXT [GROUPS][4] = '{
+    '{9'd11, 9'd12, 9'd13, NO_CONTEXT},
+    '{9'd40, 9'd41, 9'd42, NO_CONTEXT},
+    '{9'd47, 9'd48, 9'd49, NO_CONTEXT},
+    '{9'd54, 9'd55, 9'd56, 9'd57},
+    '{9'd60, 9'd61, NO_CONTEXT, NO_CONTEXT},
+    '{9'd64, 9'd65, 9'd66, NO_CONTEXT},
+    '{9'd73, 9'd74, 9'd75, 9'd76},
+    '{9'd77, 9'd78, 9'd79, 9'd80},
+    '{9'd81, 9'd82, 9'd83, 9'd84},
+    '{9'd85, 9'd86, 9'd87, 9'd88},
+    '{9'd89, 9'd90, 9'd91, 9'd92},
+    '{9'd93, 9'd94, 9'd95, 9'd96},
+    '{9'd97, 9'd98, 9'd99, 9'd100},
+    '{9'd101, 9'd102, 9'd103, 9'd104},
+    '{9'd399, 9'd400, 9'd401, NO_CONTEXT},
+    '{9'd14, 9'd15, 9'd16, 9'd17},
+    '{9'd18, 9'd19, 9'd20, 9'd21},
+    '{9'd22, 9'd23, 9'd43, 9'd44},
+    '{9'd45, 9'd46, 9'd50, 9'd51},
+    '{9'd52, 9'd53, 9'd58, 9'd59},
+    '{9'd62, 9'd63, 9'd67, 9'd68},
+    '{9'd69, NO_CONTEXT, NO_CONTEXT, NO_CONTEXT}
   };
 
-  localparam logic [8:0] GROUP_BASE [GROUPS] = '{
-    9'd11, 9'd40, 9'd47, 9'd54, 9'd60, 9'd64, 9'd73, 9'd77, 9'd81, 9'd85, 9'd89, 9'd93, 9'd97, 9'd101, 9'd399
+  // last member of a group in the initialisation order, which makes the group usable
+  localparam logic [8:0] GROUP_LAST [GROUPS] = '{
+    9'd13, 9'd42, 9'd49, 9'd57, 9'd61, 9'd66, 9'd76, 9'd80, 9'd84, 9'd88, 9'd92, 9'd96, 9'd100, 9'd104, 9'd401,
+    9'd17, 9'd21, 9'd44, 9'd51, 9'd59, 9'd68, 9'd69
   };
 
   typedef struct packed {
     logic       valid;
-    logic [3:0] group;
+    logic [4:0] group;
     logic [1:0] member;
+    logic       by_inc;
   } resident_t;
 
   function automatic resident_t resident_of(input logic [8:0] ctx);
     resident_t r;
-    logic [8:0] offset;
-    r.valid = 1'b1;
-    r.group = 4'd0;
-    offset = 9'd0;
-    if ((ctx >= 9'd11) && (ctx <= 9'd13)) begin
-      offset = ctx - 9'd11;
-    end else if ((ctx >= 9'd40) && (ctx <= 9'd42)) begin
-      r.group = 4'd1;
-      offset = ctx - 9'd40;
-    end else if ((ctx >= 9'd47) && (ctx <= 9'd49)) begin
-      r.group = 4'd2;
-      offset = ctx - 9'd47;
-    end else if ((ctx >= 9'd54) && (ctx <= 9'd57)) begin
-      r.group = 4'd3;
-      offset = ctx - 9'd54;
-    end else if ((ctx >= 9'd60) && (ctx <= 9'd61)) begin
-      r.group = 4'd4;
-      offset = ctx - 9'd60;
-    end else if ((ctx >= 9'd64) && (ctx <= 9'd66)) begin
-      r.group = 4'd5;
-      offset = ctx - 9'd64;
-    end else if ((ctx >= 9'd73) && (ctx <= 9'd104)) begin
-      offset = ctx - 9'd73;
-      r.group = 4'd6 + {1'b0, offset[5:2]};
-    end else if ((ctx >= 9'd399) && (ctx <= 9'd401)) begin
-      r.group = 4'd14;
-      offset = ctx - 9'd399;
-    end else begin
-      r.valid = 1'b0;
+    r = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        if ((FIXED_CONTEXT[g][m] != NO_CONTEXT) && (ctx == FIXED_CONTEXT[g][m])) begin
+          r.valid = 1'b1;
+          r.group = 5'(g);
+          r.member = 2'(m);
+          r.by_inc = g < INC_GROUPS;
+        end
+      end
     end
-    r.member = offset[1:0];
     return r;
+  endfunction
+
+  // Residual sets: the significance, last and level contexts of one ctxBlockCat, a run of context memory words
+  // that the window holds as a whole. A context is named by its category, the word within the set and the half.
+  localparam int SET_WORDS = 20;
+  localparam int CHROMA_DC_WORDS = 8;
+  localparam logic [7:0] SET_BASE [6] = '{8'd53, 8'd73, 8'd92, 8'd112, 8'd120, 8'd202};
+  localparam logic [4:0] SET_LENGTH [6] = '{5'd20, 5'd19, 5'd20, 5'd8, 5'd19, 5'd17};
+  localparam logic [4:0] LEVEL_OFFSET [5] = '{5'd15, 5'd14, 5'd15, 5'd3, 5'd14};
+
+  typedef struct packed {
+    logic [2:0] cat;
+    logic [4:0] word;
+    logic       half;
+  } slot_t;
+
+  function automatic logic [5:0] sig_slot(input logic [2:0] cat, input logic [5:0] i);
+    logic [3:0] s;
+    logic [5:0] place;
+    s = (i == 6'd63) ? 4'd0 : SIG_8X8[i];
+    if (cat == 3'd5) begin
+      place = {2'd0, s};
+    end else if (cat == 3'd3) begin
+      place = {((i >= 6'd2) ? 5'd2 : i[4:0]), 1'b0};
+    end else begin
+      place = {i[4:0], 1'b0};
+    end
+    return place;
+  endfunction
+
+  function automatic logic [5:0] last_slot(input logic [2:0] cat, input logic [5:0] i);
+    logic [3:0] l;
+    logic [5:0] place;
+    l = (i == 6'd63) ? 4'd0 : LAST_8X8[i];
+    if (cat == 3'd5) begin
+      place = 6'd15 + {2'd0, l};
+    end else if (cat == 3'd3) begin
+      place = {((i >= 6'd2) ? 5'd2 : i[4:0]), 1'b1};
+    end else begin
+      place = {i[4:0], 1'b1};
+    end
+    return place;
+  endfunction
+
+  // level context a (0 to 9) of coeff_abs_level_minus1
+  function automatic logic [5:0] abs_slot(input logic [2:0] cat, input logic [3:0] a);
+    logic [4:0] first;
+    first = (cat == 3'd5) ? 5'd12 : LEVEL_OFFSET[cat];
+    return {first + {2'd0, a[3:1]}, a[0]};
+  endfunction
+
+  function automatic logic [3:0] abs_first_offset(input logic [2:0] eq1, input logic [2:0] gt1);
+    return (gt1 != 3'd0) ? 4'd0 : ((eq1 >= 3'd3) ? 4'd4 : {1'b0, eq1 + 3'd1});
+  endfunction
+
+  function automatic logic [3:0] abs_later_offset(input logic [2:0] cat, input logic [2:0] gt1);
+    logic [2:0] limit;
+    limit = (cat == 3'd3) ? 3'd3 : 3'd4;
+    return 4'd5 + ((gt1 > limit) ? {1'b0, limit} : {1'b0, gt1});
+  endfunction
+
+  // where the context of a bin is held
+  typedef struct packed {
+    logic       known;
+    logic [1:0] mode;
+    logic       fixed;
+    logic [4:0] group;
+    logic [1:0] member;
+    logic       by_inc;
+    slot_t      slot;
+  } target_t;
+
+  function automatic target_t fixed_target(input logic [8:0] ctx);
+    target_t t;
+    resident_t r;
+    r = resident_of(ctx);
+    t = '0;
+    t.known = 1'b1;
+    t.mode = 2'd0;
+    t.fixed = 1'b1;
+    t.group = r.group;
+    t.member = r.member;
+    t.by_inc = r.by_inc;
+    return t;
+  endfunction
+
+  function automatic target_t set_target(input logic [2:0] cat, input logic [5:0] place);
+    target_t t;
+    t = '0;
+    t.known = 1'b1;
+    t.mode = 2'd0;
+    t.slot = {cat, place};
+    return t;
+  endfunction
+
+  function automatic target_t plain_target(input logic [1:0] mode);
+    target_t t;
+    t = '0;
+    t.known = 1'b1;
+    t.mode = mode;
+    return t;
   endfunction
 
   // bin modes
@@ -351,8 +459,8 @@ package cabac_dec_pkg;
     logic [5:0]  level_pos;
     logic [2:0]  eq1;
     logic [2:0]  gt1;
-    logic [8:0]  sig_ahead;
-    logic [8:0]  last_here;
+    logic [5:0]  sig_ahead;
+    logic [5:0]  last_here;
   } syntax_t;
 
   // output queue events towards the vector reconstruction

@@ -769,9 +769,9 @@ module cabac_dec_step
       end
     end
 
-    // significance contexts of the next state, ready for the candidates of its bin
-    next.sig_ahead = sig_ctx(next.cat, next.coef + 6'd1);
-    next.last_here = last_ctx(next.cat, next.coef);
+    // places of the significance contexts of the next state, ready for the candidates of its bin
+    next.sig_ahead = sig_slot(next.cat, next.coef + 6'd1);
+    next.last_here = last_slot(next.cat, next.coef);
   end
 
 endmodule

@@ -3,13 +3,13 @@
 # against the reference model. Usage: tests/unit/dec/run.sh [CTX_WINDOW] [STALL] [BUILD_FOLDER]
 set -e
 cd "$(dirname "$0")/../../.."
-window=${1:-32}
+window=${1:-64}
 stall=${2:-0}
 out=${3:-build/dec/unit}
 mkdir -p $out
 
 files="rtl/trx_pkg.sv rtl/ctx_select_pkg.sv rtl/cabac_dec_pkg.sv rtl/ctx_select_init.sv rtl/ctx_select.sv
-rtl/ctx_window.sv rtl/cabac_dec_engine.sv rtl/cabac_dec_step.sv rtl/cabac_dec_output.sv rtl/cabac_dec_hint.sv
+rtl/cabac_dec_window.sv rtl/cabac_dec_engine.sv rtl/cabac_dec_step.sv rtl/cabac_dec_output.sv rtl/cabac_dec_hint.sv
 rtl/cabac_dec_context.sv rtl/cabac_dec_candidate.sv rtl/cabac_dec.sv tests/unit/dec/tb_cabac_dec.sv"
 
 verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module tb_cabac_dec \

@@ -227,6 +227,8 @@ module tb_cabac_dec;
   element_t    element;
   longint      victim_wait;
   longint      fetch_count;
+  longint      set_wait [8];
+  longint      set_absent [8];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -259,15 +261,22 @@ module tb_cabac_dec;
       if (slice_error) begin
         errors <= errors + 1;
       end
-      if (dut.u_ctx_window.fetch_wanted && !dut.u_ctx_window.free_any) begin
+      if (dut.u_window.target_valid && (dut.u_window.free == 2'd0)) begin
         victim_wait <= victim_wait + 1;
       end
-      if (dut.u_ctx_window.fetch) begin
+      if (dut.u_window.read_now) begin
         fetch_count <= fetch_count + 1;
       end
       if (dut.phase == 3'd2 && !dut.stepping) begin
         if (dut.waiting) begin
           stall_count[dut.syntax.elem] <= stall_count[dut.syntax.elem] + 1;
+          if (!dut.miss_resident.valid) begin
+            set_wait[dut.miss_slot.cat] <= set_wait[dut.miss_slot.cat] + 1;
+            if (!(dut.u_window.loaded[0] && (dut.u_window.category[0] == dut.miss_slot.cat))
+                && !(dut.u_window.loaded[1] && (dut.u_window.category[1] == dut.miss_slot.cat))) begin
+              set_absent[dut.miss_slot.cat] <= set_absent[dut.miss_slot.cat] + 1;
+            end
+          end
         end else if (dut.resolve) begin
           stall_count[29] <= stall_count[29] + 1;
           resolve_count[dut.syntax.elem] <= resolve_count[dut.syntax.elem] + 1;
@@ -285,7 +294,7 @@ module tb_cabac_dec;
           MODE_TERMINATE: $fwrite(bins_file, "%0d trm %0d %03x %03x\n", slice_number - 1, dut.bin,
                                   dut.u_engine.range, dut.u_engine.offset);
           default: $fwrite(bins_file, "%0d %0d %0d %03x %03x\n", slice_number - 1,
-                           dut.cur_ctx + (dut.cur_resident ? dut.cur_member : 2'd0), dut.bin,
+                           dut.trace_ctx, dut.bin,
                            dut.u_engine.range, dut.u_engine.offset);
         endcase
       end
@@ -314,6 +323,10 @@ module tb_cabac_dec;
     errors = 0;
     victim_wait = 0;
     fetch_count = 0;
+    for (int c = 0; c < 8; c++) begin
+      set_wait[c] = 0;
+      set_absent[c] = 0;
+    end
     for (int e = 0; e < 32; e++) begin
       stall_count[e] = 0;
       resolve_count[e] = 0;
@@ -328,6 +341,9 @@ module tb_cabac_dec;
     repeat (20) @(posedge clk);
     $display("RESULT cycles %0d bins %0d slice_errors %0d", cycles, bin_count, errors);
     $display("WINDOW fetches %0d victim_waits %0d", fetch_count, victim_wait);
+    for (int c = 0; c < 6; c++) begin
+      $display("WAIT set %0d cycles %0d absent %0d", c, set_wait[c], set_absent[c]);
+    end
     for (int e = 0; e < 32; e++) begin
       if (stall_count[e] != 0) begin
         element = element_t'(e);
