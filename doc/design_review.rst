@@ -5,9 +5,9 @@ Design review
 The plan was reviewed against the requirements before any design work, and a
 second time after it changed. Each row is a fault shown with a concrete
 failing case, with the fix that the plan took and the test or run that covers
-it. R1 to R11 come from the first review and R12 to R14 from the second. Bench
-runs are named by their case, and runs/ holds the placement and timing
-records.
+it. R1 to R11 come from the first review and R12 to R14 from the second.
+R15 is the project's own finding from the third placement run. Bench runs are
+named by their case, and runs/ holds the placement and timing records.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +38,14 @@ records.
      - sign-off timing in ``func`` at the slow and fast corners (runs/), and
        the board timing sheet against flat extracted timing
    * - R3
-     - A bit reader in the parser, in the stream channel, puts the
-       renormalization loop across rows B and B' twice, adding 0.6 to 1.6 ns
-       to the hardest path.
+     - A bit reader in the parser, which sits in the north channel, puts the
+       renormalization loop of the decoder, in the south channel, through the
+       lanes beside rows B and B' and back. A straight crossing of the rows
+       alone was estimated to add 0.6 to 1.6 ns to the hardest path.
      - serious
      - Byte queue and bit window inside ``cabac_dec``. The parser hands bytes
-       on through registered stages.
+       on through registered stages, so the slice stream crosses the rows
+       between registers.
      - placed timing of the decoder loop at the slow corner (runs/)
    * - R4
      - Slice-start initialization from the single-port initialization table
@@ -82,7 +84,8 @@ records.
        complete macroblock and a status bit raises ``interrupt``. Slices
        pass through until the initialization table is loaded.
      - damaged (truncated slice, slice cut inside I_PCM samples, P slice
-       before the load, each followed by the next picture), pcm
+       before the load, each followed by the next picture, and parameter sets
+       and slice headers the parser must reject), pcm
    * - R8
      - Dropping non-reference pictures slice by slice leaves their AUD and
        SEI (nal_ref_idc 0) in the output as an orphan access unit, and a
@@ -114,7 +117,8 @@ records.
      - minor
      - None. The requirements name the window as the sizing parameter and
        accept 16 to 64, and every size serves throughput. The chosen size
-       must still give 0.85 bins per cycle with margin.
+       must still give 0.85 bins per cycle with margin. R15 has since removed
+       the window.
      - first-synthesis record in runs/ with the count at each tried size,
        and workload
    * - R12
@@ -153,3 +157,19 @@ records.
        against 6,294 for the third placement, and the floorplan check
        script, which holds the pin faces and the lanes. Detailed routing is
        still to run
+   * - R15
+     - The associative context window, looked up in one cycle, missed 8.5 ns
+       by 11.86 ns after placement on the decoder's path into its context
+       state, and at about 14,600 cells in each engine it was the largest
+       block (runs/, Third placement). At 16 and 32 the workload stays below
+       0.85 bins per cycle (runs/, Context window size), so no accepted
+       ``CTX_WINDOW`` meets both the rate and the core clock.
+     - serious
+     - Both engines were restructured. The decoder keeps each context of
+       its next bin at a fixed place, in two residual set banks, the chroma
+       DC set and a flop file. The encoder reads each bin's state from
+       ``u_ctx_enc`` four cycles ahead and forwards later write-backs.
+       ``CTX_WINDOW`` no longer sizes either engine, and the chip's size now
+       comes from the units themselves.
+     - the decoder and encoder unit benches, and workload (0.8819 bins per
+       cycle on the merged RTL of commit 632b7f5, scripts/bench_rtl.sh)

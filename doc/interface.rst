@@ -768,18 +768,22 @@ order.
      - Outcome
    * - Read and write of one address in one cycle of a two-port SRAM
        (decoder and encoder context states, syntax buffer)
-     - never made, because the macro gives undefined read data. When the
-       context window of an engine would refill a word in the cycle in which
-       it writes the same word back, it delays the refill by one cycle and
-       reads the new states. It does not read at all during slice-start
-       initialization. The syntax buffer writes only words that the encoder
-       has finished reading, and the encoder reads only committed records.
-       Patched vectors go to the open record, which is never read.
+     - never made, because the macro gives undefined read data. The decoder
+       reads a residual set into one of its banks while it writes back the
+       set that the bank held, and the two sets never share a word. The
+       encoder holds one context state a word and skips a read of a context
+       that is written in the same cycle, taking the written state from its
+       write-back history instead. Neither engine reads its context memory
+       during slice-start initialization. The syntax buffer writes only
+       words that the encoder has finished reading, and the encoder reads
+       only committed records. Patched vectors go to the open record, which
+       is never read.
    * - Decoder, encoder and loader on the initialization table
      - the decoder is served first, then the encoder. A grant holds for a
-       whole burst of 460 reads, and a later request waits for the current
-       one. The loader writes only when no transrated slice is in the engines
-       (see `Initialization load`_).
+       whole burst of 288 reads (the context halves that progressive P slices
+       use), and a later request waits for the current one. The loader
+       writes only when no transrated slice is in the engines (see
+       `Initialization load`_).
    * - Register write of ``CONTROL`` or ``SKIP_THRESHOLD`` while a picture is
        in flight
      - the policy at the next header parsed, the threshold at the next slice

@@ -63,15 +63,12 @@ Units
    * - ``cabac_dec``
      - core
      - Byte queue and bit window, arithmetic decoding engine, debinarizer and
-       syntax state machine for progressive P slices.
+       syntax state machine for progressive P slices. Keeps the contexts of
+       the next bin at fixed places in flops (see `Decoder contexts`_).
    * - ``ctx_select``
      - core
      - ctxIdxInc from neighbours, one instance for each view, with the
        above-row memory of that view. Computes the slice-start context states.
-   * - ``ctx_window``
-     - core
-     - ``CTX_WINDOW`` context states in flops beside each engine, filled from
-       the engine's context memory in syntax-element order.
    * - ``mb_rewrite``
      - core
      - Vector reconstruction by median prediction in the original view, the
@@ -83,7 +80,9 @@ Units
        holding variable-length macroblock records.
    * - ``cabac_enc``
      - core
-     - Binarizer, range coder with outstanding-bit handling, and bit packer.
+     - Binarizer, bin queue that reads each regular bin's context from
+       ``u_ctx_enc`` ahead of the range stage, range coder with
+       outstanding-bit handling, and bit packer.
    * - ``init_arbiter``
      - core
      - Shares the initialization table between decoder, encoder and loader.
@@ -103,10 +102,46 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_1p``,
 Pipeline and hard paths
 -----------------------
 
-Each engine takes one bin per cycle. The arithmetic step reads its context
-state only from the window in flops, never from an SRAM. A prefetcher fills
-the window from the context memory ahead of use and writes modified states
-back.
+Each engine takes one bin per cycle, but the two keep their context states in
+different ways. The decoder cannot know the context of its next bin until the
+present bin is decoded, so it reads the candidates for both bin values from
+flops at fixed places and lets the bin choose between them. The encoder knows
+every bin and its context ahead, so it reads the state of each regular bin
+from ``u_ctx_enc`` a few cycles before the range stage needs it.
+
+Decoder contexts
+~~~~~~~~~~~~~~~~
+
+Every context that the decoder's next bin can use has a fixed place in flops
+beside the engine. The significance, last and level contexts of one
+ctxBlockCat form a residual set, a run of up to 20 words of ``u_ctx_dec`` with
+two states a word. Two banks in ``cabac_dec_window`` hold one whole set each,
+and a context is found there by its category, its word within the set and the
+half of the word. The chroma DC set (8 words) stays in flops of its own for the
+whole slice and is never written back, because nothing else reads it during
+the slice. The 25 header contexts outside the residual sets join the contexts
+that take a neighbour increment in a flop file of 22 groups of up to four.
+That is about 174 states in flops.
+
+A set predictor in ``cabac_dec_hint`` names the set in use and the set that
+follows it, from the syntax order and the CBP. Until a macroblock's CBP and
+transform size are decoded, the luma set is guessed from the macroblock
+before, so with 8x8 transforms the macroblock header also asks for the other
+luma set. A bank whose set the syntax state still names, or whose context is in
+use, is never taken. A refill reads the new set from ``u_ctx_dec`` one word a
+cycle and, in the same walk, writes the changed words of the old set back word
+by word through the other port. At slice start the two banks take their first
+sets (luma 4x4, and chroma AC or luma 8x8 when the PPS allows 8x8 transforms)
+from the initial states as these pass to the context memory. A bin whose set
+has not landed waits for it.
+
+Reading a candidate is therefore a select by its place and one compare of the
+bank's 3-bit category. For a group that takes a neighbour increment, the
+increment from ``ctx_select`` picks the member after the group is read, so
+that the neighbour logic runs beside the read instead of ahead of it.
+``ctx_select`` answers each query from registers, twice, once for each value
+of a flag that the engine writes in the same cycle. The state that the present
+bin writes back is forwarded to a candidate that names the same context.
 
 Decoder loop
 ~~~~~~~~~~~~
@@ -114,13 +149,14 @@ Decoder loop
 The decoder's loop is the hardest path of the chip. The bit window and its
 byte queue sit inside ``cabac_dec``, beside the engine, because
 renormalization takes up to seven new bits at a position that the same cycle
-decides. The syntax state machine computes the next context index for both
-values of the current bin, so that only a 2:1 select by the registered bin is
-left at the start of the cycle. The budget below is at the slow corner
-(1.08 V, 125 C). The kit's slow Liberty gives about 0.2 ns for a gate level
-and 0.6 ns for a scan flop at a light load. Each step below counts gate levels
-on that basis, and the wire figure is a guess. Each line is therefore an
-estimate until the placed run in runs/ gives the real path.
+decides. The syntax state machine computes the next state for both values of
+the current bin, and the context state of each is read from its fixed place
+during the cycle, so only a 2:1 select by the decoded bin is left at the end of
+the cycle. The budget below is at the slow corner (1.08 V, 125 C). The kit's
+slow Liberty gives about 0.2 ns for a gate level and 0.6 ns for a scan flop at
+a light load. Each step below counts gate levels on that basis, and the wire
+figure is a guess. Each line is therefore an estimate until the placed run in
+runs/ gives the real path.
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +164,8 @@ estimate until the placed run in runs/ gives the real path.
 
    * - Step
      - ns (estimate)
-   * - scan flop clock to output (bin, range, offset)
+   * - scan flop clock to output (context state, range, offset)
      - 0.6
-   * - 2:1 select of the context and window lookup (32 entries of 7 bits)
-     - 1.4
    * - rLPS table by pStateIdx and range bits [7:6]
      - 1.2
    * - range less rLPS, compare with the offset, bin value
@@ -145,14 +179,44 @@ estimate until the placed run in runs/ gives the real path.
    * - setup uncertainty
      - 0.25
    * - total against 8.5
-     - 7.35
+     - 5.95
 
-That leaves about 1.15 ns. The state update (transIdxLPS or transIdxMPS and
-the write into the window) runs beside the renormalization and is shorter.
+That leaves about 2.55 ns. The 2:1 select of the next context state by the
+bin and the state update (transIdxLPS or transIdxMPS, and the write into the
+bank or the flop file) run beside the renormalization and are shorter. The
+first plan put a 2:1 select and the lookup of the next state in a window of
+32 entries at the start of this path, estimated at 1.4 ns together.
+
+Placed alone (scripts/unit_timing.sh cabac_dec, placement parasitics, an
+estimate), the decoder of commit 1e02b10 has 24,832 cells and a worst slack of
+-3.78 ns, where it had 32,985 cells and -7.72 ns with the 64-entry
+associative window. Its worst path now runs through ``ctx_select``'s
+increment.
+
+Encoder loop
+~~~~~~~~~~~~
 
 The encoder's loop is its range and state update. The low register and the
 outstanding-bit count run one stage behind it, which makes the encoder easier
 than the decoder.
+
+The binarizer pushes up to two operations a cycle into a bin queue of 16
+entries. Each operation then passes four stages on its way to the range stage
+(read address, macro, the wrapper's register, a landing register), and a
+regular bin reads its own state from ``u_ctx_enc`` in the first of them.
+``u_ctx_enc`` holds one state a word at the context's index. A state that the
+range stage writes back after the read must replace the one read. The landing
+stage takes it from the write port or from a history of the three write-backs
+before, compared a cycle ahead, and the bin just before is forwarded inside
+the range stage. A read of a context that is written in the same cycle is
+skipped, and its state is forwarded in the same way. The rangeTabLPS rows of
+the issued state and of the state just written are both registered a cycle
+ahead, which keeps the table out of the loop through codIRange.
+
+Placed alone (scripts/unit_timing.sh cabac_enc, an estimate), the encoder of
+commit 376a3a2 has 17,201 cells and a worst slack of +0.01 ns, where it had
+30,380 cells and -0.48 ns with its window. Its remaining paths under +0.5 ns
+lie in ``ctx_select``.
 
 SRAM reads
 ~~~~~~~~~~
@@ -166,15 +230,47 @@ the wrapper next to the macro's pins, and the word addressed in cycle t is
 used in cycle t+2. All units are built around that latency. ``A_DLY`` and
 ``B_DLY`` are tied to 1.
 
+Two users add a stage of their own. The encoder registers the read data of
+``u_ctx_enc`` once more before the range stage. ``mb_rewrite`` registers the
+ports of ``u_mv_orig`` and ``u_mv_rew`` twice, the second time beside the
+macro, so its reads return in the third cycle after the address.
+
+Paths between units
+~~~~~~~~~~~~~~~~~~~
+
+Where units sit apart on the die, the paths between them start and end at
+registers on the receiving side. In the third placement run those paths
+missed by up to 6.10 ns (runs/, Third placement). The registers are as
+follows.
+
+* ``mb_rewrite`` registers every event of the decoder and every notice of the
+  encoder on entry, and splits its neighbour and median selection over two
+  cycles (a select cycle and a predict cycle).
+* The skip decision is registered before it enters the decision queue.
+* The syntax buffer registers every request of its writer on entry.
+* The parser's syntax reader registers the parser's requests on entry, and
+  the value of each finished field before it acts on it. Reading a header
+  therefore takes about two more cycles a field.
+* ``side_fifo`` registers each push and writes it into its entry in the next
+  cycle.
+* ``out_fifo`` has a push register in front of the asynchronous FIFO.
+
+Placed alone with scripts/unit_timing.sh, each of these units has at least
++1.10 ns at commit 015dad0 (``nal_parser`` +1.26 ns, ``mb_rewrite``
++1.10 ns, estimates that vary by about 0.7 ns from run to run).
+
 Skip decision
 ~~~~~~~~~~~~~
 
 The skip decision must be ready at most 10 cycles after a macroblock's last
-decoded bin. The residual measure is summed as coefficients are decoded, and
-the vector is compared with the skip predictor as soon as the vector
-difference is known, which is well before the residual. The predictor itself
-is formed from the above-row vectors fetched at the start of the macroblock.
-What is left after the last bin is planned as follows.
+decoded bin. The residual measure is summed as coefficients are decoded.
+Each coefficient's magnitude is added, with saturation, in the cycle after the
+decoder sends its event, and the new measure is compared in the same cycle
+with ``SKIP_THRESHOLD``, which is sampled at slice start. The vector is
+compared with the skip predictor as soon as it is rebuilt, a select cycle and
+a predict cycle after its vector difference is registered. The above-row
+vectors behind the predictor are prefetched while the macroblock before is
+decoded. What is left after the last bin is planned as follows.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +278,33 @@ What is left after the last bin is planned as follows.
 
    * - Cycle
      - Step
-   * - 1 and 2
-     - last coefficient magnitude added to the measure, with saturation
+   * - 0
+     - last bin decoded, mb_done pushed into the decoder's output queue
+   * - 1
+     - mb_done at the head of the output queue, taken into the decoder's
+       event register
+   * - 2
+     - mb_done at the decoder's port, registered on entry to ``mb_rewrite``
    * - 3
-     - measure compared with ``SKIP_THRESHOLD``
+     - combined with mb_type, ref_idx_l0, the vector comparison and the
+       threshold comparison, decision registered
    * - 4
-     - combined with mb_type, ref_idx_l0 and the vector comparison, decision
-       registered
-   * - 5
      - decision and rewritten QP delta written into the decision queue
 
-That is 5 cycles against 10. The queue is a small set of flops beside the
-syntax buffer, which keeps a single writer on the buffer. The latency is
-measured by the project's own script on the bench.
+That is 4 cycles against 10. Record words that wait ahead of mb_done in the
+decoder's output queue add a cycle each, and a vector still being rebuilt
+holds the decision back. In a decoded slice at least the coded_block_pattern
+bins (five or more) lie between the vector difference of a P_L0_16x16
+macroblock and its last bin, which gives the vector a head start. The queue
+is a small set of flops beside the syntax buffer, which keeps a single writer
+on the buffer.
+
+The project's own script (scripts/checks/skip_latency.py) measures the
+latency on the bench. Over the 360 macroblocks of the workload run it gave at
+most 5 cycles on the RTL before commit 015dad0, which added the registers on
+entry to ``mb_rewrite`` and before the decision queue, so the figure must be
+measured again. The unit bench of ``mb_rewrite`` now gives a worst case of 4
+to 6 cycles from the decoder's mb_done, against 2 to 4 before that commit.
 
 Throughput
 ~~~~~~~~~~
@@ -204,12 +314,13 @@ The sustained target is 0.85 bins per core cycle end to end, which is
 with 75 Mb/s of CABAC input (about 1.33 bins per input bit), or three
 1080-line programs.
 
-At slice start each engine reads the 460 initialization words of
-``u_ctx_init``, one a cycle. The decoder is served first. The encoder
-initializes when it reaches the slice boundary while the decoder runs ahead
-into the circular buffer, so only the decoder's 460 cycles are exposed. The
-worst regular case is one slice per macroblock row of a 1080-line picture,
-120 macroblocks at about 160 bins each (estimate).
+At slice start each engine reads its initialization words of ``u_ctx_init``,
+one a cycle, which the budget below takes as all 460. The decoder is served
+first. The encoder initializes when it reaches the slice boundary while the
+decoder runs ahead into the circular buffer, so only the decoder's
+initialization is exposed. The worst regular case is one slice per macroblock
+row of a 1080-line picture, 120 macroblocks at about 160 bins each
+(estimate).
 
 .. list-table::
    :header-rows: 1
@@ -221,26 +332,42 @@ worst regular case is one slice per macroblock row of a 1080-line picture,
    * - bins, 120 x 160
      - 19,200
      -
-   * - slice-start initialization
+   * - slice-start initialization (budget)
      - 460
      - 460 / 19,660 = 2.4%
    * - macroblock overhead, 4 cycles each (budget)
      - 480
      -
-   * - window misses, 5% of the bins (budget)
+   * - decoder waits for a residual set, 5% of the bins (budget)
      - 960
      -
    * - total
      - 21,100
      - 19,200 / 21,100 = 0.91 bins per cycle
 
-The budget leaves about 7% over the target. The figure that counts is
-``bins_per_cycle`` from the bench's workload run, and the window size
-``CTX_WINDOW`` is chosen after the first synthesis so that it holds with
-margin. It is 64: at 32 and 16 the workload run gave 0.714 and 0.561 bins per
-cycle, and at 64 it gives 0.8735 (runs/, context window size). Slice-start
-initialisation writes only the 288 context halves that progressive P slices
-use, in order of first use, so it takes about 290 cycles rather than 460.
+The budget leaves about 7% over the target. Slice-start initialisation
+writes only the 288 context halves that progressive P slices use, in order of
+first use, so it takes about 290 cycles rather than 460. The encoder codes no
+bins during its own initialisation, about 294 cycles a slice, because every
+bin reads its state from ``u_ctx_enc``, which must hold the slice's initial
+states first. The decoder runs ahead into the syntax buffer meanwhile, and the
+encoder's initialisation does not limit the chip.
+
+The figure that counts is ``bins_per_cycle`` from the bench's workload run.
+On the merged RTL of commit 632b7f5, scripts/bench_rtl.sh gives 0.8819 bins
+per cycle for workload and 0.9449 for alternate.
+
+The plan made ``CTX_WINDOW``, the number of context states in flops beside each
+engine (planned 32, accepted 16 to 64), the sizing parameter, to be chosen
+after the first synthesis. The first synthesis took 64. At 32 and 16 the
+workload run gave 0.714 and 0.561 bins per cycle, and at 64 it reached 0.8735
+after the encoder's later changes (runs/, Context window size). The
+associative window of that design (``ctx_window``) missed 8.5 ns by 11.86 ns
+after placement and was the largest single block (runs/, Third placement), so
+both engines were restructured as described above. Neither engine's size
+follows ``CTX_WINDOW`` any more. The parameter is still passed from
+``trx_core`` to both engines, where it changes nothing, and the chip's size
+now comes from the units themselves (see Design review, R15).
 
 
 Memories
@@ -258,12 +385,13 @@ Memories
    * - ``u_ctx_dec``
      - RM_IHPSG13_2P_512x16_c2_bm_bist
      - 402.61 x 219.77
-     - 460 context states of 7 bits, decoder
+     - context states of 7 bits, two to a word, decoder
      - 6.4
    * - ``u_ctx_enc``
      - RM_IHPSG13_2P_512x16_c2_bm_bist
      - 402.61 x 219.77
-     - 460 context states of 7 bits, encoder
+     - 460 context states of 7 bits, one a word at the context's index in
+       bits [6:0], bits [15:7] zero, encoder
      - 6.4
    * - ``u_ctx_init``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -300,6 +428,10 @@ a P_8x8 macroblock with 4x4 sub-partitions and every coefficient coded. That
 is 1 MB_HEAD, 1 SUB_MB, 1 REF, 16 MV, 1 QP, then 16 luma blocks of 1 + 16
 words, 2 chroma DC blocks of 1 + 4 and 8 chroma AC blocks of 1 + 15, in all
 20 + 272 + 10 + 128 = 430 words. Two of them take 860 of the 1,024 words.
+The buffer registers each request of the decoder on entry, so a commit shows
+in ``read_count`` one cycle later, and ``append_ready`` falls once 1,023 words
+are in use, because an accepted word can still wait in that register. The two
+records still fit.
 
 The two-port macros never see a read and a write of one address in one cycle
 (see Coot-TRX ports and registers, section Where requests meet). The
@@ -486,7 +618,7 @@ coordinates (um).
      - ``u_ctx_dec`` (0), ``u_mv_orig`` (696), ``u_syn_0`` (1,406)
      - north
    * - south channel, 220 to 862
-     - decoder with its context window beside ``u_ctx_dec``, original view
+     - decoder with its residual set banks beside ``u_ctx_dec``, original view
        of ``mb_rewrite``, syntax buffer control between ``u_syn_0`` and
        ``u_syn_1``
      -
@@ -498,7 +630,7 @@ coordinates (um).
        y 1,089) on ``u_syn_1``
      - north
    * - north channel, 1,109 (1,280 above ``u_mv_rew``) to 2,078
-     - encoder with its context window beside ``u_ctx_enc``, rewritten view
+     - encoder with its bin queue beside ``u_ctx_enc``, rewritten view
        of ``mb_rewrite``, input port and parser, side queue, register file
        and ring node, output port
      -
@@ -575,8 +707,10 @@ Figures from runs
 -----------------
 
 Each estimate above is replaced by a run figure once the run exists. The
-first synthesis gives the cell count and area at each tried ``CTX_WINDOW``,
-and with them the outline. Placement gives the utilization and the decoder
+first synthesis gave the cell count at each tried ``CTX_WINDOW``. Since
+neither engine follows that parameter any more, the synthesis of the units as
+they stand gives the cell count and area, and with them the outline. Placement
+gives the utilization and the decoder
 loop path. The clock tree run gives the ``io_clk`` latencies behind the port
 budgets. Routing and extraction give the sign-off timing at both corners, and
 the power run gives the current and IR drop. The bench's workload run gives
