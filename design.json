@@ -16,7 +16,6 @@
     "rtl/cabac_dec_window.sv",
     "rtl/ctx_select_init.sv",
     "rtl/ctx_select.sv",
-    "rtl/ctx_window.sv",
     "rtl/cabac_dec.sv",
     "rtl/clock_gate.sv",
     "rtl/cabac_enc_block.sv",
