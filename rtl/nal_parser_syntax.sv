@@ -580,6 +580,15 @@ module nal_parser_syntax (
               parse_error <= 1'b1;
             end
           end
+          FAIL: begin
+            // a set that fails empties its id, once
+            sps_write   <= sps_slot_ok;
+            sps_record  <= '0;
+            sps_slot_ok <= 1'b0;
+            pps_write   <= pps_slot_ok;
+            pps_record  <= '0;
+            pps_slot_ok <= 1'b0;
+          end
           default: begin
           end
         endcase
@@ -618,7 +627,7 @@ module nal_parser_syntax (
         else                                                            next_state = SPS_LIST_FLAG;
       end
       SPS_DELTA_SCALE: begin
-        if (value_big)                                                  next_state = FAIL;
+        if (value_big || value_signed < -18'sd128 || value_signed > 18'sd127) next_state = FAIL;
         else if (next_scale[7:0] != 8'd0 &&
                  list_position + 1'b1 != ((list_index < 4'd6) ? 7'd16 : 7'd64)) next_state = SPS_DELTA_SCALE;
         else if (list_index + 1'b1 == ((chroma_format == 2'd3) ? 4'd12 : 4'd8)) next_state = SPS_LOG2_FRAME;

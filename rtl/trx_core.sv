@@ -324,7 +324,7 @@ module trx_core #(
     if (!core_rst_n) begin
       stream_hold <= 1'b1;
     end else begin
-      stream_hold <= stream_reset | io_busy;
+      stream_hold <= (stream_reset & ~test_mode) | io_busy;
     end
   end
 
