@@ -96,6 +96,26 @@ report_setup "after repair_design" $report
 # bounds the run time while the RTL still misses the clock by several
 # nanoseconds.
 repair_timing -setup -setup_margin 0.3 -max_passes 1
+
+# repair_timing can string rebuffer cells one behind another on a side path,
+# each adding 0.1 ns. Such chains come out, and repair_design buffers those
+# nets again for slew and fanout only.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    lappend chained [$inst getName]
+  }
+}
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 

@@ -8,8 +8,9 @@
 # crossing bounds of the functional SDC, and scan_out leaves from io_clk
 # registers, which meet the pads' board load within half an io_clk period. At
 # each hop a lockup latch (sg13g2_dllrq_1) on the launching register's clock
-# holds the bit for half a cycle. A chain never ends on the first stage of a
-# synchroniser.
+# holds the bit for half a cycle. Each chain ends on an io_clk flop that has
+# a reset and is not the first stage of a synchroniser, so that scan_out is
+# known from reset on and no crossing ends at a pad.
 
 set chain_count 4
 set band_height 60.0
@@ -97,7 +98,23 @@ proc serpentine {insts band_height dbu} {
 set ring_registers [serpentine [dict get $registers ring_clk] $band_height $dbu]
 set io_registers [serpentine [dict get $registers io_clk] $band_height $dbu]
 set core_registers [serpentine [dict get $registers core_clk] $band_height $dbu]
-set total [expr {[llength $ring_registers] + [llength $io_registers] + [llength $core_registers]}]
+
+# One io_clk flop with a reset, outside any synchroniser, ends each chain
+set io_ends {}
+foreach inst $io_registers {
+  if {[llength $io_ends] < $chain_count && [has_reset $inst] && ![synchroniser_stage $inst io_clk]} {
+    lappend io_ends $inst
+  }
+}
+if {[llength $io_ends] < $chain_count} {
+  error "only [llength $io_ends] io_clk flops can end a chain"
+}
+set io_registers [lmap inst $io_registers {
+  if {[lsearch -exact $io_ends $inst] >= 0} continue
+  set inst
+}]
+set total [expr {[llength $ring_registers] + [llength $io_registers] + [llength $io_ends] \
+  + [llength $core_registers]}]
 set chains {}
 set core_taken 0
 set io_taken 0
@@ -109,6 +126,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set io_share [expr {($chain + 1) * [llength $io_registers] / $chain_count - $io_taken}]
   set tail [lrange $io_registers $io_taken [expr {$io_taken + $io_share - 1}]]
+  lappend tail [lindex $io_ends $chain]
   incr io_taken $io_share
   set core_share [expr {$length - [llength $head] - [llength $tail]}]
   if {$core_share < 1 || [llength $tail] < 1} {
@@ -128,24 +146,6 @@ set tie_master [$db findMaster sg13g2_tiehi]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
-
-  # The chain ends on a flop with a reset that is not a synchroniser's first
-  # stage, so that scan_out is known from reset on and no crossing ends there.
-  set end [expr {[llength $members] - 1}]
-  for {set i $end} {$i >= 0} {incr i -1} {
-    set candidate [lindex $members $i]
-    if {[has_reset $candidate] && ![synchroniser_stage $candidate [dict get $clock_of $candidate]]} {
-      break
-    }
-  }
-  if {$i < 0} {
-    error "chain $chain holds no flop with a reset outside a synchroniser"
-  }
-  if {$i != $end} {
-    set tail [lindex $members $i]
-    set members [lreplace $members $i $i]
-    lappend members $tail
-  }
 
   set previous_net [[pad_iterm $block "scan_in\[$chain\]" p2c] getNet]
   set previous_clock ""
