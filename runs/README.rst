@@ -44,6 +44,23 @@ trial global route before the clock tree.
      - not run
      - core 2,299 x 2,298 um, 53.8%
 
+   * - floorplan_b
+     - global placement, one pass of repair; trial global route
+     - -10.05
+     - -13,220
+     - not run
+     - 0
+     - not run
+     - core 2,299 x 2,298 um, 53.8% (third placement's netlist)
+   * - fourth_place
+     - global placement, one pass of repair; trial global route
+     - -6.41
+     - -1,980
+     - not run
+     - 0
+     - not run
+     - core 2,166 x 2,166 um, 54.2%
+
 Records of runs of the bench and of the context window's size are in
-``ctx_window.rst`` and ``bench.rst``. ``place.png`` is the third placement,
+``ctx_window.rst`` and ``bench.rst``. ``place.png`` is the fourth placement,
 ``first_place.png`` the first.
