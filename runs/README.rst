@@ -43,7 +43,6 @@ trial global route before the clock tree.
      - 6,294 (1,210 in row B' and the slot)
      - not run
      - core 2,299 x 2,298 um, 53.8%
-
    * - floorplan_b
      - global placement, one pass of repair; trial global route
      - -10.05
