@@ -11,56 +11,59 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/place.png" width="360" alt="Placed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** The chip has been taken through global placement only.
-The table gives each target of the specification against what has been measured so
+**Status: not signed off.** The chip's RTL has been placed on its designed
+floorplan, and its clock tree, routing and GDS stages are being brought up. The
+table gives each target of the specification against what has been measured so
 far; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -11.86 ns after global placement and one pass of repair (estimate: placement parasitics) | runs/third_place.rst, 6a5de14 |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -6.41 ns, TNS -1,980 ns after global placement and one pass of repair (estimate: placement parasitics) | runs/fourth_place.rst, b28aefb |
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | constrained in both modes; crossings bounded at 8.5 ns; not timed past placement | flow/coot_trx_func.sdc |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | not measured: no clock tree yet |  |
-| Ring ports | 40 ns input, 45 ns output delay | not measured: no clock tree yet |  |
-| Hold, fast corner | no violation | not run |  |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8735 (alternate case 0.9443) | bench run workload, 6a5de14 |
-| Skip decision | at most 10 cycles after a macroblock's last bin | at most 4 cycles by the mb_rewrite unit bench's assertion; the project's own script is not written yet | tests/unit/rew |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 101,423 cells without ABC buffers at CTX_WINDOW 64 | runs/third_place.rst, 6a5de14 |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 53.8% at placement (core 2,299 x 2,298 um, sized from the netlist until freeze) | runs/third_place.rst |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | not measured: no clock tree on this RTL yet |  |
+| Ring ports | 40 ns input, 45 ns output delay | not measured: no clock tree on this RTL yet |  |
+| Hold, fast corner | no violation | not run on this RTL |  |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8862 (alternate case 0.9449) | bench run workload, 663ab6e |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 5 cycles over the workload's 360 macroblocks, on the RTL before the unit boundaries were registered; to be measured again | scripts/checks/skip_latency.py |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 78,996 cells, buffers and ties aside | signoff --only size, 663ab6e |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54.2% at placement (core 2,166 x 2,166 um, sized from the netlist until freeze) | runs/fourth_place.rst |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells, rows and Metal1 to Metal5 shapes at placement | flow/check_floorplan.py |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,522 to 3,523 flops with lockup latches; clock gates behind one wrapper; shift mode constrained | flow/check_floorplan.py, make ci-checks |
-| Routing layers | signals on Metal1 to Metal5 | flow set to Metal2 to Metal5 for signals; not routed yet |  |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,168 to 3,169 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifted through every chain at 25 MHz on the previous placement | flow/check_floorplan.py, scripts/checks/scan_shift.py |
+| Routing | signals on Metal1 to Metal5 | trial global route without overflow on every layer | runs/fourth_place.rst, runs/floorplan_b.rst |
 | Static IR drop | 3% per rail | not run |  |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | not run: the flow ends at global placement |  |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 caught | signoff --only mutants, 83f5c9d |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | not run on this RTL |  |
+| Coverage | 90% of lines and branches | 99.57% of lines and 98.41% of branches on a copy of the bench without its two failing checks, before those faults were fixed | signoff --only coverage, 85955b6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passed on 663ab6e | signoff --only mutants |
 
 ## Known problems
 
-- Timing: placed setup WNS is -11.86 ns. The worst path is the decoder's
-  next-bin context lookup across the 64-entry associative context window; an
-  indexed window is the planned fix (runs/third_place.rst).
-- Size: 101,423 synthesised cells, above the size bar of 93,000 and about
-  three times the requirements' estimate; the two context windows are the
-  largest part.
-- Routing: a trial global route before the clock tree overflows in row B' and
-  the slot below it (runs/groute_trial.rst), so the second review's case on
-  rows B and B' is still open.
-- The workload's margin over 0.85 bins per cycle is small (0.8735) and moves
-  with the encoder's prefetch settings.
-- The bench's twelve runs take about 43 s together on a loaded machine,
-  against signoff's guide of 40 s.
+- Timing: placed setup WNS is -6.41 ns. The worst path runs from the
+  decoder's registered syntax state through the candidate query and
+  ctx_select's neighbour increment to the next bin's state, about 50 gates of
+  logic (runs/fourth_place.rst).
+- Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
+  the rate and the clock with an associative window (doc/design_review.rst,
+  R15). The parameter is still passed from `trx_core` without effect.
 - When ring_sync pauses, a frame that crosses the pause reaches the next
   device with bit 47 read as 0 (doc/interface.rst, Pauses).
 - A non-conforming stream whose mvd or coefficient level stays within the
   16-ones prefix limit but exceeds its syntax-buffer field (15-bit mvd, 17-bit
   level) is not covered by the damaged-slice rules, so model and RTL may differ
   there. Conforming streams never reach it.
-- test_mode (reset synchroniser bypass) is never raised by the bench, and the
-  scan chains have not been shifted in simulation.
-- Not built yet: clock tree, routing, GDS, seal ring and fill, coverage,
-  gate-level simulation, equivalence, power and IR drop, `make signoff`, the
-  scan shift simulation, the four-state reset simulation and the skip-latency
-  script.
+- Model and RTL differ on a few malformed parameter sets that the
+  specification does not settle: an SPS that ends right after
+  frame_mbs_only_flag, pic_init_qp_minus26 outside -26 to 25, and
+  num_ref_idx_l1_default_active_minus1 above 31. The model also accepts
+  num_ref_idx_l0_active_minus1 of 16 to 31 on frame slices, which the RTL
+  rejects. No bench run reaches these.
+- The skip decision took 11 to 12 cycles on runs of macroblocks that were
+  already skipped in the input, and up to 1,257 when the encoder held the
+  decision queue back; the requirement counts only cycles without contention,
+  and without the waits every case took at most 5 (scripts/checks/skip_latency.py
+  on the RTL before the unit boundaries were registered).
+- Not built on this RTL yet: clock tree, routing, GDS, seal ring and fill,
+  gate-level simulation, equivalence, power and IR drop.
 
 ## Layout of the repository
 
