@@ -1,6 +1,6 @@
 // Output sequencer: merges side-queue items with the encoder's slice bytes in
-// stream order and inserts an emulation prevention byte (0x03) before any RBSP
-// or encoder byte of 0x00 to 0x03 that follows two output zeros. While the
+// stream order and inserts an emulation prevention byte (0x03) before any
+// encoder byte of 0x00 to 0x03 that follows two output zeros. While the
 // stream is held for a reset, and then until a header that the parser marked
 // fresh, every byte is taken and dropped, so output resumes at a packet start.
 module out_sequencer (
@@ -45,12 +45,10 @@ module out_sequencer (
   logic       take_held;
   logic       item_header;
   logic       item_raw;
-  logic       item_rbsp;
   logic       item_slice;
 
   assign item_header = side_valid & ~in_slice & (side_kind == SIDE_HEADER);
   assign item_raw    = side_valid & ~in_slice & (side_kind == SIDE_RAW);
-  assign item_rbsp   = side_valid & ~in_slice & (side_kind == SIDE_RBSP);
   assign item_slice  = side_valid & ~in_slice & (side_kind == SIDE_SLICE);
 
   // dropped bytes need no room in the FIFO
@@ -75,14 +73,6 @@ module out_sequencer (
           emit_byte = held_byte;
           take_held = sink_ready;
         end
-      end
-    end else if (item_rbsp) begin
-      emit = 1'b1;
-      if (zero_run == 2'd2 && side_byte <= 8'h03) begin
-        emit_prevention = 1'b1;
-        emit_byte       = 8'h03;
-      end else begin
-        take_item = sink_ready;
       end
     end else if (item_raw) begin
       emit      = 1'b1;

@@ -22,7 +22,7 @@ step() {
   fi
 }
 
-step "signoff lock, design, bench, mutants" signoff run signoff/coot_trx.toml --only lock,design,bench,mutants
+step "signoff lock, design, bench, coverage, mutants" signoff run signoff/coot_trx.toml --only lock,design,bench,coverage,mutants
 step "model tests" python3 -m pytest -q model
 step "flow to global placement" flow/ci_flow.sh
 

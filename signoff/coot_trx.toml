@@ -104,9 +104,3 @@ reason = "register request held by the ring node from the request until it sees 
 scheme = "qualified"
 from = ["u_core.u_reg_file.reply_data"]
 reason = "read data held by the register file while it raises the acknowledge, sampled by the ring node after the synchronised acknowledge"
-
-# Coverage
-[[coverage.exclude]]
-module = "out_sequencer"
-text = ["else if (item_rbsp)", "side_byte <= 8'h03"]
-reason = "The parser queues no RBSP items: slice headers leave as RAW bytes with their own emulation prevention, and the zero run carries into the encoder bytes from those, so no input reaches the RBSP branch."
