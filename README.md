@@ -24,16 +24,17 @@ far; `signoff/pending` lists every known miss with its figure.
 | Ring ports | 40 ns input, 45 ns output delay | not measured: no clock tree on this RTL yet |  |
 | Hold, fast corner | no violation | not run on this RTL |  |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8862 (alternate case 0.9449) | bench run workload, 663ab6e |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 5 cycles over the workload's 360 macroblocks, on the RTL before the unit boundaries were registered; to be measured again | scripts/checks/skip_latency.py |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, ad6ee69 |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 78,996 cells, buffers and ties aside | signoff --only size, 663ab6e |
 | Utilization | 54% at the start, outline fixed at RTL freeze | 54.2% at placement (core 2,166 x 2,166 um, sized from the netlist until freeze) | runs/fourth_place.rst |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells, rows and Metal1 to Metal5 shapes at placement | flow/check_floorplan.py |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,168 to 3,169 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifted through every chain at 25 MHz on the previous placement | flow/check_floorplan.py, scripts/checks/scan_shift.py |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,168 to 3,169 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the placed netlist | scripts/checks/scan_shift.py, runs/fourth_place.rst |
 | Routing | signals on Metal1 to Metal5 | trial global route without overflow on every layer | runs/fourth_place.rst, runs/floorplan_b.rst |
 | Static IR drop | 3% per rail | not run |  |
 | Seal ring, fill, DRC, LVS | GDS with seal ring and fill | not run on this RTL |  |
-| Coverage | 90% of lines and branches | 99.57% of lines and 98.41% of branches on a copy of the bench without its two failing checks, before those faults were fixed | signoff --only coverage, 85955b6 |
+| Coverage | 90% of lines and branches | 99.55% of lines and 98.25% of branches | signoff --only coverage, 37a58bf |
+| Known state after reset | no control output unknown | every output pad and 15 core handshakes known from 200 ns into reset, in a four-state simulation of the placed netlist | scripts/checks/four_state.py, runs/fourth_place.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | passed on 663ab6e | signoff --only mutants |
 
 ## Known problems
@@ -57,11 +58,12 @@ far; `signoff/pending` lists every known miss with its figure.
   num_ref_idx_l1_default_active_minus1 above 31. The model also accepts
   num_ref_idx_l0_active_minus1 of 16 to 31 on frame slices, which the RTL
   rejects. No bench run reaches these.
-- The skip decision took 11 to 12 cycles on runs of macroblocks that were
-  already skipped in the input, and up to 1,257 when the encoder held the
-  decision queue back; the requirement counts only cycles without contention,
-  and without the waits every case took at most 5 (scripts/checks/skip_latency.py
-  on the RTL before the unit boundaries were registered).
+- The skip-latency script holds only the workload to the 10-cycle limit. On
+  the RTL before the unit boundaries were registered, other cases took 11 to
+  12 cycles on runs of macroblocks already skipped in the input, and up to
+  1,257 while the encoder held the decision queue back. The requirement counts
+  only cycles without contention, and without the waits every case took at
+  most 5.
 - Not built on this RTL yet: clock tree, routing, GDS, seal ring and fill,
   gate-level simulation, equivalence, power and IR drop.
 
@@ -93,7 +95,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/coot_trx.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/coot_trx.toml --only lock,design,bench,coverage,mutants`, the
 model's tests, and the flow through global placement with its checks
 (`flow/ci_flow.sh`: unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, `flow/check_floorplan.py` for the floorplan and scan
@@ -106,6 +108,10 @@ targets, and `signoff run --early` on the placed database).
 | `python3 -m pytest -q model` | the model's tests |
 | `python3 model/write_vectors.py` | regenerates the bench vectors |
 | `tests/unit/dec/run.sh`, `tests/unit/enc/run.sh`, `tests/unit/rew/run.sh` | unit benches against the model |
+| `scripts/bench_rtl.sh FOLDER [RUN ...]` | the twelve bench runs on the RTL outside sign-off, with the kit's SRAM and cell models |
+| `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
+| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, and the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side) |
+| `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
 
 `make signoff`, which rebuilds the chip to GDS and runs the whole sign-off, does not
 exist yet: the flow stops at global placement.
