@@ -276,9 +276,17 @@ module cabac_dec
 
   // Element writes are not qualified by the step: a write repeats with a meaningless value while its bin
   // waits and is then made again with the decoded bin, so that no stall signal reaches the increments.
-  logic write_valid;
+  logic       write_valid;
+  logic [7:0] write_value;
 
   assign write_valid = (phase == PHASE_RUN) && step_write_valid[0];
+
+  // A vector difference is written with the magnitude that bin 0 gives, which keeps the late bin away from
+  // the adders of the increments. The value only differs when bin 1 continues the element, and its sign
+  // bin writes it again.
+  assign write_value = ((step_write_kind[0] == WRITE_MVD_X) || (step_write_kind[0] == WRITE_MVD_Y) || !bin)
+                       ? step_write_value[0] : step_write_value[1];
+
   assign select_start = take_params;
   // A state whose context needs a neighbour increment resolves in two cycles: its query is registered first,
   // so that no path runs from the state through the query into the candidates of the next bin.
@@ -323,7 +331,7 @@ module cabac_dec
     .write_kind       (step_write_kind[0]),
     .write_index      (step_write_index[0]),
     .write_cat        (step_write_cat[0]),
-    .write_value      (bin ? step_write_value[1] : step_write_value[0]),
+    .write_value      (write_value),
     .write_bin        (bin),
     .query_kind_0     (query_kind_0),
     .query_index_0    (query_index_0),
@@ -549,14 +557,21 @@ module cabac_dec
   logic       damage_now;
   target_t    step_target;
   logic       step_hit_sel;
-  logic [6:0] step_state_sel;
   logic [1:0] step_member_sel;
   logic       step_bank_sel;
   logic       same_0;
   logic       same_1;
   logic       same_sel;
 
-  assign stepping = (phase == PHASE_RUN) && cur_valid && bits_ready && out_space && mb_ready;
+  assign stepping = (phase == PHASE_RUN) && cur_valid && bits_ready && out_space;
+
+  // A bin steps whether or not the neighbour data are in place. A candidate that needs an increment before they
+  // are is dropped, and the next bin then resolves its context once mb_ready is high, so that mb_ready stays off
+  // the step enable with its wide fanout.
+  logic step_usable;
+
+  assign step_usable = step_target.known
+                       && !((step_target.mode == MODE_CONTEXT) && step_target.fixed && step_target.by_inc && !mb_ready);
 
   // A residual candidate that names the context in use takes the state that the present bin writes back.
   assign same_0 = !cand_target[0].fixed && (cand_target[0].slot == cur_slot) && !cur_resident
@@ -569,8 +584,13 @@ module cabac_dec
                         : (cand_target[0].fixed ? cand_res_hit[0] : lookup_hit[0]);
   assign step_bank_sel = bin ? lookup_bank[1] : lookup_bank[0];
   assign step_member_sel = bin ? cand_member[1] : cand_member[0];
-  assign step_state_sel = bin ? (cand_target[1].fixed ? cand_res_state[1] : lookup_state[1])
-                          : (cand_target[0].fixed ? cand_res_state[0] : lookup_state[0]);
+
+  // The state of the next bin is prepared for both bin values and the bin picks it last. A candidate that
+  // misses leaves cur_valid low, so the state it loads is never used.
+  logic [6:0] state_pick [2];
+
+  assign state_pick[0] = same_0 ? next_state : (cand_target[0].fixed ? cand_res_state[0] : lookup_state[0]);
+  assign state_pick[1] = same_1 ? next_state : (cand_target[1].fixed ? cand_res_state[1] : lookup_state[1]);
 
   // The successor state is picked with gates rather than a multiplexer, which keeps synthesis from sharing
   // arithmetic of the two syntax steps behind the late bin.
@@ -757,7 +777,8 @@ module cabac_dec
             cur_slot <= step_target.slot;
             cur_mode <= step_target.mode;
             cur_valid <= 1'b1;
-            if (!step_target.known) begin
+            cur_state <= bin ? state_pick[1] : state_pick[0];
+            if (!step_usable) begin
               cur_valid <= 1'b0;
             end else if (step_target.mode == MODE_CONTEXT) begin
               cur_resident <= step_target.fixed;
@@ -765,16 +786,14 @@ module cabac_dec
               cur_member <= step_member_sel;
               // A resident group that is not initialised yet is asked again through the resolve step, which
               // keeps the late increment away from the stall registers.
-              if (same_sel) begin
-                cur_state <= next_state;
-              end else if (step_hit_sel) begin
-                cur_state <= step_state_sel;
+              if (!same_sel && step_hit_sel) begin
                 cur_bank <= step_bank_sel;
-              end else if (!step_target.fixed) begin
+              end
+              if (!same_sel && !step_hit_sel) begin
                 cur_valid <= 1'b0;
-                waiting <= 1'b1;
-              end else begin
-                cur_valid <= 1'b0;
+                if (!step_target.fixed) begin
+                  waiting <= 1'b1;
+                end
               end
             end
             if (damage_now) begin

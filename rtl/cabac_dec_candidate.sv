@@ -33,11 +33,20 @@ module cabac_dec_candidate
   assign limit = coef_limit(cat);
   assign next_cat = syntax.next_cat;
   assign last_mode = (syntax.intra_count == 4'd15) || (syntax.t8x8 && (syntax.intra_count == 4'd3));
-  assign eq1_after = (syntax.value == 17'd1 && syntax.eq1 != 3'd7) ? syntax.eq1 + 3'd1 : syntax.eq1;
-  assign gt1_after = (syntax.value != 17'd1 && syntax.gt1 != 3'd7) ? syntax.gt1 + 3'd1 : syntax.gt1;
+  assign eq1_after = (syntax.eq1 != 3'd7) ? syntax.eq1 + 3'd1 : syntax.eq1;
+  assign gt1_after = (syntax.gt1 != 3'd7) ? syntax.gt1 + 3'd1 : syntax.gt1;
   assign coef_next = syntax.coef + 6'd1;
 
   assign last_level = syntax.sig_count == 7'd1;
+
+  // first level context of the next coefficient, after a level of one or of more
+  logic [5:0] level_after_one;
+  logic [5:0] level_after_more;
+  logic [5:0] level_next;
+
+  assign level_after_one = abs_slot(cat, abs_first_offset(eq1_after, syntax.gt1));
+  assign level_after_more = abs_slot(cat, abs_first_offset(syntax.eq1, gt1_after));
+  assign level_next = syntax.value_one ? level_after_one : level_after_more;
 
   // element that follows the CBP, the transform size flag, the chroma mode and the last vector
   logic inxn;
@@ -50,20 +59,7 @@ module cabac_dec_candidate
   assign t8x8_next = (syntax.cbp[3:0] != 4'd0) && transform_8x8_mode && !inxn
                      && ((syntax.mb_type != MB_P_8X8) || (syntax.sub_type == 8'd0));
 
-  always_comb begin
-    if (syntax.mb_type == MB_P_8X8) begin
-      case (syntax.sub_type[2*syntax.part +: 2])
-        2'd0: more_parts = syntax.part != 2'd3;
-        2'd3: more_parts = (syntax.sub_part != 2'd3) || (syntax.part != 2'd3);
-        default: more_parts = (syntax.sub_part == 2'd0) || (syntax.part != 2'd3);
-      endcase
-    end else begin
-      case (syntax.mb_type)
-        MB_P_L0_16X16: more_parts = 1'b0;
-        default: more_parts = syntax.part == 2'd0;
-      endcase
-    end
-  end
+  assign more_parts = !syntax.last_part;
 
   // first bin of the next residual block, or the end of the macroblock
   target_t next_block;
@@ -343,7 +339,7 @@ module cabac_dec_candidate
           if (last_level) begin
             target[b] = next_block;
           end else begin
-            target[b] = set_target(cat, abs_slot(cat, abs_first_offset(eq1_after, gt1_after)));
+            target[b] = set_target(cat, level_next);
           end
         end
         default: ;

@@ -91,6 +91,7 @@ module cabac_dec_engine
   logic [2:0]  lps_shift;
   logic [8:0]  range_mps;
   logic [8:0]  range_term;
+  logic [9:0]  margin;
   logic        lps;
   logic        term_one;
   logic [9:0]  bypass_offset;
@@ -103,7 +104,10 @@ module cabac_dec_engine
   assign lps_shift = LPS_SHIFT[state_index][3*quarter +: 3];
   assign range_mps = range - {1'b0, range_lps};
   assign range_term = range - 9'd2;
-  assign lps = offset >= range_mps;
+  // offset >= range - rLPS is compared as rLPS >= range - offset, so that the subtraction runs beside the table
+  // lookup. A damaged stream can leave codIOffset above codIRange, which the sign of the margin covers.
+  assign margin = {1'b0, range} - {1'b0, offset};
+  assign lps = margin[9] || ({2'd0, range_lps} >= margin);
   assign term_one = offset >= range_term;
   assign bypass_offset = {offset, window_filled[15]};
   assign bypass_one = bypass_offset >= {1'b0, range};
@@ -177,9 +181,11 @@ module cabac_dec_engine
   // bit availability
   logic [3:0] take;
 
-  assign bits_ready = (count_filled >= 5'd6) || data_ended;
-  assign pcm_ready = (count_filled >= 5'd8) || data_ended;
-  assign start_ready = (count_filled >= 5'd9) || data_ended;
+  // A queued byte always fits when the window holds eight bits or fewer, so the readiness of a step follows from
+  // the registers without the refill sum, which keeps it short on the way to the step enable.
+  assign bits_ready = (count >= 5'd6) || (queue_count != 2'd0) || data_ended;
+  assign pcm_ready = (count >= 5'd8) || (queue_count != 2'd0) || data_ended;
+  assign start_ready = (count >= 5'd9) || ((queue_count != 2'd0) && (count != 5'd0)) || data_ended;
   assign pcm_byte = window_filled[15:8];
 
   always_comb begin

@@ -425,6 +425,22 @@ package cabac_dec_pkg;
     ELEM_PCM
   } element_t;
 
+  // last motion partition of a macroblock
+  function automatic logic is_last_part(input logic [4:0] mb_type, input logic [7:0] sub_type,
+                                        input logic [1:0] part, input logic [1:0] sub_part);
+    logic last;
+    if (mb_type == trx_pkg::MB_P_8X8) begin
+      case (sub_type[2*part +: 2])
+        2'd0: last = part == 2'd3;
+        2'd3: last = (sub_part == 2'd3) && (part == 2'd3);
+        default: last = (sub_part != 2'd0) && (part == 2'd3);
+      endcase
+    end else begin
+      last = (mb_type == trx_pkg::MB_P_L0_16X16) || (part != 2'd0);
+    end
+    return last;
+  endfunction
+
   // syntax state between bins
   typedef struct packed {
     element_t    elem;
@@ -461,6 +477,9 @@ package cabac_dec_pkg;
     logic [2:0]  gt1;
     logic [5:0]  sig_ahead;
     logic [5:0]  last_here;
+    logic        last_part;
+    logic        value_one;
+    logic [6:0]  value_cap;
   } syntax_t;
 
   // output queue events towards the vector reconstruction

@@ -201,6 +201,7 @@ module cabac_dec_step
   logic [16:0] level;
   logic [4:0]  slot_next;
   logic        next_part;
+  logic        zero_magnitude;
   logic        more_parts;
 
   always_comb begin
@@ -227,6 +228,7 @@ module cabac_dec_step
     level = 17'd0;
     slot_next = NO_SLOT;
     next_part = 1'b0;
+    zero_magnitude = 1'b0;
     more_parts = 1'b0;
 
     case (syntax.elem)
@@ -453,6 +455,7 @@ module cabac_dec_step
             end
           end else if (syntax.bin_index == 6'd0) begin
             magnitude = 17'd0;
+            zero_magnitude = 1'b1;
             next_part = 1'b1;
           end else begin
             next.elem = ELEM_MVD_SIGN;
@@ -481,7 +484,7 @@ module cabac_dec_step
         end else begin
           next_part = 1'b1;
         end
-        write_value = (magnitude > 17'd127) ? 8'd127 : {1'b0, magnitude[6:0]};
+        write_value = zero_magnitude ? 8'd0 : {1'b0, syntax.value_cap};
         if (next_part) begin
           mvd_value = (syntax.elem == ELEM_MVD_SIGN && bin) ? 16'(-magnitude) : magnitude[15:0];
           next.bin_index = 6'd0;
@@ -772,6 +775,11 @@ module cabac_dec_step
     // places of the significance contexts of the next state, ready for the candidates of its bin
     next.sig_ahead = sig_slot(next.cat, next.coef + 6'd1);
     next.last_here = last_slot(next.cat, next.coef);
+
+    // last motion partition, a level of one and the vector magnitude towards ctx_select, likewise
+    next.last_part = is_last_part(next.mb_type, next.sub_type, next.part, next.sub_part);
+    next.value_one = next.value == 17'd1;
+    next.value_cap = (next.value > 17'd127) ? 7'd127 : next.value[6:0];
   end
 
 endmodule

@@ -2,7 +2,8 @@
 // The left macroblock is kept in flops and the above row in the view's 256x64 neighbour memory, two words a
 // macroblock (word 0 alone is enough when the macroblock was skipped). The above words of the next macroblock are
 // read while the current one is decoded. Increments are answered combinationally from registers, twice: once for
-// each value of the flag that the engine writes in the same cycle (its bin may arrive late).
+// each value of the flag that the engine writes in the same cycle (its bin may arrive late). The terms of every
+// block and partition are formed from the registers beside the query, so that a query only selects among them.
 //
 // Protocol, all signals in the core_clk domain:
 // - slice_start with slice_params starts a slice. The initialisation memory words of the 288 context halves that
@@ -15,7 +16,7 @@
 //   is read two macroblocks ahead). mb_end closes it and stores it as the next left neighbour and in the above
 //   row. mb_ready is high when the neighbour data are in place, including the above word that QUERY_SKIP needs.
 //   Queries are valid only while mb_ready is high, and between mb_end and the next mb_start only QUERY_SKIP may be
-//   asked.
+//   asked. For QUERY_MVD_* it stays low in the cycle after the edge words or their availability change.
 // - write_valid with write_kind, write_index, write_value records a decoded element of the open macroblock at the
 //   clock edge (kinds in ctx_select_pkg). For WRITE_SKIP, WRITE_CBP_LUMA and WRITE_CBF the value is write_bin.
 //   write_valid, write_kind, write_index and write_cat must not depend on the bin of the same cycle, because the
@@ -161,6 +162,7 @@ module ctx_select
   logic [7:0]  partial_low;
   logic [3:0]  division_step;
   logic        dividing;
+  // availability flags follow the column and count registers
   logic        avail_left;
   logic        avail_left_next;
   logic [2:0]  avail_above;
@@ -168,14 +170,6 @@ module ctx_select
   assign partial = {remainder[6:0], dividend[13]};
   assign reduced = (partial >= {1'b0, width}) ? partial - {1'b0, width} : partial;
   assign partial_low = {reduced[6:0], dividend[12]};
-  assign avail_left = (col[0] != 7'd0) && (count_in_slice != 13'd0);
-  assign avail_left_next = col[1] != 7'd0;
-
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      avail_above[s] = (count_in_slice + 13'(s)) >= {6'd0, width};
-    end
-  end
 
   // edge words of the open macroblock
   function automatic logic [3:0] block_at(input logic [1:0] x, input logic [1:0] y);
@@ -330,6 +324,9 @@ module ctx_select
       remainder <= 8'd0;
       division_step <= 4'd0;
       count_in_slice <= 13'd0;
+      avail_left <= 1'b0;
+      avail_left_next <= 1'b0;
+      avail_above <= 3'b110;
       prev_qp_nz <= 1'b0;
       left_word0 <= '0;
       left_word1 <= '0;
@@ -356,6 +353,10 @@ module ctx_select
       started <= 1'b0;
       open <= 1'b0;
       count_in_slice <= 13'd0;
+      avail_left <= 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        avail_above[s] <= 13'(s) >= {6'd0, slice_params[PARAM_WIDTH_LSB +: 7]};
+      end
       prev_qp_nz <= 1'b0;
       above_valid <= 3'd7;
       above_word1_valid <= 1'b0;
@@ -372,6 +373,8 @@ module ctx_select
           dividing <= 1'b0;
           col[0] <= remainder[6:0];
           col[1] <= (remainder[6:0] + 7'd1 == width) ? 7'd0 : remainder[6:0] + 7'd1;
+          avail_left <= (remainder[6:0] != 7'd0) && (count_in_slice != 13'd0);
+          avail_left_next <= remainder[6:0] + 7'd1 != width;
           col[2] <= (remainder[6:0] + 7'd1 == width) ? 7'd1 % width
                     : ((remainder[6:0] + 7'd2 == width) ? 7'd0 : remainder[6:0] + 7'd2);
         end
@@ -387,6 +390,11 @@ module ctx_select
         col[1] <= col[2];
         col[2] <= read_col;
         count_in_slice <= count_in_slice + 13'd1;
+        avail_left <= (col[1] != 7'd0) && (count_in_slice + 13'd1 != 13'd0);
+        avail_left_next <= col[2] != 7'd0;
+        for (int s = 0; s < 3; s++) begin
+          avail_above[s] <= (count_in_slice + 13'(s + 1)) >= {6'd0, width};
+        end
         above_word0[0] <= above_word0[1];
         above_word0[1] <= above_word0[2];
         above_valid <= {!ahead_avail, above_valid[2:1]};
@@ -579,43 +587,177 @@ module ctx_select
     end
   end
 
+  // Increment terms of every block, from registers alone, so that a query only selects among them. The two
+  // ports differ only in the bin that a flag written in this cycle takes.
+  logic [1:0]  mvd_class [2][16];
+  logic [5:0]  cbp_bits [2];
+  logic [15:0] cbf_luma [2];
+  logic [7:0]  cbf_ac [2];
+  logic [3:0]  cbp_left [2];
+  logic [3:0]  cbp_up [2];
+  logic [15:0] cbf_left [2];
+  logic [15:0] cbf_up [2];
+  logic [7:0]  ac_left [2];
+  logic [7:0]  ac_up [2];
+
+  // Edge vector magnitudes follow their sources a cycle later, through registers that keep the availability
+  // gating and its fanout out of the class adders. Vector queries are not ready in the cycle in which they
+  // catch up.
+  logic [5:0] edge_left [2][4];
+  logic [5:0] edge_up [2][4];
+  logic       edge_fresh;
+  logic       landing_word0;
+
+  assign landing_word0 = read_pending[2] && !read_word[2] && (landing_slot == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_fresh <= 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        for (int i = 0; i < 4; i++) begin
+          edge_left[c][i] <= 6'd0;
+          edge_up[c][i] <= 6'd0;
+        end
+      end
+    end else begin
+      edge_fresh <= slice_start || dividing || shift || mb_end || landing_word0;
+      for (int c = 0; c < 2; c++) begin
+        for (int i = 0; i < 4; i++) begin
+          edge_left[c][i] <= avail_left ? left_word0[4 + 24*c + 6*i +: 6] : 6'd0;
+          edge_up[c][i] <= avail_above[0] ? above_word0[0][4 + 24*c + 6*i +: 6] : 6'd0;
+        end
+      end
+    end
+  end
+
+  // vector difference classes of every 4x4 block
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 16; j++) begin
+        logic [1:0] x;
+        logic [1:0] y;
+        logic [5:0] mvd_a;
+        logic [5:0] mvd_b;
+        logic [6:0] sum;
+        x = {j[2], j[0]};
+        y = {j[3], j[1]};
+        if (x == 2'd0) begin
+          mvd_a = edge_left[c][y];
+        end else begin
+          mvd_a = (c == 1) ? cur_mvd_y[block_at(x - 2'd1, y)] : cur_mvd_x[block_at(x - 2'd1, y)];
+        end
+        if (y == 2'd0) begin
+          mvd_b = edge_up[c][x];
+        end else begin
+          mvd_b = (c == 1) ? cur_mvd_y[block_at(x, y - 2'd1)] : cur_mvd_x[block_at(x, y - 2'd1)];
+        end
+        sum = {1'b0, mvd_a} + {1'b0, mvd_b};
+        mvd_class[c][j] = (sum < 7'd3) ? 2'd0 : ((sum > 7'd32) ? 2'd2 : 2'd1);
+      end
+    end
+  end
+
+  // the same classes by query index, through the partition shape
+  logic [1:0] mvd_part_class [2][16];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        logic [3:0] index;
+        logic [1:0] b8;
+        logic [1:0] sub_type;
+        logic       dx;
+        logic       dy;
+        index = 4'(i);
+        b8 = (cur_type == 5'd3) ? index[3:2]
+             : (cur_type == 5'd1) ? {index[2], 1'b0}
+             : (cur_type == 5'd2) ? {1'b0, index[2]} : 2'd0;
+        sub_type = (cur_type == 5'd3) ? cur_sub[2*(i/4) +: 2] : 2'd0;
+        dx = ((sub_type == 2'd2) || (sub_type == 2'd3)) && index[0];
+        dy = (sub_type == 2'd1) ? index[0] : ((sub_type == 2'd3) && index[1]);
+        mvd_part_class[c][i] = mvd_class[c][{b8, dy, dx}];
+      end
+    end
+  end
+
+  // flags with the assumed bin of each port
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      cbp_bits[p] = cur_cbp;
+      cbf_luma[p] = cur_cbf_luma;
+      cbf_ac[p] = cur_cbf_ac;
+      for (int i = 0; i < 4; i++) begin
+        if (write_valid && (write_kind == WRITE_CBP_LUMA) && (write_index[1:0] == 2'(i))) begin
+          cbp_bits[p][i] = p[0];
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (write_valid && (write_kind == WRITE_CBF) && ((write_cat == 3'd1) || (write_cat == 3'd2))
+            && (write_index == 4'(i))) begin
+          cbf_luma[p][i] = p[0];
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (write_valid && (write_kind == WRITE_CBF) && (write_cat == 3'd4) && (write_index[2:0] == 3'(i))) begin
+          cbf_ac[p][i] = p[0];
+        end
+      end
+    end
+  end
+
+  // CBP and coded_block_flag terms of the left (a) and upper (b) neighbours
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        cbp_left[p][i] = (i % 2 == 1) ? !cbp_bits[p][i - 1] : (avail_left && left_word1[i / 2]);
+        cbp_up[p][i] = (i >= 2) ? !cbp_bits[p][i - 2] : (avail_above[0] && above_word1_used[i]);
+      end
+      for (int j = 0; j < 16; j++) begin
+        logic [1:0] x;
+        logic [1:0] y;
+        logic [3:0] a;
+        logic [3:0] b;
+        x = {j[2], j[0]};
+        y = {j[3], j[1]};
+        a = block_at(x - 2'd1, y);
+        b = block_at(x, y - 2'd1);
+        if (x == 2'd0) begin
+          cbf_left[p][j] = avail_left ? left_word1[6 + y] : cur_intra;
+        end else begin
+          cbf_left[p][j] = cbp_bits[p][a[3:2]] && cbf_luma[p][a];
+        end
+        if (y == 2'd0) begin
+          cbf_up[p][j] = avail_above[0] ? above_word1_used[6 + x] : cur_intra;
+        end else begin
+          cbf_up[p][j] = cbp_bits[p][b[3:2]] && cbf_luma[p][b];
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (i % 2 == 0) begin
+          ac_left[p][i] = avail_left ? left_word1[13 + 2*(i/4) + (i/2)%2] : cur_intra;
+        end else begin
+          ac_left[p][i] = cbf_ac[p][i - 1];
+        end
+        if ((i / 2) % 2 == 0) begin
+          ac_up[p][i] = avail_above[0] ? above_word1_used[13 + 2*(i/4) + i%2] : cur_intra;
+        end else begin
+          ac_up[p][i] = cbf_ac[p][i - 2];
+        end
+      end
+    end
+  end
+
   // context increments
   function automatic logic [2:0] increment(input logic [3:0] kind, input logic [3:0] index,
-                                           input logic [2:0] cat, input logic assumed);
+                                           input logic [2:0] cat, input logic port);
     logic [2:0]  result;
     logic        a;
     logic        b;
     logic [1:0]  b8;
-    logic [1:0]  x;
-    logic [1:0]  y;
-    logic [1:0]  dx;
-    logic [1:0]  dy;
-    logic [5:0]  cbp_bits;
-    logic [15:0] cbf_luma;
-    logic [7:0]  cbf_ac;
-    logic [6:0]  sum;
-    logic [5:0]  mvd_a;
-    logic [5:0]  mvd_b;
-    logic [1:0]  sub_type;
-    logic [1:0]  comp;
     logic [WORD0_BITS-1:0] skip_left;
     logic [WORD0_BITS-1:0] skip_above;
     logic        skip_avail_left;
     logic        skip_avail_above;
-
-    // flags written in this cycle take the assumed bin
-    cbp_bits = cur_cbp;
-    cbf_luma = cur_cbf_luma;
-    cbf_ac = cur_cbf_ac;
-    if (write_valid && (write_kind == WRITE_CBP_LUMA)) begin
-      cbp_bits[write_index[1:0]] = assumed;
-    end
-    if (write_valid && (write_kind == WRITE_CBF) && ((write_cat == 3'd1) || (write_cat == 3'd2))) begin
-      cbf_luma[write_index] = assumed;
-    end
-    if (write_valid && (write_kind == WRITE_CBF) && (write_cat == 3'd4)) begin
-      cbf_ac[write_index[2:0]] = assumed;
-    end
 
     a = 1'b0;
     b = 1'b0;
@@ -626,9 +768,6 @@ module ctx_select
         skip_above = started ? above_word0[1] : above_word0[0];
         skip_avail_left = started ? avail_left_next : 1'b0;
         skip_avail_above = started ? avail_above[1] : avail_above[0];
-        if (started && !open) begin
-          skip_avail_left = avail_left_next;
-        end
         a = skip_avail_left && !skip_left[0];
         b = skip_avail_above && !skip_above[0];
         result = {2'd0, a} + {2'd0, b};
@@ -642,36 +781,7 @@ module ctx_select
         result = {1'b0, b, a};
       end
       QUERY_MVD_X, QUERY_MVD_Y: begin
-        comp = (kind == QUERY_MVD_Y) ? 2'd1 : 2'd0;
-        b8 = (cur_type == 5'd3) ? index[3:2]
-             : (cur_type == 5'd1) ? {index[2], 1'b0}
-             : (cur_type == 5'd2) ? {1'b0, index[2]} : 2'd0;
-        sub_type = (cur_type == 5'd3) ? cur_sub[2*index[3:2] +: 2] : 2'd0;
-        dx = 2'd0;
-        dy = 2'd0;
-        case (sub_type)
-          2'd1: dy = {1'b0, index[0]};
-          2'd2: dx = {1'b0, index[0]};
-          2'd3: begin
-            dx = {1'b0, index[0]};
-            dy = {1'b0, index[1]};
-          end
-          default: ;
-        endcase
-        x = {b8[0], 1'b0} + dx;
-        y = {b8[1], 1'b0} + dy;
-        if (x == 2'd0) begin
-          mvd_a = avail_left ? left_word0[4 + 24*comp + 6*y +: 6] : 6'd0;
-        end else begin
-          mvd_a = comp[0] ? cur_mvd_y[block_at(x - 2'd1, y)] : cur_mvd_x[block_at(x - 2'd1, y)];
-        end
-        if (y == 2'd0) begin
-          mvd_b = avail_above[0] ? above_word0[0][4 + 24*comp + 6*x +: 6] : 6'd0;
-        end else begin
-          mvd_b = comp[0] ? cur_mvd_y[block_at(x, y - 2'd1)] : cur_mvd_x[block_at(x, y - 2'd1)];
-        end
-        sum = {1'b0, mvd_a} + {1'b0, mvd_b};
-        result = (sum < 7'd3) ? 3'd0 : ((sum > 7'd32) ? 3'd2 : 3'd1);
+        result = {1'b0, mvd_part_class[kind == QUERY_MVD_Y][index]};
       end
       QUERY_CHROMA_MODE: begin
         a = avail_left && left_word1[5];
@@ -679,10 +789,7 @@ module ctx_select
         result = {2'd0, a} + {2'd0, b};
       end
       QUERY_CBP_LUMA: begin
-        b8 = index[1:0];
-        a = b8[0] ? !cbp_bits[b8 - 2'd1] : (avail_left && left_word1[b8[1]]);
-        b = b8[1] ? !cbp_bits[b8 - 2'd2] : (avail_above[0] && above_word1_used[b8[0]]);
-        result = {1'b0, b, a};
+        result = {1'b0, cbp_up[port][index[1:0]], cbp_left[port][index[1:0]]};
       end
       QUERY_CBP_CHROMA: begin
         a = avail_left && left_word1[2 + index[0]];
@@ -708,32 +815,12 @@ module ctx_select
             b = avail_above[0] ? above_word1_used[11 + index[0]] : cur_intra;
           end
           3'd4: begin
-            x = {1'b0, index[0]};
-            y = {1'b0, index[1]};
-            if (x == 2'd0) begin
-              a = avail_left ? left_word1[13 + 2*index[2] + index[1]] : cur_intra;
-            end else begin
-              a = cbf_ac[{index[2], index[1], 1'b0}];
-            end
-            if (y == 2'd0) begin
-              b = avail_above[0] ? above_word1_used[13 + 2*index[2] + index[0]] : cur_intra;
-            end else begin
-              b = cbf_ac[{index[2], 1'b0, index[0]}];
-            end
+            a = ac_left[port][index[2:0]];
+            b = ac_up[port][index[2:0]];
           end
           default: begin
-            x = {index[2], index[0]};
-            y = {index[3], index[1]};
-            if (x == 2'd0) begin
-              a = avail_left ? left_word1[6 + y] : cur_intra;
-            end else begin
-              a = cbp_bits[block_at(x - 2'd1, y) >> 2] && cbf_luma[block_at(x - 2'd1, y)];
-            end
-            if (y == 2'd0) begin
-              b = avail_above[0] ? above_word1_used[6 + x] : cur_intra;
-            end else begin
-              b = cbp_bits[block_at(x, y - 2'd1) >> 2] && cbf_luma[block_at(x, y - 2'd1)];
-            end
+            a = cbf_left[port][index];
+            b = cbf_up[port][index];
           end
         endcase
         result = {1'b0, b, a};
@@ -751,7 +838,8 @@ module ctx_select
     logic ok;
     case (kind)
       QUERY_SKIP: ok = started ? above_valid[1] : above_valid[0];
-      QUERY_REF, QUERY_MVD_X, QUERY_MVD_Y, QUERY_QP: ok = above_valid[0];
+      QUERY_REF, QUERY_QP: ok = above_valid[0];
+      QUERY_MVD_X, QUERY_MVD_Y: ok = above_valid[0] && !edge_fresh;
       QUERY_NONE: ok = 1'b1;
       default: ok = above_valid[0] && above_word1_ready;
     endcase
