@@ -59,6 +59,14 @@ trial global route before the clock tree.
      - 0
      - not run
      - core 2,166 x 2,166 um, 54.2%
+   * - fifth_place
+     - global placement, one pass of repair
+     - -7.38
+     - -361
+     - not run
+     - not run
+     - not run
+     - core 2,177 x 2,177 um, 54.0%
 
 Records of runs of the bench and of the context window's size are in
 ``ctx_window.rst`` and ``bench.rst``. ``place.png`` is the fourth placement,
