@@ -18,15 +18,15 @@ far; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -6.41 ns, TNS -1,980 ns after global placement and one pass of repair (estimate: placement parasitics) | runs/fourth_place.rst, b28aefb |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -7.38 ns, TNS -361 ns, 728 failing endpoints after global placement and one pass of repair (estimate: placement parasitics) | runs/fifth_place.rst, 4967b48 |
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | constrained in both modes; crossings bounded at 8.5 ns; not timed past placement | flow/coot_trx_func.sdc |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | not measured: no clock tree on this RTL yet |  |
 | Ring ports | 40 ns input, 45 ns output delay | not measured: no clock tree on this RTL yet |  |
 | Hold, fast corner | no violation | not run on this RTL |  |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8862 (alternate case 0.9449) | bench run workload, 663ab6e |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8862 (alternate case 0.9449) | bench run workload, 4967b48 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, ad6ee69 |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 78,996 cells, buffers and ties aside | signoff --only size, 663ab6e |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54.2% at placement (core 2,166 x 2,166 um, sized from the netlist until freeze) | runs/fourth_place.rst |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 80,498 cells, buffers and ties aside | signoff --only size, 4967b48 |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54.0% at placement (core 2,177 x 2,177 um, sized from the netlist until freeze) | runs/fifth_place.rst |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells, rows and Metal1 to Metal5 shapes at placement | flow/check_floorplan.py |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,168 to 3,169 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the placed netlist | scripts/checks/scan_shift.py, runs/fourth_place.rst |
@@ -39,10 +39,10 @@ far; `signoff/pending` lists every known miss with its figure.
 
 ## Known problems
 
-- Timing: placed setup WNS is -6.41 ns. The worst path runs from the
-  decoder's registered syntax state through the candidate query and
-  ctx_select's neighbour increment to the next bin's state, about 50 gates of
-  logic (runs/fourth_place.rst).
+- Timing: placed setup WNS is -7.38 ns (TNS -361 ns). The worst path runs
+  from the decoder's registered syntax state to the next bin's state, about
+  19 gates of logic and 18 buffers and inverters, most of them fanout trees
+  that the kit's fanout limit of 8 calls for (runs/fifth_place.rst).
 - Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
   the rate and the clock with an associative window (doc/design_review.rst,
   R15). The parameter is still passed from `trx_core` without effect.
