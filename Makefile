@@ -22,13 +22,16 @@ FLOORPLAN_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v flow/config.mk flow/coot_trx_func
   flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk flow/coot_trx_func.sdc flow/place.tcl flow/scan_chains.tcl
 
-.PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE
+.PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE \
+  cts global-route route final gds signoff
 all: place
 
-# Digest of a stage's inputs, its file names and the make variables it reads
+# Digest of a stage's inputs, the source list and the make variables that it
+# reads, with paths from the project's root, so that a copy of the build in
+# another work tree, or a run with another thread count, finds the stage done
 $(DIGESTS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); echo "$(VERILOG_FILES) $(NUM_CORES)"; } | sed 's|$(PROJECT_DIR)/||' > $@.new
+	@{ sha256sum $(INPUTS_$*); echo "$(strip $(VERILOG_FILES) $(SETTINGS_$*))"; } | sed 's|$(PROJECT_DIR)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 INPUTS_synth = $(SYNTH_INPUTS)
@@ -75,3 +78,56 @@ ci:
 # Trial global route of the placed design (not part of CI)
 groute: place
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/groute.log $(FLOW_DIR)/groute_check.tcl
+
+# Stages after placement, each restarting from the database of the one before.
+# Their settings stand here rather than in flow/config.mk, which every stage
+# from synthesis on reads.
+# The detailed router stops after this iteration, with the markers it has
+# left, while the floorplan still overflows at global route.
+export DROUTE_END_ITERATION ?= 3
+STAGE_COMMON = flow/config.mk flow/coot_trx_func.sdc flow/stages.tcl
+INPUTS_cts = $(BUILD)/3_place.odb $(STAGE_COMMON) flow/cts.tcl
+INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl
+INPUTS_route = $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl
+SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
+INPUTS_final = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/finish.tcl
+INPUTS_gds = $(BUILD)/6_final.def flow/config.mk flow/gds/stream.sh flow/gds/fill.py flow/gds/check_corner.py
+
+# Clock trees, then setup and hold repair
+cts: $(BUILD)/4_cts.odb
+$(DIGESTS)/cts.sha256: $(BUILD)/3_place.odb
+$(BUILD)/4_cts.odb: $(DIGESTS)/cts.sha256
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/4_cts.log $(FLOW_DIR)/cts.tcl
+
+# Antenna diodes at the SRAMs, global route, antenna repair and filler cells
+global-route: $(BUILD)/5_1_grt.odb
+$(DIGESTS)/global_route.sha256: $(BUILD)/4_cts.odb
+$(BUILD)/5_1_grt.odb: $(DIGESTS)/global_route.sha256
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+# Detailed route
+route: $(BUILD)/5_2_route.odb
+$(DIGESTS)/route.sha256: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_2_route.odb: $(DIGESTS)/route.sha256
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_2_route.log $(FLOW_DIR)/route.tcl
+
+# Final database, netlist, constraints, DEF and extracted timing
+final: $(BUILD)/6_final.odb
+$(DIGESTS)/final.sha256: $(BUILD)/5_2_route.odb
+$(BUILD)/6_final.odb: $(DIGESTS)/final.sha256
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/6_final.log $(FLOW_DIR)/finish.tcl
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+
+# GDS: cells, pads and SRAMs merged, seal ring and fill
+gds: $(BUILD)/6_final.gds
+$(DIGESTS)/gds.sha256: $(BUILD)/6_final.def
+$(BUILD)/6_final.gds: $(DIGESTS)/gds.sha256
+	flow/gds/stream.sh $(BUILD)
+
+# Sign-off of the chip rebuilt from the sources, recorded for the project,
+# then the project's own checks. Both run, and make fails if either fails.
+signoff: gds
+	status=0; \
+	signoff run signoff/coot_trx.toml -j $(NUM_CORES) --record runs/signoff.csv || status=1; \
+	scripts/checks/run_all.sh || status=1; \
+	exit $$status

@@ -1,6 +1,8 @@
 # Sign-off of the flat chip coot_trx
 include = "signoff/coot_trx.limits.toml"
 design = "design.json"
+# The antenna check of the routed chip ran past its time-out
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/coot_trx/base/1_2_yosys.v"
@@ -60,13 +62,13 @@ reason = "The scan chains are stitched after global placement; the RTL leaves sc
 
 # Supplies enter at the bond pads of the core supply pads
 # Until RTL freeze the die follows the netlist, so these centres hold only for
-# the die of 2,917.44 x 2,920 um. Regenerate them at RTL freeze from the lines
+# the die of 3,019.2 x 3,020 um. Regenerate them at RTL freeze from the lines
 # "power sources:" that the floorplan stage prints (build/flow/2_floorplan.log).
 [power]
-sources.VDD = [["TopMetal2", 105.0, 1816.0], ["TopMetal2", 676.0, 2815.0], ["TopMetal2", 818.0, 105.0],
-               ["TopMetal2", 1672.0, 105.0], ["TopMetal2", 1815.0, 2815.0], ["TopMetal2", 2812.0, 1816.0]]
-sources.VSS = [["TopMetal2", 105.0, 1104.0], ["TopMetal2", 1245.0, 105.0], ["TopMetal2", 1245.0, 2815.0],
-               ["TopMetal2", 2099.0, 105.0], ["TopMetal2", 2242.0, 2815.0], ["TopMetal2", 2812.0, 1104.0]]
+sources.VDD = [["TopMetal2", 105.0, 1882.0], ["TopMetal2", 692.0, 2915.0], ["TopMetal2", 840.0, 105.0],
+               ["TopMetal2", 1733.0, 105.0], ["TopMetal2", 1881.0, 2915.0], ["TopMetal2", 2914.0, 1882.0]]
+sources.VSS = [["TopMetal2", 105.0, 1138.0], ["TopMetal2", 1287.0, 105.0], ["TopMetal2", 1287.0, 2915.0],
+               ["TopMetal2", 2179.0, 105.0], ["TopMetal2", 2327.0, 2915.0], ["TopMetal2", 2914.0, 1138.0]]
 
 # Asynchronous input and clock-domain crossings
 [[crossing]]

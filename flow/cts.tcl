@@ -1,0 +1,159 @@
+# Clock trees of core_clk, io_clk and ring_clk, then setup and hold repair
+# with the trees in place. Runs in build/flow.
+
+set flow_dir $::env(FLOW_DIR)
+set work $::env(WORK_HOME)
+source $flow_dir/stages.tcl
+
+load_stage $work/3_place.odb
+read_sdc $flow_dir/coot_trx_func.sdc
+set report $work/4_cts_timing.rpt
+close [open $report w]
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock nets
+# The tree builder would give the SRAMs a macro tree of their own and clock
+# them well ahead of their registers. Their clock pins are taken off the
+# nets here and hung on the nearest leaf of the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off their nets: [expr {[llength $sram_clocks] / 2}]"
+
+# Clock trees
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters take at
+# most 8 sinks, and the trunk gets a buffer every 100 um across the die.
+# No non-default rule, because repair_timing after the tree can stop on one
+# (ODB-0445), and no dummy loads, because the builder stops on the kit's
+# inverter for them (CTS-0118).
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM clock pins onto the register tree
+# Each pin joins the nearest net below its own clock net that already
+# clocks registers and drives fewer than 8 pins, so the SRAM is clocked at
+# the depth of its registers. A pin whose net clocks no register (an SRAM
+# behind a clock gate of its own) goes back on that net.
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net $loads
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+foreach {iterm root} $sram_clocks {
+  set pin_box [$iterm getBBox]
+  set x0 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y0 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach {net loads} [tree_leaves $root] {
+    if {$loads >= 8} {
+      continue
+    }
+    set location [net_driver_location $net]
+    if {$location eq ""} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq ""} {
+    set best $root
+    set best_distance 0
+  }
+  $iterm connect $best
+  puts [format "%s on %s, %.0f um from its driver" $name [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Legalise the tree buffers
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+# Tree as built
+read_constraints
+estimate_parasitics -placement
+report_stage "clock tree" $report
+
+# Setup repair
+# One pass over the violating endpoints bounds the run time while the RTL
+# misses the core clock by several nanoseconds.
+repair_timing -setup -setup_margin 0.0 -max_passes 1 -skip_last_gasp
+detailed_placement
+estimate_parasitics -placement
+report_stage "setup repair" $report
+
+# Hold repair at the fast corner, with the slow corner watched
+# Scan shift paths are repaired too: scan_en is freed from its functional
+# case analysis here, so that the shift mode's short paths get buffers. The
+# hold buffers are bounded to 5% of the cells, and setup may get worse where
+# it already misses.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -allow_setup_violations -max_passes 5
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+
+estimate_parasitics -placement
+report_stage "hold repair" $report
+report_design_area
+
+check_reserved_corner
+write_db $work/4_cts.odb
