@@ -129,5 +129,5 @@ $(BUILD)/6_final.gds: $(DIGESTS)/gds.sha256
 signoff: gds
 	status=0; \
 	signoff run signoff/coot_trx.toml -j $(NUM_CORES) --record runs/signoff.csv || status=1; \
-	scripts/checks/run_all.sh || status=1; \
+	scripts/checks/run_all.sh $(BUILD)/6_final.odb || status=1; \
 	exit $$status

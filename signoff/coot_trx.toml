@@ -60,15 +60,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low."
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each hop of a scan chain from one clock domain to another passes a lockup latch (sg13g2_dllrq_1) on the launching register's clock, which holds the bit for half a cycle."
+
 # Supplies enter at the bond pads of the core supply pads
 # Until RTL freeze the die follows the netlist, so these centres hold only for
-# the die of 3,019.2 x 3,020 um. Regenerate them at RTL freeze from the lines
-# "power sources:" that the floorplan stage prints (build/flow/2_floorplan.log).
+# the die of the fifth placement (core 2,176.80 x 2,177.28 um). Regenerate
+# them at RTL freeze from the lines "power sources:" that the floorplan stage
+# prints (build/flow/2_floorplan.log).
 [power]
-sources.VDD = [["TopMetal2", 105.0, 1882.0], ["TopMetal2", 692.0, 2915.0], ["TopMetal2", 840.0, 105.0],
-               ["TopMetal2", 1733.0, 105.0], ["TopMetal2", 1881.0, 2915.0], ["TopMetal2", 2914.0, 1882.0]]
-sources.VSS = [["TopMetal2", 105.0, 1138.0], ["TopMetal2", 1287.0, 105.0], ["TopMetal2", 1287.0, 2915.0],
-               ["TopMetal2", 2179.0, 105.0], ["TopMetal2", 2327.0, 2915.0], ["TopMetal2", 2914.0, 1138.0]]
+sources.VDD = [["TopMetal2", 105.0, 1803.0], ["TopMetal2", 673.0, 2795.0], ["TopMetal2", 814.0, 105.0],
+               ["TopMetal2", 1660.0, 105.0], ["TopMetal2", 1801.0, 2795.0], ["TopMetal2", 2791.0, 1803.0]]
+sources.VSS = [["TopMetal2", 105.0, 1097.0], ["TopMetal2", 1237.0, 105.0], ["TopMetal2", 1237.0, 2795.0],
+               ["TopMetal2", 2083.0, 105.0], ["TopMetal2", 2224.0, 2795.0], ["TopMetal2", 2791.0, 1097.0]]
 
 # Asynchronous input and clock-domain crossings
 [[crossing]]
