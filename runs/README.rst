@@ -59,6 +59,14 @@ trial global route before the clock tree.
      - 0
      - not run
      - core 2,166 x 2,166 um, 54.2%
+   * - first_route
+     - clock tree, global and detailed route (4 iterations), GDS, full sign-off; third placement's netlist
+     - -17.84 (extracted)
+     - -9,023
+     - -0.99 (fast)
+     - 3,255
+     - 3,986 router markers
+     - 57% after routing
    * - fifth_place
      - global placement, one pass of repair
      - -7.38
