@@ -11,8 +11,10 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/place.png" width="360" alt="Placed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** The chip's RTL has been placed on its designed
-floorplan, and its clock tree, routing and GDS stages are being brought up. The
+**Status: not signed off.** The present RTL has been placed on its designed
+floorplan. The stages after placement have taken an older netlist through the
+clock trees, routing and GDS once, and the whole sign-off ran on it
+(runs/first_route.rst). The
 table gives each target of the specification against what has been measured so
 far; `signoff/pending` lists every known miss with its figure.
 
@@ -22,7 +24,7 @@ far; `signoff/pending` lists every known miss with its figure.
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | constrained in both modes; crossings bounded at 8.5 ns; not timed past placement | flow/coot_trx_func.sdc |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | not measured: no clock tree on this RTL yet |  |
 | Ring ports | 40 ns input, 45 ns output delay | not measured: no clock tree on this RTL yet |  |
-| Hold, fast corner | no violation | not run on this RTL |  |
+| Hold, fast corner | no violation | -0.99 ns extracted on the first routed run (older netlist) | runs/first_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8862 (alternate case 0.9449) | bench run workload, 4967b48 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, ad6ee69 |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 80,498 cells, buffers and ties aside | signoff --only size, 4967b48 |
@@ -30,9 +32,9 @@ far; `signoff/pending` lists every known miss with its figure.
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells, rows and Metal1 to Metal5 shapes at placement | flow/check_floorplan.py |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,168 to 3,169 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the placed netlist | scripts/checks/scan_shift.py, runs/fourth_place.rst |
-| Routing | signals on Metal1 to Metal5 | trial global route without overflow on every layer | runs/fourth_place.rst, runs/floorplan_b.rst |
-| Static IR drop | 3% per rail | not run |  |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | not run on this RTL |  |
+| Routing | signals on Metal1 to Metal5 | trial global route without overflow on the present floorplan; the first routed run (old floorplan) left 3,986 router markers | runs/fourth_place.rst, runs/first_route.rst |
+| Static IR drop | 3% per rail | not measured: the first routed run named stale power sources | runs/first_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill made once, for the older netlist; LVS 35 shorts, DRC not finished | runs/first_route.rst |
 | Coverage | 90% of lines and branches | 99.55% of lines and 98.25% of branches | signoff --only coverage, 37a58bf |
 | Known state after reset | no control output unknown | every output pad and 15 core handshakes known from 200 ns into reset, in a four-state simulation of the placed netlist | scripts/checks/four_state.py, runs/fourth_place.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | passed on 663ab6e | signoff --only mutants |
@@ -64,8 +66,14 @@ far; `signoff/pending` lists every known miss with its figure.
   1,257 while the encoder held the decision queue back. The requirement counts
   only cycles without contention, and without the waits every case took at
   most 5.
-- Not built on this RTL yet: clock tree, routing, GDS, seal ring and fill,
-  gate-level simulation, equivalence, power and IR drop.
+- The first routed run, on the third placement's netlist and old floorplan,
+  failed slack, electrical (scan_en unbuffered), clocks (core_clk port skew
+  1.15 ns, from the clock gates' own tree), routing and lvs (an unfinished
+  detailed route in row B'), antenna (time-out) and ir (stale power sources);
+  its DRC decks had not finished (runs/first_route.rst). Every other check
+  passed on it.
+- The present RTL has not been routed or signed off, and `runs/signoff.csv`
+  has not been recorded.
 
 ## Layout of the repository
 
@@ -113,5 +121,9 @@ targets, and `signoff run --early` on the placed database).
 | `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, and the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
 
-`make signoff`, which rebuilds the chip to GDS and runs the whole sign-off, does not
-exist yet: the flow stops at global placement.
+| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair, global route with antenna diodes and fillers, detailed route, the final database with extracted timing, and the GDS with seal ring and fill |
+| `make signoff` | rebuilds the chip from the sources to GDS, runs `signoff run signoff/coot_trx.toml --record runs/signoff.csv`, then `scripts/checks/run_all.sh` on the final database |
+
+The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
+the Makefile) until the design routes clean, so that a run always reaches the
+GDS. The whole sign-off of the routed chip takes over 90 minutes.
