@@ -139,9 +139,15 @@ Reading a candidate is therefore a select by its place and one compare of the
 bank's 3-bit category. For a group that takes a neighbour increment, the
 increment from ``ctx_select`` picks the member after the group is read, so
 that the neighbour logic runs beside the read instead of ahead of it.
-``ctx_select`` answers each query from registers, twice, once for each value
-of a flag that the engine writes in the same cycle. The state that the present
-bin writes back is forwarded to a candidate that names the same context.
+``ctx_select`` keeps every increment term of the macroblock's blocks and
+partitions in registers (the vector-difference class of each 4x4 block for
+both components, and the CBP and coded_block_flag terms), so a query only
+selects one, twice, once for each value of a flag that the engine writes in
+the same cycle. Its availability flags are registers too, and the edge
+vector magnitudes land a cycle after the edge words, so a vector query is
+not ready in the cycle after they change. The state that the present bin
+writes back is forwarded to a candidate that names the same context, and the
+bin picks the next state last, from the two states prepared for its values.
 
 Decoder loop
 ~~~~~~~~~~~~
@@ -188,10 +194,12 @@ first plan put a 2:1 select and the lookup of the next state in a window of
 32 entries at the start of this path, estimated at 1.4 ns together.
 
 Placed alone (scripts/unit_timing.sh cabac_dec, placement parasitics, an
-estimate), the decoder of commit 1e02b10 has 24,832 cells and a worst slack of
--3.78 ns, where it had 32,985 cells and -7.72 ns with the 64-entry
-associative window. Its worst path now runs through ``ctx_select``'s
-increment.
+estimate), the decoder had 32,985 cells and a worst slack of -7.72 ns with the
+64-entry associative window, 24,832 cells and -3.78 ns with fixed places
+(commit 1e02b10), and 25,189 cells and -0.86 ns once ``ctx_select``'s
+increments were registered (commit 4967b48). On the chip the same RTL misses by
+7.38 ns (runs/fifth_place.rst), because half of its worst path is fanout
+buffering of the syntax state across a far larger area.
 
 Encoder loop
 ~~~~~~~~~~~~
