@@ -75,7 +75,15 @@ trial global route before the clock tree.
      - not run
      - not run
      - core 2,177 x 2,177 um, 54.0%
+   * - second_route
+     - clock tree, global and detailed route (4 iterations), GDS; sign-off's timing groups
+     - -8.35 (extracted), -9.58 (sign-off)
+     - -220
+     - -0.92 (fast, extracted)
+     - 0
+     - 130 router markers
+     - 56% after routing
 
 Records of runs of the bench and of the context window's size are in
-``ctx_window.rst`` and ``bench.rst``. ``place.png`` is the fourth placement,
+``ctx_window.rst`` and ``bench.rst``. ``route.png`` is the second routed run, ``place.png`` the fourth placement,
 ``first_place.png`` the first.

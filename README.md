@@ -9,22 +9,22 @@ small become P_Skip, QP deltas are re-predicted, and the slice is encoded again.
 Every other NAL unit passes through unchanged, and non-reference pictures can be
 dropped by a register policy. A register ring on its own clock sets the chip up.
 
-<img src="runs/place.png" width="360" alt="Placed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
+<img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** The present RTL has been placed on its designed
-floorplan. The stages after placement have taken an older netlist through the
-clock trees, routing and GDS once, and the whole sign-off ran on it
-(runs/first_route.rst). The
+**Status: not signed off.** The present RTL has been taken through clock
+trees, routing and GDS on its designed floorplan, and sign-off's timing groups
+ran on it (runs/second_route.rst). The whole sign-off ran once, on an older
+netlist (runs/first_route.rst). The
 table gives each target of the specification against what has been measured so
 far; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -7.38 ns, TNS -361 ns, 728 failing endpoints after global placement and one pass of repair (estimate: placement parasitics) | runs/fifth_place.rst, 4967b48 |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | constrained in both modes; crossings bounded at 8.5 ns; not timed past placement | flow/coot_trx_func.sdc |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | not measured: no clock tree on this RTL yet |  |
-| Ring ports | 40 ns input, 45 ns output delay | not measured: no clock tree on this RTL yet |  |
-| Hold, fast corner | no violation | -0.99 ns extracted on the first routed run (older netlist) | runs/first_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -9.58 ns, 1,470 of 26,350 endpoints, after routing (sign-off, extracted); -7.38 ns at placement; -2.07 ns at the typical corner; met at the fast corner | runs/second_route.rst, runs/fifth_place.rst, 4967b48 |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in setup after routing; core_clk port skew 0.90 ns against 0.5 ns | runs/second_route.rst |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | routed, inside the timing groups of runs/second_route.rst; the port paths have not been read out on their own |  |
+| Ring ports | 40 ns input, 45 ns output delay | routed, inside the timing groups of runs/second_route.rst; the port paths have not been read out on their own |  |
+| Hold | no violation | -0.94 ns at fast (248 endpoints), -1.76 ns at slow, worst from the scan_in[1] pad into chain 1; -1.77 ns in shift mode | runs/second_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8862 (alternate case 0.9449) | bench run workload, 4967b48 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, ad6ee69 |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 80,498 cells, buffers and ties aside | signoff --only size, 4967b48 |
@@ -32,9 +32,9 @@ far; `signoff/pending` lists every known miss with its figure.
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells, rows and Metal1 to Metal5 shapes at placement | flow/check_floorplan.py |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,168 to 3,169 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the placed netlist | scripts/checks/scan_shift.py, runs/fourth_place.rst |
-| Routing | signals on Metal1 to Metal5 | trial global route without overflow on the present floorplan; the first routed run (old floorplan) left 3,986 router markers | runs/fourth_place.rst, runs/first_route.rst |
+| Routing | signals on Metal1 to Metal5 | no global route overflow; 130 router markers left after the detailed router's fourth iteration | runs/second_route.rst |
 | Static IR drop | 3% per rail | not measured: the first routed run named stale power sources | runs/first_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill made once, for the older netlist; LVS 35 shorts, DRC not finished | runs/first_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill for the present RTL; DRC and LVS not run on it (on the older netlist: LVS 35 shorts, DRC not finished) | runs/second_route.rst, runs/first_route.rst |
 | Coverage | 90% of lines and branches | 99.55% of lines and 98.25% of branches | signoff --only coverage, 37a58bf |
 | Known state after reset | no control output unknown | every output pad and 15 core handshakes known from 200 ns into reset, in a four-state simulation of the placed netlist | scripts/checks/four_state.py, runs/fourth_place.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | passed on 663ab6e | signoff --only mutants |
@@ -72,8 +72,13 @@ far; `signoff/pending` lists every known miss with its figure.
   detailed route in row B'), antenna (time-out) and ir (stale power sources);
   its DRC decks had not finished (runs/first_route.rst). Every other check
   passed on it.
-- The present RTL has not been routed or signed off, and `runs/signoff.csv`
-  has not been recorded.
+- On the present RTL, routed: scan_en is one unbuffered net (13,000 pins over
+  the slew limit), the read data of `u_mv_orig` carries 106 fF against 64 fF,
+  hold misses by 0.94 ns at the fast corner (worst from the scan_in[1] pad,
+  248 endpoints), and
+  core_clk's port skew is 0.90 ns (runs/second_route.rst). The layout, deck,
+  logic, power and IR groups have not run on it, and `runs/signoff.csv` has
+  not been recorded.
 
 ## Layout of the repository
 
