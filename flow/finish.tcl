@@ -39,9 +39,20 @@ foreach obstruction [$block getObstructions] {
 write_def $work/6_final.def
 
 # Timing on extracted parasitics
+# The platform's figures for the cuts (2 ohm) replace the technology LEF's
+# in the database, so the LEF's values are set again before extraction.
+# The typical extraction is scaled for the slow and fast corners as the
+# kit's extraction corners are (C_UNIT of each corner's SPEF).
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $work/6_final.spef
-read_spef $work/6_final.spef
+foreach corner {slow fast} {
+  set scale [dict get $::wire_scale $corner]
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $work/6_final.spef > $work/6_final_$corner.spef
+  read_spef -corner $corner $work/6_final_$corner.spef
+}
 report_stage "extracted" $report
 report_design_area

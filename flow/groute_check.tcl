@@ -12,6 +12,8 @@ foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
 }
 read_sdc $flow_dir/coot_trx_func.sdc
 source $platform_dir/setRC.tcl
+set ::wire_rc_corners {slow {}}
+source $flow_dir/wire_rc.tcl
 
 # Layers and capacity
 # Metal2 carries the cells' pins and is kept lightly loaded, as the closing

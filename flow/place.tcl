@@ -13,6 +13,12 @@ foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
 }
 read_sdc $flow_dir/coot_trx_func.sdc
 source $platform_dir/setRC.tcl
+
+# Wire parasitics fitted to a routed run's extraction
+# The platform's figures give Metal5 under half the capacitance that the
+# kit's extraction finds on this die, so long nets were buffered too weakly.
+set ::wire_rc_corners {slow {}}
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -14,6 +14,8 @@ proc load_stage {database} {
     read_liberty -corner fast $lib
   }
   source $platform_dir/setRC.tcl
+  set ::wire_rc_corners {slow {-corner slow} fast {-corner fast}}
+  source $::env(FLOW_DIR)/wire_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
