@@ -166,10 +166,12 @@ proc check_reserved_corner {} {
 # later, and it leaves the crossings that the shift mode times alone in the
 # same way. Each endpoint that still misses hold at the fast corner gets a
 # delay cell in front of it, one round at a time. The paths are chosen by
-# the caller's arguments to find_timing_paths, and each has most of a period
-# of setup slack.
+# the caller's arguments to find_timing_paths. An endpoint with less than
+# 1.5 ns of setup slack at the slow corner is left alone, since a delay cell
+# takes about 1 ns there.
 proc hold_delays {rounds args} {
   set inserted 0
+  set skipped {}
   for {set round 0} {$round < $rounds} {incr round} {
     set pins {}
     foreach path [find_timing_paths {*}$args -path_delay min -scenes fast -group_path_count 1000 \
@@ -180,6 +182,13 @@ proc hold_delays {rounds args} {
       }
       lappend pins $pin
     }
+    set pins [lmap pin $pins {
+      if {[get_property $pin slack_max] < 1.5} {
+        dict set skipped [get_full_name $pin] 1
+        continue
+      }
+      set pin
+    }]
     if {[llength $pins] == 0} {
       break
     }
@@ -190,5 +199,5 @@ proc hold_delays {rounds args} {
     }
     estimate_parasitics -placement
   }
-  puts "hold delay cells: $inserted in $round rounds"
+  puts "hold delay cells: $inserted in $round rounds, [dict size $skipped] endpoints left for their setup slack"
 }
