@@ -24,7 +24,7 @@ PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk flow/coot_trx_func.sdc fl
   flow/wire_rc.tcl
 
 .PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE \
-  cts global-route route final gds signoff
+  cts global-route route eco final gds signoff
 all: place
 
 # Digest of a stage's inputs, the source list and the make variables that it
@@ -91,6 +91,9 @@ INPUTS_cts = $(BUILD)/3_place.odb $(STAGE_COMMON) flow/cts.tcl flow/cts_shift.tc
 INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl
 INPUTS_route = $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl
 SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
+export ECO_SETUP_PASSES ?= 3
+INPUTS_eco = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco.tcl
+SETTINGS_eco = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES)
 INPUTS_final = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/config.mk flow/gds/stream.sh flow/gds/fill.py flow/gds/check_corner.py
 
@@ -112,6 +115,15 @@ route: $(BUILD)/5_2_route.odb
 $(DIGESTS)/route.sha256: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(DIGESTS)/route.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_2_route.log $(FLOW_DIR)/route.tcl
+
+# Setup repair by sizing on the extracted wires, and the changed nets routed
+# again. Not yet in the chain: final reads the detailed route's database
+# until this stage has once routed clean.
+eco: $(BUILD)/5_3_eco.odb
+$(DIGESTS)/eco.sha256: $(BUILD)/5_2_route.odb
+$(BUILD)/5_3_eco.odb: $(DIGESTS)/eco.sha256
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco_extract.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
 # Final database, netlist, constraints, DEF and extracted timing
 final: $(BUILD)/6_final.odb

@@ -107,6 +107,14 @@ trial global route before the clock tree.
      - 2 before slew repair
      - 180 router markers, 7 antenna nets
      - core 2,233 x 2,234 um
+   * - sixth_place
+     - the RTL of 0c345da rebuilt with calibrated wire RC and SRAM hold cells (66c3200) to global route; floorplan C tried to the clock tree
+     - -2.87 (placed), -3.97 (global route)
+     - -666 (placed), -2,516 (global route)
+     - -0.21 (fast, global route)
+     - 1
+     - not run
+     - core 2,233 x 2,234 um
 
 Records of runs of the bench and of the context window's size are in
 ``ctx_window.rst`` and ``bench.rst``. ``route.png`` is the fourth routed run, ``place.png`` the fourth placement,

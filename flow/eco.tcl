@@ -1,0 +1,132 @@
+# Setup repair on the extracted wires of coot_trx, with the changed nets
+# routed again. Runs in build/flow.
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set work $::env(WORK_HOME)
+source $flow_dir/stages.tcl
+
+load_stage $work/5_2_route.odb
+read_constraints
+set report $work/5_3_eco_timing.rpt
+close [open $report w]
+
+set block [ord::get_db_block]
+
+# Fillers make way for larger cells
+remove_fillers
+
+# Extracted parasitics, from eco_extract.tcl's session
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/5_3_eco_before_$corner.spef
+}
+report_stage "routed, before repair" $report
+
+# Cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Setup repair by cell size only
+# Every net keeps its pins, so the extraction stays valid for the resizer's
+# choices. Buffers would need an estimate for their new nets, and the
+# resizer's estimates don't mix with a read SPEF on a routed database
+# (EST-0104 and GRT-0703 in trials on the fourth routed run).
+# The global router follows the changes, or its callbacks crash on the
+# first resized cell (signal 11 in GlobalRouter::addDirtyNet).
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_stage "sized" $report
+
+# Legalisation of the resized cells only
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isCore]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of the changed nets
+# The detailed router keeps every wire it finds, so each net with a moved or
+# resized cell on it loses its wires here and is routed again.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "cells moved or resized: $changed; nets to route again: [dict size $nets]"
+global_route -end_incremental -allow_congestion -congestion_report_file $work/5_3_eco_congestion.rpt
+
+# Fillers, then the detailed route of the changed nets
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route -droute_end_iter 10 \
+  -output_drc $work/5_3_eco_drc.rpt -output_maze $work/5_3_eco_maze.log -verbose 1
+
+# Antennas on the new wires
+if {[check_antennas -report_file $work/5_3_eco_antenna_before.rpt] > 0} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route -droute_end_iter 10 \
+    -output_drc $work/5_3_eco_drc.rpt -output_maze $work/5_3_eco_maze.log -verbose 1
+}
+check_antennas -report_file $work/5_3_eco_antenna.rpt
+
+# Unrouted nets and markers left
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "nets without wires: $unrouted"
+set markers 0
+set channel [open $work/5_3_eco_drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $channel
+puts "router markers left: $markers"
+report_design_area
+
+check_reserved_corner
+write_db $work/5_3_eco.odb
