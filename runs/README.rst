@@ -108,7 +108,7 @@ trial global route before the clock tree.
      - 180 router markers, 7 antenna nets
      - core 2,233 x 2,234 um
    * - sixth_place
-     - the RTL of 0c345da rebuilt with calibrated wire RC and SRAM hold cells (66c3200) to global route; floorplan C tried to the clock tree
+     - the RTL of 0c345da rebuilt with calibrated wire RC and SRAM hold cells (66c3200) to global route; floorplan C tried to global route and not taken
      - -2.87 (placed), -3.97 (global route)
      - -666 (placed), -2,516 (global route)
      - -0.21 (fast, global route)

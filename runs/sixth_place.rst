@@ -4,12 +4,12 @@ Sixth run: the flow rebuilt, and a single-row barrier tried
 This run rebuilt the chip from synthesis with the RTL of commit 0c345da and
 the flow of commit 66c3200 on an empty build folder (6 to 8 threads), and
 stopped after global route. A second build took a changed flow/macros.tcl
-(floorplan C below) from the same synthesis through global route. Neither
+(floorplan C below) from the same synthesis to global route. Neither
 reached detailed routing, so every figure is an estimate on the flow's
 calibrated wire RC.
 
-The rebuild gave the figures of the earlier run on the same sources exactly,
-so placement and the tree repeat at a fixed thread count.
+The rebuild gave exactly the figures of an earlier, unrecorded build of the
+same sources, so placement and the tree repeat at a fixed thread count.
 
 .. list-table::
    :header-rows: 1
@@ -68,11 +68,17 @@ the decoder, moves ``u_syn_1`` to row A, and puts ``u_nbr_rew`` and
      - -0.614
      - -0.046
 
-Its global route had not finished when the run was stopped, so the idea is
-not judged yet and floorplan C has not landed. flow/check_floorplan.py and
-the plan's floorplan section still describe rows B and B'. The next run
-must compare both at global route and read where the decoder's context file
-lands.
+At global route, before the repair there, floorplan C read -5.317 ns and
+TNS -1,464.5 ns (2,306 failing endpoints, the worst at the decoder's
+``miss_state``), against -3.913 ns and -1,009.8 ns (2,100 endpoints) for
+rows B and B'. Its repair had not finished when the run was stopped. The
+decoder still straddles the barrier: its context file now averages y 996 um
+and ``engine_rows`` y 1,029 um, inside the band of row B (y 941 to 1,132 um),
+so the context file is split between the two channels and the engine sits
+in the middle gap. Floorplan C is therefore not taken, and its script was not committed. Moving the SRAM alone
+does not keep the decoder together, and the next try is a placement region
+that holds the decoder's registers in the south channel, judged at global
+route in the same way.
 
 The ECO stage (``make eco``) landed with the extraction in a session of its
 own, but has not run end to end. The final stage still reads the detailed
