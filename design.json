@@ -92,7 +92,7 @@
       "+test=qp_rule",
       "+test=alternate",
       "+test=pcm",
-      "+test=passthrough",
+      "+test=passthrough +starve=95",
       "+test=reset_pad",
       "+test=reset_core",
       "+test=reset_stream",

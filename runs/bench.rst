@@ -115,11 +115,100 @@ On the merged RTL of commit 0c345da the draw caught 27 of 30 and 16 of
        Not proved.
    * - ``cabac_dec_candidate``: a constant inverted in the standing
        candidate's mb_type query (line 122)
-     - Not caught, and no better test yet. Only a stall of the engine at the
-       third bin of mb_type reaches it; no bench run stalls there. This is an
-       open weakness of the bench.
+     - Caught since the ``passthrough`` run starves its P slices (see
+       `Starved input`_), on one or two macroblocks of the case only.
 
 The three equivalences rest on these arguments and on probes of the bench's
 traffic, not on a formal proof. The two new packets of the ``damaged`` run
 fail it when a code of 31 leading zeros is treated as too long.
 
+Starved input
+-------------
+
+The survivor in ``cabac_dec_candidate`` sets bit 0 of the partition index
+that the standing candidate asks for at the third bin of mb_type, in the
+query of port 1, which serves a third bin of 1 after a second bin of 1. The
+decoder loads the standing candidate only in a cycle in which no bin steps,
+so the mutant shows only when the engine waits at that bin. The engine waits
+when its bit window holds fewer than six bits and its two-byte queue is
+empty, and with a fed input no bench run made it wait there. In our probes
+the output then changed only in a P_L0_L0_16x8 macroblock of a slice with
+more than one reference. There ref_idx_l0 of partition 0 takes its ctxIdxInc
+from the left neighbour's lower half and from the macroblock's own partition
+0, instead of from the left neighbour's upper half and the upper neighbour,
+and the two differ only where those neighbours' references differ.
+
+The testbench now takes ``+starve=N``. In N percent of the io_clk cycles in
+which it has a byte of a P slice of the case to offer, it holds in_valid
+low, with draws from a generator of its own that the run's seed starts. The
+other bytes are not starved, which keeps the run short, and the input
+protocol is unchanged because the FPGA may lower in_valid at any time. The
+watchdog allows for the slower input, and a starved ``workload`` or
+``alternate`` run prints its rate without checking it. The reset runs now
+time the rise of in_ready after the release instead of the first byte taken,
+because starvation can hold that byte back. design.json gives the
+``passthrough`` run as ``+test=passthrough +starve=95``, and
+``scripts/bench_rtl.sh`` now takes each run's plusargs from there. The run
+checks what it checked before, all 13,043 output bytes against the model
+and the end registers.
+
+The catch rests on very few macroblocks. The case has 31 P_L0_L0_16x8
+macroblocks, and by the reckoning of a probe the two partition indexes give
+different contexts in five of them. With seed 1 at 95% the engine waits at
+the third bin of mb_type 28 times, 8 of them in P_L0_L0_16x8 macroblocks,
+and only one of those (macroblock 254 of the twelfth transrated slice, the
+last slice of the third P picture) is among the five. We counted this with a
+probe in a copy of the RTL that is not part of the repository. Applied by
+hand to another copy, the mutant failed the run with each of the seeds 1 to
+19, every time at macroblock 151 of the tenth transrated slice or at
+macroblock 254 of the twelfth. At 90% it failed with 13 of the 19 seeds.
+Starving the whole input at 90% instead failed it with 14 of them (not with
+seed 1), but brought the twelve runs to 38 to 42 s. A change to the case, to
+the starvation or to the decoder's timing can move the waits off these two
+macroblocks, and the mutant would then survive again. A case with more
+P_L0_L0_16x8 macroblocks beside neighbours of other references would make
+the test firmer.
+
+With the mutant applied by hand, ``scripts/bench_rtl.sh FOLDER passthrough``
+fails at macroblock 254 of the twelfth transrated slice. The engine waits at
+bin 2 of mb_type, the standing candidate asks for partition 1, and
+ref_idx_l0 of partition 0 takes ctxIdxInc 1 (context 55) instead of 3
+(context 57)::
+
+   passthrough     6.92 s  BENCH FAIL passthrough: stopped after 12 errors
+   error at 3601673000 ps: output byte 11902: start 0 data f9, expected start 0 data d7
+
+Sign-off's own mutant run failed at the same byte. On the clean RTL the run
+passes in 6.6 s and reports
+``input starved in 80874 of 85236 cycles with a P slice byte to offer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - passthrough run
+     - Twelve runs
+     - Mutants caught
+     - In control logic
+     - Survivors
+   * - as at b863772
+     - 1.8 s
+     - 28.8 s
+     - 27 of 30
+     - 16 of 20
+     - 7
+   * - passthrough run starved
+     - 6.9 s
+     - 34.6 s
+     - 28 of 30
+     - 16 of 20
+     - 6
+
+Both rows come from ``signoff run signoff/coot_trx.toml --only
+design,bench,mutants -j 3`` on the tree of b863772 (RTL of 0c345da), the
+second with the starved run added and ``lock`` asked for as well. The
+seconds are sign-off's sums of the runs' times. The six survivors are the
+ones in the two tables above, and no cheap test was found for any of them.
+Not run: gate-level simulation and coverage with the starved run, and
+starvation in any run but ``passthrough``, apart from one pass of each
+other run at ``+starve=95`` on the clean RTL, which all passed.

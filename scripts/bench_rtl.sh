@@ -5,7 +5,12 @@ set -e
 cd "$(dirname "$0")/.."
 out=$1
 shift
-runs=${*:-workload mixed drop damaged qp_rule alternate pcm passthrough reset_pad reset_core reset_stream ring}
+
+# each run's plusargs as sign-off gives them, by test name
+table=$(python3 -c 'import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(entry.split()[0].split("=", 1)[1], entry)')
+runs=${*:-$(echo "$table" | cut -d" " -f1)}
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -21,12 +26,17 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module coot_tr
   --Mdir $out/obj -o sim $models $sources tb/coot_trx_tb.sv > $out/build.log 2>&1 || { echo "build failed: $out/build.log"; exit 1; }
 
 run() {
+  local args=$(echo "$table" | awk -v name=$1 '$1 == name { $1 = ""; print }')
+  if [ -z "$args" ]; then
+    printf "%-13s %6.2f s  %s\n" $1 0 "BENCH FAIL: no such run in design.json"
+    return
+  fi
   local start=$(date +%s.%N)
-  $out/obj/sim +test=$1 +period_ns=8.5 > $out/logs/$1.log 2>&1 || true
+  $out/obj/sim $args +period_ns=8.5 > $out/logs/$1.log 2>&1 || true
   local end=$(date +%s.%N)
   printf "%-13s %6.2f s  %s\n" $1 $(echo "$end - $start" | bc) "$(grep -v '^- ' $out/logs/$1.log | tail -1)"
 }
 export -f run
-export out
+export out table
 printf "%s\n" $runs | xargs -P ${JOBS:-4} -I{} bash -c 'run {}' | tee $out/summary.txt
 ! grep -qv "BENCH PASS" $out/summary.txt

@@ -104,6 +104,9 @@ module coot_trx_tb;
   bit input_gaps = 1'b0;
   bit output_gaps = 1'b0;
   int gap_percent = 30;
+  int starve_percent = 0;
+  longint offer_cycles = 0;
+  longint starved_cycles = 0;
   bit measure_rate = 1'b0;
   bit check_rate = 1'b0;
   bit expect_slice_error = 1'b0;
@@ -156,6 +159,7 @@ module coot_trx_tb;
 
   task automatic finish_run();
     if (hop_errors > 1) $display("%0d served requests came back with a wrong hop count", hop_errors);
+    if (starve_percent > 0) $display("input starved in %0d of %0d cycles with a P slice byte to offer", starved_cycles, offer_cycles);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -260,6 +264,8 @@ module coot_trx_tb;
   bit case_writes_int_enable = 1'b0;
   int first_p_slice = -1;
   int first_picture_after_load = -1;
+  bit p_slice_byte [INPUT_DEPTH];
+  int case_p_slice_bytes = 0;
 
   // slice_type from the two Exp-Golomb codes after the NAL header, emulation prevention removed
   function automatic int slice_type_at(input int header);
@@ -309,6 +315,7 @@ module coot_trx_tb;
     bit non_reference;
     int zeros;
     bit after_start_code;
+    bit in_p_slice;
     logic [7:0] value;
     case_pictures = 0;
     case_slice_units = 0;
@@ -320,6 +327,8 @@ module coot_trx_tb;
     non_reference = 1'b0;
     zeros = 0;
     after_start_code = 1'b0;
+    in_p_slice = 1'b0;
+    case_p_slice_bytes = 0;
     first_p_slice = -1;
     first_picture_after_load = -1;
     for (int i = 0; i <= input_length; i++) begin
@@ -332,6 +341,8 @@ module coot_trx_tb;
         packet_bytes = 0;
         zeros = 0;
         after_start_code = 1'b0;
+        in_p_slice = 1'b0;
+        p_slice_byte[i] = 1'b0;
         if (packet_kind == KIND_PICTURE) case_pictures++;
         if (packet_kind == KIND_LOAD) case_init_loaded = 1'b0;
       end else begin
@@ -339,14 +350,18 @@ module coot_trx_tb;
         packet_bytes++;
         if (packet_kind == KIND_LOAD && packet_bytes == LOAD_BYTES) case_init_loaded = 1'b1;
         if (packet_kind == KIND_PICTURE) begin
+          if (after_start_code) in_p_slice = 1'b0;
           if (after_start_code && (value[4:0] == 5'd1 || value[4:0] == 5'd5)) begin
             case_slice_units++;
             if ((value[6:5] != 2'b00) == non_reference) case_ref_mismatch = 1'b1;
-            if (first_p_slice < 0 && slice_type_at(i) % 5 == 0) first_p_slice = i - 3;
+            in_p_slice = slice_type_at(i) % 5 == 0;
+            if (first_p_slice < 0 && in_p_slice) first_p_slice = i - 3;
           end
           after_start_code = zeros >= 2 && value == 8'h01;
           zeros = value == 8'h00 ? zeros + 1 : 0;
         end
+        p_slice_byte[i] = in_p_slice;
+        if (in_p_slice) case_p_slice_bytes++;
       end
     end
     case_threshold = 32'h0;
@@ -364,8 +379,8 @@ module coot_trx_tb;
         default: ;
       endcase
     end
-    $display("case %s: %0d picture packets, %0d slice NAL units, INIT_LOADED %0d, INIT_SHORT %0d, REF_MISMATCH %0d expected",
-             case_name, case_pictures, case_slice_units, case_init_loaded, case_init_short, case_ref_mismatch);
+    $display("case %s: %0d picture packets, %0d slice NAL units (%0d bytes in P slices), INIT_LOADED %0d, INIT_SHORT %0d, REF_MISMATCH %0d expected",
+             case_name, case_pictures, case_slice_units, case_p_slice_bytes, case_init_loaded, case_init_short, case_ref_mismatch);
   endtask
 
   // repeat the case in memory, then add a complete load packet and an end of stream
@@ -461,7 +476,7 @@ module coot_trx_tb;
   longint first_input_cycle = -1;
   longint first_slice_cycle = -1;
   longint first_picture_cycle = -1;
-  real first_accept_time = -1.0;
+  real first_ready_time = -1.0;
   int pictures_accepted = 0;
 
   int input_skip = 0;
@@ -477,7 +492,7 @@ module coot_trx_tb;
     input_total = prefix_length + (with_case ? input_length : 0);
     input_limit = input_total;
     input_sent = 0;
-    first_accept_time = -1.0;
+    first_ready_time = -1.0;
     input_restart = 1'b1;
     input_enable = 1'b1;
   endtask
@@ -490,16 +505,28 @@ module coot_trx_tb;
     input_limit = input_total;
   endtask
 
+  // Starvation holds in_valid low in a share of the cycles that have a byte of a P slice of the case
+  // to offer, so that the decoder's bit window runs dry and the engine waits at bins where a fed input
+  // never stops it. The rest of the input is not starved, which keeps the run short. It draws from a
+  // generator of its own, so a run without it keeps its gap sequence.
+  int unsigned starve_random = 32'h6A09_E667;
+
+  function automatic bit starvable(input int index);
+    if (index < input_prefix_length) return 1'b0;
+    return p_slice_byte[index - input_prefix_length + input_skip];
+  endfunction
+
   // inputs change 2 ns after the edge, which is the board's hold time
   initial begin
     logic [11:0] item;
     bit holding;
+    bit starved;
     forever begin
       @(posedge io_clk);
       holding = in_valid;
+      if (in_ready === 1'b1 && !input_restart && first_ready_time < 0.0) first_ready_time = $realtime;
       if (in_valid && in_ready && !input_restart) begin
         if (first_input_cycle < 0) first_input_cycle = core_cycles;
-        if (first_accept_time < 0.0) first_accept_time = $realtime;
         if (in_start && in_data[7:6] == KIND_PICTURE) pictures_accepted++;
         if (input_sent - input_prefix_length == first_p_slice && first_slice_cycle < 0) first_slice_cycle = core_cycles;
         if (input_sent - input_prefix_length == first_picture_after_load && first_picture_cycle < 0) first_picture_cycle = core_cycles;
@@ -509,9 +536,21 @@ module coot_trx_tb;
       #(IO_DRIVE_NS);
       input_restart = 1'b0;
 
+      // starvation
+      starved = 1'b0;
+      if (input_enable && input_sent < input_limit && starve_percent > 0 && starvable(input_sent)) begin
+        offer_cycles++;
+        starved = next_random(starve_random) % 100 < starve_percent;
+        if (starved) starved_cycles++;
+      end
+
       // the FPGA may also take back a byte that was not accepted
       if (holding && input_gaps && next_random(input_random) % 100 < gap_percent / 3) holding = 1'b0;
-      if (input_enable && input_sent < input_limit && (holding || !input_gaps || next_random(input_random) % 100 >= gap_percent)) begin
+      if (starved) begin
+        in_valid = 1'b0;
+        in_start = 1'b0;
+        in_data = 8'h00;
+      end else if (input_enable && input_sent < input_limit && (holding || !input_gaps || next_random(input_random) % 100 >= gap_percent)) begin
         item = input_item(input_sent);
         in_valid = 1'b1;
         in_start = item[8];
@@ -1073,7 +1112,8 @@ module coot_trx_tb;
       $display("FIGURE cycles %0d", last_output_cycle - first_input_cycle);
       $display("FIGURE %s_bins_per_cycle %0.4f", test_name, rate);
     end
-    if (check_rate && rate < 0.85) report_error($sformatf("%0.4f bins per cycle in the rate window, below the 0.85 target", rate));
+    if (check_rate && starve_percent > 0) $display("rate not checked: the input is starved");
+    else if (check_rate && rate < 0.85) report_error($sformatf("%0.4f bins per cycle in the rate window, below the 0.85 target", rate));
   endtask
 
   // the load is set-up: the input stops after it until INIT_LOADED reads 1
@@ -1227,7 +1267,7 @@ module coot_trx_tb;
     judge_reply(sent, reply, 1'b1, 1'b0, acknowledged);
     if (acknowledged && reply[31:0] !== CHIP_ID) report_error($sformatf("first ID read after reset_n returned %08h", reply[31:0]));
     $display("first ring request after reset_n: %s", acknowledged ? "served" : "lost");
-    if (first_accept_time < 0.0 || first_accept_time > release_time + (PORT_RESET_CYCLES + 1) * IO_PERIOD_NS) begin
+    if (first_ready_time < 0.0 || first_ready_time > release_time + (PORT_RESET_CYCLES + 1) * IO_PERIOD_NS) begin
       report_error("in_ready did not rise within 16 io_clk cycles of the release of reset_n");
     end
     withdraw_allowed = 1'b0;
@@ -1303,7 +1343,7 @@ module coot_trx_tb;
     ring_collect(follow_ticket, reply, lenient, in_reset);
     judge_reply(follow_frame, reply, lenient, in_reset, acknowledged);
     if (reply[31:0] !== control) report_error($sformatf("CONTROL reads %08h in the slot after the release", reply[31:0]));
-    if (first_accept_time < 0.0 || first_accept_time > release_time + (PORT_RESET_CYCLES + 1) * IO_PERIOD_NS) begin
+    if (first_ready_time < 0.0 || first_ready_time > release_time + (PORT_RESET_CYCLES + 1) * IO_PERIOD_NS) begin
       report_error("in_ready did not rise within 16 io_clk cycles of the acknowledge of the release");
     end
     withdraw_allowed = 1'b0;
@@ -1595,7 +1635,15 @@ module coot_trx_tb;
       input_random = input_random ^ seed;
       output_random = output_random ^ (seed * 7);
     end
-    $display("test %s, case %s, core_clk %0.3f ns", test_name, case_name, core_period_ns);
+
+    // the low byte of the starvation seed stays 8'h67, so the generator never starts at zero
+    void'($value$plusargs("starve=%d", starve_percent));
+    if (starve_percent < 0 || starve_percent > 99) begin
+      $display("BENCH FAIL %s: +starve=%0d is outside 0 to 99", test_name, starve_percent);
+      $finish;
+    end
+    starve_random = starve_random ^ (seed << 8);
+    $display("test %s, case %s, core_clk %0.3f ns, input starved %0d%%", test_name, case_name, core_period_ns, starve_percent);
 
     // the reset runs cut the case and send part of it twice, and the ring run repeats its case and
     // adds a load, so their end registers are bounded from the traffic instead of read from the case
@@ -1611,7 +1659,7 @@ module coot_trx_tb;
       scan_case();
     end
     run_limit_ns = 2.0e6 + 3.0 * real'(input_length + output_length) * IO_PERIOD_NS + 4.0 * real'(bins_expected) * core_period_ns
-                   + 0.2e6 * real'(mid_length);
+                   + 0.2e6 * real'(mid_length) + 3.0 * real'(case_p_slice_bytes) * IO_PERIOD_NS * real'(starve_percent) / real'(100 - starve_percent);
 
     case (test_name)
       "reset_pad": run_reset_pad();

@@ -41,7 +41,7 @@ target of the specification against what has been measured;
 | Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. On the third routed run: LVS 4 shorts (26 of 27 items pass), DRC 8 rules broken (router shorts, NW.b1 at one SRAM side, metal coverage in 800 um windows); not run on the fourth | runs/third_route.rst |
 | Coverage | 90% of lines and branches | 99.54% of lines and 98.31% of branches | signoff --only coverage, 0c345da |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/fourth_route.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20; the seven survivors and why each stands are in runs/bench.rst | signoff --only mutants, 0c345da |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20; the six survivors and why each stands are in runs/bench.rst | signoff --only lock,design,bench,mutants, b863772 with the starved passthrough run |
 
 ## Known problems
 
@@ -79,10 +79,12 @@ target of the specification against what has been measured;
   pin has 266 ps of slew, and 5 nets break the antenna ratio. DRC and LVS
   did not run on it; on the third run the metal coverage was under 25% in
   800 um windows, which nothing in the flow addresses yet.
-- Seven sign-off mutants survive on the present RTL. Five cannot be caught
-  by a bench run and one is equivalent by design; one, in the decoder's
-  standing candidate, needs an engine stall at the third bin of mb_type,
-  which no bench run makes (runs/bench.rst).
+- Six sign-off mutants survive on the present RTL. Five cannot be caught
+  by a bench run and one is equivalent by design (runs/bench.rst). The
+  mutant in the decoder's standing candidate is caught only by the
+  `passthrough` run with its P slices starved, and there on one or two
+  macroblocks, so a change to the case or to the decoder's timing can let
+  it survive again.
 - Sign-off's routing check counts the ports' pins on the bond pads, which
   are TopMetal2, against the top signal layer Metal5; that item is a tool row
   in `signoff/pending`.
@@ -128,7 +130,7 @@ targets, and `signoff run --early` on the placed database).
 | `python3 -m pytest -q model` | the model's tests |
 | `python3 model/write_vectors.py` | regenerates the bench vectors |
 | `tests/unit/dec/run.sh`, `tests/unit/enc/run.sh`, `tests/unit/rew/run.sh` | unit benches against the model |
-| `scripts/bench_rtl.sh FOLDER [RUN ...]` | the twelve bench runs on the RTL outside sign-off, with the kit's SRAM and cell models |
+| `scripts/bench_rtl.sh FOLDER [RUN ...]` | the twelve bench runs on the RTL outside sign-off, with the plusargs of `design.json` and the kit's SRAM and cell models |
 | `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
 | `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, and the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
