@@ -229,6 +229,21 @@ commit 376a3a2 has 17,201 cells and a worst slack of +0.01 ns, where it had
 30,380 cells and -0.48 ns with its window. Its remaining paths under +0.5 ns
 lie in ``ctx_select``.
 
+The binarizer's residual states (significance map, level prefix and sign,
+Exp-Golomb suffix) ask no neighbour query. Their registers therefore advance
+on the bin queue's room and the state's own condition instead of the general
+fire, and the suffix value is loaded in every prefix cycle, because nothing
+reads it before the suffix states.
+
+On the chip, the encoder's worst placed paths run from its macroblock start
+register into the above words of its ``ctx_select`` (``above_word0``). The
+start register drives only seven loads, and nearly the whole path lies inside
+``ctx_select``. There the start becomes the shift of the three above-word
+slots and also moves the slot that a returning word lands in, and both reach
+156 flops through buffer trees. The path read -1.475 ns at placement of
+b863772 and -0.016 ns at placement of the changes above (make place), so it
+follows the placement more than the encoder.
+
 SRAM reads
 ~~~~~~~~~~
 

@@ -1162,12 +1162,14 @@ module cabac_enc_syntax
           end
         end
 
+        // The suffix value is loaded in every prefix cycle, not only when the prefix runs out, which keeps the
+        // bin compare out of its enable. Nothing reads it before the suffix states.
         S_MVD_PREFIX: begin
+          suffix_value_q <= {2'd0, mvd_abs} - 17'd9;
           if (fire) begin
             bin_q <= bin_q + 6'd1;
             if (mvd_bin && bin_q == 6'd8) begin
               bin_q          <= '0;
-              suffix_value_q <= {2'd0, mvd_abs} - 17'd9;
               suffix_k_q     <= 5'd3;
               suffix_level_q <= 1'b0;
               state_q        <= S_SUFFIX_UNARY;
@@ -1275,8 +1277,10 @@ module cabac_enc_syntax
             state_q <= S_IDLE;
         end
 
+        // The residual states ask no query, so their fire is written out as push_room and the state's own want,
+        // which keeps their registers off the general fire and its buffer tree.
         S_SIG: begin
-          if (fire) begin
+          if (push_room && position_q != sig_last_position) begin
             if (sig_bin && last_bin)
               state_q <= S_LEVEL_PREFIX;
             else begin
@@ -1288,11 +1292,11 @@ module cabac_enc_syntax
         end
 
         S_LEVEL_PREFIX: begin
-          if (fire) begin
+          suffix_value_q <= {1'b0, level_minus1} - 17'd14;
+          if (push_room && level_valid) begin
             bin_q <= bin_q + 6'd2;
             if (level_bin && (bin_q == 6'd13 || bin_q == 6'd12 && level_bin_next)) begin
               bin_q          <= '0;
-              suffix_value_q <= {1'b0, level_minus1} - 17'd14;
               suffix_k_q     <= '0;
               suffix_level_q <= 1'b1;
               state_q        <= S_SUFFIX_UNARY;
@@ -1307,12 +1311,12 @@ module cabac_enc_syntax
         end
 
         S_LEVEL_SIGN: begin
-          if (fire)
+          if (push_room)
             state_q <= level_next;
         end
 
         S_SUFFIX_UNARY: begin
-          if (fire) begin
+          if (push_room) begin
             if (unary_bin) begin
               suffix_value_q <= suffix_value_q - suffix_step;
               suffix_k_q     <= suffix_k_q + 5'd1;
@@ -1324,7 +1328,7 @@ module cabac_enc_syntax
         end
 
         S_SUFFIX_BITS: begin
-          if (fire) begin
+          if (push_room) begin
             suffix_k_q <= suffix_k_q - 5'd1;
             if (suffix_k_q == 5'd1)
               state_q <= suffix_level_q ? S_LEVEL_SIGN : S_MVD_SIGN;

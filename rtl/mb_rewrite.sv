@@ -135,8 +135,10 @@ module mb_rewrite #(
   logic                  enc_idle;
   logic                  orig_restart;
   logic                  orig_start_n;
+  logic                  orig_read_start;
   logic                  rew_restart;
   logic                  rew_start_n;
+  logic                  rew_read_start;
   logic                  dec_ready_late;
   logic                  enc_ready_late;
 
@@ -239,18 +241,24 @@ module mb_rewrite #(
   // The views work out the partition shape a cycle ahead from the next fields and counters. The
   // starts that clear them are registered once more for that alone (restart, start_n), apart from
   // the event and notice registers that reach the whole of each view, and start_n is inverted so
-  // that synthesis cannot merge it with them.
+  // that synthesis cannot merge it with them. The read at a macroblock start has a copy of its own
+  // as well (read_start). It resets to 1 to stay apart from the event register. That is harmless,
+  // because the start read also needs a width above two, which only a slice start sets.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       orig_restart <= 1'b0;
       orig_start_n <= 1'b1;
+      orig_read_start <= 1'b1;
       rew_restart <= 1'b0;
       rew_start_n <= 1'b1;
+      rew_read_start <= 1'b1;
     end else begin
       orig_restart <= dec_slice_start || dec_mb_start;
       orig_start_n <= !dec_mb_start;
+      orig_read_start <= dec_mb_start;
       rew_restart <= enc_slice_start || enc_mb_start;
       rew_start_n <= !enc_mb_start;
+      rew_read_start <= enc_mb_start;
     end
   end
 
@@ -305,6 +313,7 @@ module mb_rewrite #(
     .ready            (orig_ready),
     .mb_start         (event_mb_start),
     .restart          (orig_restart),
+    .read_start       (orig_read_start),
     .intra            (event_type_valid && event_type >= 5'd5),
     .skip             (event_mb_skip),
     .mb_shape         (orig_shape),
@@ -485,6 +494,7 @@ module mb_rewrite #(
     .ready            (rew_ready),
     .mb_start         (notice_mb_start),
     .restart          (rew_restart),
+    .read_start       (rew_read_start),
     .intra            (notice_info_valid && !notice_skip_out && notice_mb_type >= 5'd5),
     .skip             (notice_info_valid && notice_skip_out),
     .mb_shape         (rew_shape),

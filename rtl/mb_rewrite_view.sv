@@ -9,7 +9,8 @@
 // select cycle, so the next partition must not arrive in the cycle right after it. The memory port
 // is registered twice, the second time beside the macro, so a read returns in the third cycle
 // after its issue. Reads and writes keep their order through both registers, so a read that
-// follows a write of the same word sees the new word without a bypass.
+// follows a write of the same word sees the new word without a bypass. read_start is a copy of
+// mb_start that reaches only the memory schedule.
 module mb_rewrite_view #(
   parameter bit REWRITTEN = 1'b0
 ) (
@@ -23,6 +24,7 @@ module mb_rewrite_view #(
   output logic        ready,
   input  logic        mb_start,
   input  logic        restart,
+  input  logic        read_start,
   input  logic        intra,
   input  logic        skip,
   input  logic [3:0]  mb_shape,
@@ -182,6 +184,7 @@ module mb_rewrite_view #(
   logic [14:0] stage_x;
   logic [12:0] stage_y;
   logic [15:0] stage_mask;
+  logic [15:0] stage_written;
   logic [25:0] prediction;
   logic [25:0] sum;
   logic [14:0] difference_x;
@@ -249,7 +252,7 @@ module mb_rewrite_view #(
   // With one or two macroblocks a row the next prefetch reads words that this macroblock
   // writes, so there the writeback goes first.
   assign prefetch_go = prefetch_active && !(small_width && (mb_open || writeback_active));
-  assign early_read = mb_start && !small_width;
+  assign early_read = read_start && !small_width;
   assign first_step = (following_column == 7'd0) ? 3'd0 : 3'd1;
   assign read_issue = prefetch_go || early_read;
   assign write_issue = writeback_active && !read_issue;
@@ -758,13 +761,21 @@ module mb_rewrite_view #(
 
   assign finish = (stage_valid && stage_last) || intra;
 
+  // The blocks that the stage writes are registered apart from stage_valid and stage_mask, whose AND
+  // also enables the vector flops, so the neighbour pick does not wait for that enable tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_written <= 16'd0;
+    end else begin
+      stage_written <= (!(slice_start || mb_start) && select_fire) ? block_mask : 16'd0;
+    end
+  end
+
   always_comb begin
     if (mb_start) begin
       decoded_next = 16'd0;
-    end else if (stage_valid) begin
-      decoded_next = decoded | stage_mask;
     end else begin
-      decoded_next = decoded;
+      decoded_next = decoded | stage_written;
     end
   end
 

@@ -1,17 +1,18 @@
 #!/bin/sh
 # Unit testbenches of mb_rewrite and syntax_buffer (Verilator), run from the repository root.
-# Generated streams and simulator builds go to build/rew. The model's slice dumps are taken
-# from build/model/dumps when present; a case without its dump counts as a failure.
+# Generated streams and simulator builds go to build/rew, and JOBS sets the compile threads (default 4).
+# The model's slice dumps are taken from build/model/dumps when present; a case without its dump counts as
+# a failure.
 set -u
 root=$(pwd)
 work=$root/build/rew
 mkdir -p "$work"
 failures=0
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mb_rewrite_tb -Mdir "$work/obj_rew" \
+verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module mb_rewrite_tb -Mdir "$work/obj_rew" \
   tests/unit/rew/mb_rewrite_tb.sv rtl/mb_rewrite.sv rtl/mb_rewrite_view.sv rtl/mb_rewrite_predict.sv \
   rtl/mb_rewrite_decide.sv rtl/mb_rewrite_queue.sv > "$work/build_rew.log" 2>&1 || { echo "FAIL build of mb_rewrite_tb"; exit 1; }
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module syntax_buffer_tb -Mdir "$work/obj_syn" \
+verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module syntax_buffer_tb -Mdir "$work/obj_syn" \
   tests/unit/rew/syntax_buffer_tb.sv rtl/syntax_buffer.sv > "$work/build_syn.log" 2>&1 || { echo "FAIL build of syntax_buffer_tb"; exit 1; }
 
 run() {
