@@ -309,10 +309,27 @@ module ctx_select
     landing <= nbr_read_data;
   end
 
-  // slot of a landing word 0, after a shift in the same cycle
-  logic [1:0]  landing_slot;
+  // Slot of a landing word 0, one-hot, after a shift in the same cycle. It is decoded a cycle ahead for both
+  // outcomes of the shift, so that mb_start only picks one of two registers on its way to the slot flops.
+  logic [1:0]  slot_next;
+  logic [2:0]  land_hold;
+  logic [2:0]  land_shift;
+  logic [2:0]  land_slot;
 
-  assign landing_slot = shift ? read_slot[2] - 2'd1 : read_slot[2];
+  assign slot_next = (shift && read_slot[1] != 2'd0) ? read_slot[1] - 2'd1 : read_slot[1];
+  assign land_slot = shift ? land_shift : land_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_hold <= 3'd0;
+      land_shift <= 3'd0;
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        land_hold[s] <= !slice_start && read_pending[1] && !read_word[1] && slot_next == 2'(s);
+        land_shift[s] <= !slice_start && read_pending[1] && !read_word[1] && slot_next == 2'(s + 1);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,20 +439,19 @@ module ctx_select
       read_word <= {read_word[1:0], read_word1};
       read_slot[0] <= read_word1 ? 2'd0 : 2'd2;
       read_slot[1] <= (shift && read_slot[0] != 2'd0) ? read_slot[0] - 2'd1 : read_slot[0];
-      read_slot[2] <= (shift && read_slot[1] != 2'd0) ? read_slot[1] - 2'd1 : read_slot[1];
+      read_slot[2] <= slot_next;
       if (read_word1) begin
         above_word1_reading <= 1'b1;
       end
-      if (read_pending[2]) begin
-        if (read_word[2]) begin
-          if (!shift && above_word1_reading) begin
-            above_word1 <= landing[WORD1_BITS-1:0];
-            above_word1_valid <= 1'b1;
-            above_word1_reading <= 1'b0;
-          end
-        end else begin
-          above_word0[landing_slot] <= landing[WORD0_BITS-1:0];
-          above_valid[landing_slot] <= 1'b1;
+      if (read_pending[2] && read_word[2] && !shift && above_word1_reading) begin
+        above_word1 <= landing[WORD1_BITS-1:0];
+        above_word1_valid <= 1'b1;
+        above_word1_reading <= 1'b0;
+      end
+      for (int s = 0; s < 3; s++) begin
+        if (land_slot[s]) begin
+          above_word0[s] <= landing[WORD0_BITS-1:0];
+          above_valid[s] <= 1'b1;
         end
       end
     end
@@ -608,7 +624,7 @@ module ctx_select
   logic       edge_fresh;
   logic       landing_word0;
 
-  assign landing_word0 = read_pending[2] && !read_word[2] && (landing_slot == 2'd0);
+  assign landing_word0 = land_slot[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
