@@ -24,7 +24,7 @@ PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk flow/coot_trx_func.sdc fl
   flow/wire_rc.tcl
 
 .PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE \
-  cts global-route route eco final gds signoff
+  cts global-route route eco final gds signoff picture
 all: place
 
 # Digest of a stage's inputs, the source list and the make variables that it
@@ -94,7 +94,7 @@ SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 export ECO_SETUP_PASSES ?= 3
 INPUTS_eco = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco.tcl
 SETTINGS_eco = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES)
-INPUTS_final = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/finish.tcl
+INPUTS_final = $(BUILD)/5_3_eco.odb $(STAGE_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/config.mk flow/gds/stream.sh flow/gds/fill.py flow/gds/check_corner.py
 
 # Clock trees, then setup and hold repair, and hold repair in shift mode
@@ -117,8 +117,7 @@ $(BUILD)/5_2_route.odb: $(DIGESTS)/route.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_2_route.log $(FLOW_DIR)/route.tcl
 
 # Setup repair by sizing on the extracted wires, and the changed nets routed
-# again. Not yet in the chain: final reads the detailed route's database
-# until this stage has once routed clean.
+# again
 eco: $(BUILD)/5_3_eco.odb
 $(DIGESTS)/eco.sha256: $(BUILD)/5_2_route.odb
 $(BUILD)/5_3_eco.odb: $(DIGESTS)/eco.sha256
@@ -127,10 +126,14 @@ $(BUILD)/5_3_eco.odb: $(DIGESTS)/eco.sha256
 
 # Final database, netlist, constraints, DEF and extracted timing
 final: $(BUILD)/6_final.odb
-$(DIGESTS)/final.sha256: $(BUILD)/5_2_route.odb
+$(DIGESTS)/final.sha256: $(BUILD)/5_3_eco.odb
 $(BUILD)/6_final.odb: $(DIGESTS)/final.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/6_final.log $(FLOW_DIR)/finish.tcl
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+
+# Layout picture of the final database (runs/route.png is a copy)
+picture: $(BUILD)/6_final.odb
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/6_final_picture.log $(FLOW_DIR)/picture.tcl
 
 # GDS: cells, pads and SRAMs merged, seal ring and fill
 gds: $(BUILD)/6_final.gds
