@@ -23,8 +23,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Global placement
-# Pads, SRAMs and the reserved corner are fixed by the floorplan.
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_io
+# Pads, SRAMs and the reserved corner are fixed by the floorplan. No
+# -skip_io: with it the placer turns its timing-driven mode off without a
+# message, and every run up to the seventh routed one was placed by
+# wirelength alone.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # Scan chains
 source $flow_dir/scan_chains.tcl
