@@ -186,13 +186,16 @@ report_stage "setup repair" $report
 # those on.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -allow_setup_violations -max_passes 10
-hold_delays 8 -from [all_inputs]
+hold_delays 8 0 -from [all_inputs]
 
 # Hold at the SRAM inputs
 # An SRAM's clock pin hangs on the nearest leaf, which may be reached later
 # than its writer's, and the macro asks for up to 0.38 ns of hold. In the
 # fourth routed run repair_timing left 136 such endpoints at up to -0.34 ns.
-hold_delays 4 -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
+# Routed, these pins lost up to 0.3 ns of hold against the placement's
+# estimate (-0.30 ns at fast in the seventh routed run), so they are
+# repaired here to 0.35 ns of margin.
+hold_delays 4 0.35 -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

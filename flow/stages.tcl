@@ -164,18 +164,18 @@ proc check_reserved_corner {} {
 # repair_timing -hold gives a path from an input pad one delay cell and then
 # stops (RSZ-0064), where the register behind it is clocked a whole tree
 # later, and it leaves the crossings that the shift mode times alone in the
-# same way. Each endpoint that still misses hold at the fast corner gets a
-# delay cell in front of it, one round at a time. The paths are chosen by
+# same way. Each endpoint whose hold slack at the fast corner is under the
+# caller's margin gets a delay cell in front of it, one round at a time. The paths are chosen by
 # the caller's arguments to find_timing_paths. An endpoint with less than
 # 1.5 ns of setup slack at the slow corner is left alone, since a delay cell
 # takes about 1 ns there.
-proc hold_delays {rounds args} {
+proc hold_delays {rounds margin args} {
   set inserted 0
   set skipped {}
   for {set round 0} {$round < $rounds} {incr round} {
     set pins {}
     foreach path [find_timing_paths {*}$args -path_delay min -scenes fast -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0] {
+                    -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
       if {[get_property $pin is_port]} {
         continue
