@@ -52,19 +52,25 @@ step "seal ring" env PDK=ihp-sg13g2 KLAYOUT_PATH="$kit_klayout" \
   -rd input="$objects/6_1_merged.gds" -rd output="$objects/6_2_seal.gds"
 
 # Fill
-# The kit's fill script takes Metal1 to TopMetal2, and the flow's own fill
-# takes Activ and GatPoly, because the kit's Activ step has not ended within
-# half an hour on this die. Both keep out of the reserved corner, which
-# fill.py marks as no-fill first.
-step "Activ and GatPoly fill" klayout -zz -r "$flow_dir/gds/fill.py" \
-  -rd input="$objects/6_2_seal.gds" -rd output="$objects/6_3_active_fill.gds" \
+# The kit's fill script is used for TopMetal1 and TopMetal2 alone. Its
+# Metal1 to Metal5 fill puts 44 to 49% of metal where a layer is empty and
+# next to none between the pins and via landings of packed cells, which
+# left 11 to 15 windows of 800 um on each of Metal2 to Metal5 under the 25%
+# minimum, and Metal2 under its 35% global minimum. Its Activ step had not ended within
+# half an hour on this die. fill.py fills those layers instead, and its
+# device step draws the no-fill marks over the reserved corner, which the
+# metal step keeps out of (TopMetal1 and TopMetal2 may cross the corner).
+step "Activ and GatPoly fill" klayout -zz -r "$flow_dir/gds/fill.py" -rd step=device \
+  -rd input="$objects/6_2_seal.gds" -rd output="$objects/6_3_device_fill.gds" \
   -rd corner="$build/6_final_corner.txt"
-step "metal fill" env PDK=ihp-sg13g2 KLAYOUT_PATH="$kit_klayout" \
+step "Metal1 to Metal5 fill" klayout -zz -r "$flow_dir/gds/fill.py" -rd step=metal \
+  -rd input="$objects/6_3_device_fill.gds" -rd output="$objects/6_4_metal_fill.gds"
+step "TopMetal fill" env PDK=ihp-sg13g2 KLAYOUT_PATH="$kit_klayout" \
   klayout -n sg13g2 -zz -r "$kit_klayout/tech/scripts/filler.py" \
-  -rd output_file="$objects/6_4_fill.gds" -rd no_activ "$objects/6_3_active_fill.gds"
+  -rd output_file="$objects/6_5_fill.gds" -rd no_activ -rd no_metal "$objects/6_4_metal_fill.gds"
 
 # Reserved corner
 step "reserved corner" klayout -zz -r "$flow_dir/gds/check_corner.py" \
-  -rd input="$objects/6_4_fill.gds" -rd corner="$build/6_final_corner.txt"
+  -rd input="$objects/6_5_fill.gds" -rd corner="$build/6_final_corner.txt"
 
-cp "$objects/6_4_fill.gds" "$build/6_final.gds"
+cp "$objects/6_5_fill.gds" "$build/6_final.gds"
