@@ -196,13 +196,16 @@ estimate until a placed run gives the real path.
    * - total against 8.5
      - 5.15
 
-The longer paths are now those that form the candidates of the bin after
-next from the two successor states, and those are cut by registers rather
-than by the bin. On the chip the decoder's worst placed slack went from
--7.38 ns (runs/fifth_place.rst) to -2.35 ns with these registers and a
-placement density of 0.75, at 0.8861 bins per cycle on the workload. The worst paths left run from ``bin_index``
-through the step and candidate logic into the registered candidates, and
-from the miss slot into the stall port (runs/fourth_route.rst).
+The longer paths are those that form the candidates of the bin after next
+from the two successor states, and those are cut by registers rather than by
+the bin. Placed alone (scripts/unit_timing.sh cabac_dec, an estimate), the
+decoder of 0c345da reads -0.36 ns, so on the chip its spread decides the
+slack more than its logic depth. Placed by wirelength alone, its context
+file sat north of the SRAM barrier and its window south of it, and the worst
+placed slack was -2.87 ns (runs/sixth_place.rst). With the placer's
+timing-driven mode, which an option of the flow had switched off, the chip
+meets setup at placement with +0.16 ns at 0.8861 bins per cycle on the
+workload (runs/eighth_route.rst).
 
 Encoder loop
 ~~~~~~~~~~~~

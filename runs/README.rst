@@ -115,7 +115,23 @@ trial global route before the clock tree.
      - 1
      - not run
      - core 2,233 x 2,234 um
+   * - seventh_route
+     - the RTL of 0c345da with the flow of 17258cb, from an empty build folder to GDS with the ECO stage, then make signoff in full
+     - -2.87 (placed), -3.97 (global route), -3.28 (routed, extracted), -1.93 (after the ECO, sign-off)
+     - -666 (placed), -1,890 (routed), -801 (after the ECO)
+     - -0.30 (fast, sign-off), -0.16 (slow, sign-off)
+     - 1
+     - none after the ECO (174 router markers before it); DRC see the record
+     - core 2,233 x 2,234 um, 57% after routing
+   * - eighth_route
+     - timing-driven placement: the RTL of fbf4c17 with the flow of 52cf31e, from an empty build folder
+     - +0.16 (placed), -0.13 (clock tree), -1.32 (global route)
+     - 0 (placed), -184 (global route)
+     - -0.38 (fast, clock tree), -0.41 (fast, global route)
+     - 6
+     - see the record
+     - core 2,235 x 2,234 um, 53% placed
 
 Records of runs of the bench and of the context window's size are in
-``ctx_window.rst`` and ``bench.rst``. ``route.png`` is the fourth routed run, ``place.png`` the fourth placement,
+``ctx_window.rst`` and ``bench.rst``, and the fill of the GDS in ``fill_density.rst``. ``route.png`` is the seventh routed run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

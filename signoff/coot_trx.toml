@@ -67,15 +67,15 @@ names = ["scan_lockup_*"]
 reason = "Each hop of a scan chain from one clock domain to another passes a lockup latch (sg13g2_dllrq_1) on the launching register's clock, which holds the bit for half a cycle."
 
 # Supplies enter at the bond pads of the core supply pads
-# Until RTL freeze the die follows the netlist, so these centres hold only for
-# the die of the fifth placement (core 2,176.80 x 2,177.28 um). Regenerate
-# them at RTL freeze from the lines "power sources:" that the floorplan stage
-# prints (build/flow/2_floorplan.log).
+# The centres follow the die, which follows the netlist until RTL freeze.
+# These are the floorplan stage's lines "power sources:" for the die of
+# 2,954.88 x 2,960.00 um (build/flow/2_floorplan.log); regenerate them the
+# same way whenever the die changes.
 [power]
-sources.VDD = [["TopMetal2", 105.0, 1843.0], ["TopMetal2", 681.0, 2855.0], ["TopMetal2", 826.0, 105.0],
-               ["TopMetal2", 1694.0, 105.0], ["TopMetal2", 1838.0, 2855.0], ["TopMetal2", 2848.0, 1843.0]]
+sources.VDD = [["TopMetal2", 105.0, 1843.0], ["TopMetal2", 682.0, 2855.0], ["TopMetal2", 826.0, 105.0],
+               ["TopMetal2", 1694.0, 105.0], ["TopMetal2", 1839.0, 2855.0], ["TopMetal2", 2849.0, 1843.0]]
 sources.VSS = [["TopMetal2", 105.0, 1118.0], ["TopMetal2", 1260.0, 105.0], ["TopMetal2", 1260.0, 2855.0],
-               ["TopMetal2", 2127.0, 105.0], ["TopMetal2", 2272.0, 2855.0], ["TopMetal2", 2848.0, 1118.0]]
+               ["TopMetal2", 2129.0, 105.0], ["TopMetal2", 2273.0, 2855.0], ["TopMetal2", 2849.0, 1118.0]]
 
 # Asynchronous input and clock-domain crossings
 [[crossing]]

@@ -11,48 +11,55 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** `make signoff` has rebuilt the chip (the RTL of
-4967b48) from a clean checkout to a GDS and run the whole sign-off on it, in
-both modes and at every corner (runs/third_route.rst, c336bb9; figures in
-`runs/signoff.csv`). The verdict was FAIL with seven checks open. The present
-RTL (0c345da), with the flow stages that run called for, has since been
-taken to a GDS and through sign-off's timing, electrical, clock, antenna,
-routing and IR groups (runs/fourth_route.rst). Setup still misses by 2.35 ns
-at placement and 6.0 ns after routing, in the decoder. The table gives each
-target of the specification against what has been measured;
-`signoff/pending` lists every known miss with its figure.
+**Status: not signed off.** The chip (the RTL of 0c345da with the flow of
+17258cb) was built from an empty build folder to a GDS, and `make signoff`
+ran the whole sign-off on it, in both modes and at every corner
+(runs/seventh_route.rst; figures in `runs/signoff.csv`). The verdict was
+FAIL: setup missed by 1.93 ns at the slow corner, hold by 0.30 ns at the
+SRAM inputs, two pins by a few picoseconds of slew, and DRC on the metal
+fill's density only. The top-layer item is a fault of the tool, and the
+antenna, LVS and clock groups failed only because their pending rows had
+nothing left under them. The project's own checks passed but for
+utilization after routing (58.2% against the band of 50 to 58%). That
+chip was placed by wirelength alone, because the placer's timing-driven mode was off. With it on, the
+present RTL (fbf4c17) meets setup at placement with +0.162 ns
+(runs/eighth_route.rst), and its routed run has not reached sign-off yet.
+The table gives each target of the specification against what has been
+measured; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | WNS -2.35 ns at placement (589 decoder endpoints); -6.02 ns after routing (sign-off, extracted, 2,193 endpoints); -0.03 ns at the typical corner; met at the fast corner | runs/fourth_route.rst, 0c345da |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in setup after routing; port skew 0.21 ns (limit 0.5) | runs/fourth_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | +0.162 ns at placement (TNS 0), -0.13 ns after the clock tree and -1.32 ns at global route on the present RTL; -1.93 ns after routing and the ECO on the seventh run (sign-off, extracted, 1,042 endpoints), placed by wirelength; met at the typical and fast corners there | runs/eighth_route.rst (fbf4c17), runs/seventh_route.rst (0c345da) |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in setup in sign-off on the seventh run; port skew within 0.5 ns (clocks group passed) | runs/seventh_route.rst |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | -0.34 ns at fast and -0.35 ns in shift, 19 to 136 endpoints, all into the write data of u_nbr_rew | runs/fourth_route.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, 0c345da |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, 0c345da |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,020 cells, buffers and ties aside, 13,658 registers | signoff --only size, 0c345da |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,233.44 x 2,233.98 um, die 2,953.44 x 2,960.00 um), 57.5% after routing | runs/fourth_route.rst |
-| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/fourth_route.rst |
+| Hold | no violation | seventh run, sign-off: -0.30 ns at fast, -0.29 ns at typical, -0.16 ns at slow, 22 to 121 endpoints, into the write data of u_nbr_rew and u_syn_0; eighth run: -0.41 ns at global route, inside the decoder | runs/seventh_route.rst, runs/eighth_route.rst |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, fbf4c17 |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers | signoff --only size, fbf4c17 |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2), 53% placed; 58.2% of the core less the corner after routing on the seventh run, over the plan's band of 50 to 58% | runs/eighth_route.rst, scripts/checks/chip_targets.py |
+| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,414 and 3,415 flops with lockup latches, each ending on an io_clk flop with a reset; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/fourth_route.rst |
-| Routing | signals on Metal1 to Metal5 | no router fault by sign-off's check; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row); 5 antenna nets | runs/fourth_route.rst |
-| Static IR drop | 3% per rail | 0.83% (10.0 mV), fed at the core supply pads | runs/fourth_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. On the third routed run: LVS 4 shorts (26 of 27 items pass), DRC 8 rules broken (router shorts, NW.b1 at one SRAM side, metal coverage in 800 um windows); not run on the fourth | runs/third_route.rst |
-| Coverage | 90% of lines and branches | 99.54% of lines and 98.31% of branches | signoff --only coverage, 0c345da |
-| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/fourth_route.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20; the six survivors and why each stands are in runs/bench.rst | signoff --only lock,design,bench,mutants, b863772 with the starved passthrough run |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,414 and 3,415 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/seventh_route.rst |
+| Routing | signals on Metal1 to Metal5 | no router marker and no antenna net after the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/seventh_route.rst |
+| Static IR drop | 3% per rail | 0.86% (10.3 mV) on VDD, 8.3 mV on VSS, fed at the core supply pads | runs/seventh_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. Seventh run, sign-off: LVS passed; DRC broke only fill density (M1Fil.h 1, M2Fil.h 15, M3Fil.h 11, M4Fil.h 12, M5Fil.h 12 windows of 800 um, and M2.j) with the kit's metal fill. The flow's own metal fill since passes the kit's density deck with no marker; sign-off's drc has not run on it | runs/seventh_route.rst, runs/fill_density.rst |
+| Coverage | 90% of lines and branches | 99.56% of lines and 98.34% of branches | signoff, runs/seventh_route.rst |
+| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/seventh_route.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20; the six survivors and why each stands are in runs/bench.rst | signoff, runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Known problems
 
-- Timing: setup WNS is -2.35 ns at placement and -6.02 ns after routing at
-  the slow corner (runs/fourth_route.rst). The worst paths run from the
-  decoder's step and candidate logic into its registered candidates. After
-  routing, long nets across the decoder with weak drivers add about 3.7 ns.
-  A setup repair on the global route's parasitics is now a flow stage
-  (8a25e53). Rerun from the fourth run's clock tree with it, global route
-  read -1.47 ns and the flow's own extraction -3.92 ns (runs/fifth_route.rst,
-  no sign-off run on it).
+- Timing: on the seventh routed run, placed by wirelength alone, setup
+  missed by 1.93 ns at the slow corner after the ECO, in the decoder
+  (runs/seventh_route.rst). With timing-driven placement the present RTL
+  meets setup at placement (+0.162 ns) and reads -1.32 ns at global route
+  (runs/eighth_route.rst); its routed figures are not in yet.
+- The core_clk tree has up to 2 ns of skew at the slow corner (latencies
+  of 1.88 to 3.84 ns on the seventh run), with branches of equal depth but
+  unequal loads. The seventh run's worst setup path lost 0.86 ns to it, and
+  the eighth run's hold misses at global route (-0.41 ns) are between
+  decoder registers on different branches.
 - Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
   the rate and the clock with an associative window (doc/design_review.rst,
   R15). The parameter is still passed from `trx_core` without effect.
@@ -74,11 +81,14 @@ target of the specification against what has been measured;
   1,257 while the encoder held the decision queue back. The requirement counts
   only cycles without contention, and without the waits every case took at
   most 5.
-- On the fourth routed run: hold misses by 0.34 ns into the write data of
-  `u_nbr_rew`, 106 pins are over the slew limit and 20 over 300 fF, one clock
-  pin has 266 ps of slew, and 5 nets break the antenna ratio. DRC and LVS
-  did not run on it; on the third run the metal coverage was under 25% in
-  800 um windows, which nothing in the flow addresses yet.
+- On the seventh routed run: hold misses by 0.30 ns into the write data of
+  `u_nbr_rew` and `u_syn_0`, and two pins are over the slew limit by at
+  most 8 ps. Sign-off's DRC found
+  only the fill density of Metal1 to Metal5 under its minimum, with the kit's
+  metal fill. The flow's own fill (runs/fill_density.rst) passes the kit's
+  density deck, but sign-off's drc has not run on it. Utilization after
+  routing reached 58.2% of the core less the corner, over the plan's band
+  of 50 to 58% (scripts/checks/chip_targets.py).
 - Six sign-off mutants survive on the present RTL. Five cannot be caught
   by a bench run and one is equivalent by design (runs/bench.rst). The
   mutant in the decoder's standing candidate is caught only by the
@@ -134,11 +144,13 @@ targets, and `signoff run --early` on the placed database).
 | `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
 | `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, and the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
-| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, the final database with extracted timing, and the GDS with seal ring and fill |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, setup repair by cell size on the extracted wires with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
+| `make picture` | the layout picture of the final database (`runs/route.png` is a scaled copy) |
 | `make signoff` | rebuilds the chip from the sources to GDS, runs `signoff run signoff/coot_trx.toml --record` (which writes `runs/signoff.csv`), then `scripts/checks/run_all.sh` on the final database |
 
 The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
 the Makefile) until the design routes clean, so that a run always reaches the
-GDS. From a clean checkout at 6 threads the chip reached its GDS in 52
-minutes, and the whole sign-off then took 1 hour 48 minutes at 8 threads
-(runs/third_route.rst).
+GDS. From an empty build folder at 8 threads the seventh run reached its GDS
+in about 2 hours 25 minutes, half an hour of it in the ECO stage, and the
+whole sign-off then took 1 hour 49 minutes at 8 threads, most of it in the
+DRC decks (runs/seventh_route.rst).
