@@ -124,14 +124,14 @@ trial global route before the clock tree.
      - none after the ECO (174 router markers before it); DRC see the record
      - core 2,233 x 2,234 um, 57% after routing
    * - eighth_route
-     - timing-driven placement: the RTL of fbf4c17 with the flow of 52cf31e, from an empty build folder
-     - +0.16 (placed), -0.13 (clock tree), -1.32 (global route)
-     - 0 (placed), -184 (global route)
-     - -0.38 (fast, clock tree), -0.41 (fast, global route)
+     - timing-driven placement: the RTL of fbf4c17 with the flow of 52cf31e, from an empty build folder to GDS with the flow's own fill; sign-off's timing groups
+     - +0.16 (placed), -1.32 (global route), -1.34 (routed, extracted), -0.82 (after the ECO, extracted)
+     - 0 (placed), -184 (global route), -48 (after the ECO)
+     - -0.41 (fast, global route), -0.33 (fast, after the ECO)
      - 6
-     - see the record
-     - core 2,235 x 2,234 um, 53% placed
+     - none after the ECO (208 router markers before it)
+     - core 2,235 x 2,234 um, 53% placed, 57% after routing
 
 Records of runs of the bench and of the context window's size are in
-``ctx_window.rst`` and ``bench.rst``, and the fill of the GDS in ``fill_density.rst``. ``route.png`` is the seventh routed run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``ctx_window.rst`` and ``bench.rst``, and the fill of the GDS in ``fill_density.rst``. ``route.png`` is the eighth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

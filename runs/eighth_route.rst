@@ -100,6 +100,75 @@ only at the clock tree stage, with placement parasitics, so these go
 through to routing. A hold repair after global route, or a tree balanced
 by delay, is the next step.
 
+Detailed route, ECO and final
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS / TNS, fast (ns)
+   * - detailed route, extracted (the flow's own)
+     - -1.344 / -161.6
+     - -0.326 / -30.0
+   * - ECO sizing, on that extraction
+     - -0.821 / -44.7
+     - -0.326 / -30.0
+   * - final, extracted again after the ECO's route
+     - -0.815 / -48.3
+     - -0.328 / -30.7
+
+The detailed route left 208 markers and 7 nets over the antenna ratio. The
+ECO resized 192 cells, routed 461 nets again and ended with no marker and
+no antenna net, as on the seventh run. Against that run's final database,
+setup went from -1.932 to -0.815 ns and TNS from -800.6 to -48.3 ns. The
+worst setup path runs from ``u_ctx_select.cur_type[4]`` into
+``engine_rows[91]``, and the worst hold path is the one of the global
+route, ``cand_target[83]`` into ``cur_mode[0]``. Utilization after routing
+is 57% by the flow's count.
+
+Sign-off timing groups
+----------------------
+
+Sign-off's timing, electrical, clock, antenna, routing, IR, parasitics and
+corner groups ran on the final database (``signoff run signoff/coot_trx.toml
+--only slack,clocks,electrical,antenna,routing,ir,parasitics,corners -j 8``,
+8 minutes). The DRC, LVS, logic and bench groups did not run on it, and the
+GDS (streamed with the flow's own fill) has not been through sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Seventh run
+     - This run
+   * - setup, slow
+     - -1.93 ns, 1,042 endpoints
+     - -0.815 ns, 242 endpoints (48.3 ns in all)
+   * - hold, fast / typical / slow
+     - -0.30 / -0.29 / -0.16 ns
+     - -0.33 / -0.28 / -0.18 ns, 335 / 105 / 7 endpoints
+   * - removal, fast
+     - passed
+     - -0.21 ns, 11 endpoints, datapath reset into the decoder's engine
+   * - slew / capacitance, slow
+     - 2 / 0 pins
+     - 2 / 3 pins (worst 0.644 ns at an SRAM data pin, 326 fF)
+   * - clocks
+     - passed
+     - core_clk port skew 0.62 ns against 0.5, 2 clock pins at 174 ps at typical
+   * - antenna, routing
+     - passed; tool row
+     - passed (its stale pending row aside); tool row
+   * - IR drop
+     - 0.86%
+     - 0.80% (9.6 mV) on VDD, 0.66% (8.0 mV) on VSS
+
+The worst hold paths are no longer at the SRAM data pins. They come from the
+core_clk tree's skew, which also now breaks the port skew limit, so the
+clock tree is the next work, with a hold repair on the routed parasitics.
+
 Decoder RTL not taken
 ---------------------
 

@@ -21,19 +21,22 @@ fill's density only. The top-layer item is a fault of the tool, and the
 antenna, LVS and clock groups failed only because their pending rows had
 nothing left under them. The project's own checks passed but for
 utilization after routing (58.2% against the band of 50 to 58%). That
-chip was placed by wirelength alone, because the placer's timing-driven mode was off. With it on, the
-present RTL (fbf4c17) meets setup at placement with +0.162 ns
-(runs/eighth_route.rst), and its routed run has not reached sign-off yet.
+chip was placed by wirelength alone, because the placer's timing-driven mode
+was off. With it on, the present RTL (fbf4c17) meets setup at placement with
++0.162 ns, and after routing and the ECO sign-off's timing reads -0.815 ns
+(runs/eighth_route.rst); that run has not been through DRC, LVS or the
+logic groups yet.
+
 The table gives each target of the specification against what has been
 measured; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | +0.162 ns at placement (TNS 0), -0.13 ns after the clock tree and -1.32 ns at global route on the present RTL; -1.93 ns after routing and the ECO on the seventh run (sign-off, extracted, 1,042 endpoints), placed by wirelength; met at the typical and fast corners there | runs/eighth_route.rst (fbf4c17), runs/seventh_route.rst (0c345da) |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in setup in sign-off on the seventh run; port skew within 0.5 ns (clocks group passed) | runs/seventh_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | present RTL: +0.162 ns at placement (TNS 0), -1.32 ns at global route, -0.815 ns after routing and the ECO (sign-off, extracted, 242 endpoints, TNS -48.3 ns); seventh run, placed by wirelength: -1.93 ns | runs/eighth_route.rst (fbf4c17), runs/seventh_route.rst (0c345da) |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in setup in sign-off on both runs; port skew of io_clk 0.34 ns (limit 1.11) on the seventh run; core_clk port skew 0.62 ns against 0.5 on the eighth | runs/seventh_route.rst, runs/eighth_route.rst |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | seventh run, sign-off: -0.30 ns at fast, -0.29 ns at typical, -0.16 ns at slow, 22 to 121 endpoints, into the write data of u_nbr_rew and u_syn_0; eighth run: -0.41 ns at global route, inside the decoder | runs/seventh_route.rst, runs/eighth_route.rst |
+| Hold | no violation | eighth run, sign-off: -0.33 ns at fast (335 endpoints, inside the decoder, from core_clk skew), -0.28 ns at typical, -0.18 ns at slow, removal -0.21 ns; seventh run: -0.30 ns into the SRAM write data | runs/eighth_route.rst, runs/seventh_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, fbf4c17 |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers | signoff --only size, fbf4c17 |
@@ -41,8 +44,8 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,414 and 3,415 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/seventh_route.rst |
-| Routing | signals on Metal1 to Metal5 | no router marker and no antenna net after the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/seventh_route.rst |
-| Static IR drop | 3% per rail | 0.86% (10.3 mV) on VDD, 8.3 mV on VSS, fed at the core supply pads | runs/seventh_route.rst |
+| Routing | signals on Metal1 to Metal5 | no router marker and no antenna net after the ECO on both runs; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/seventh_route.rst, runs/eighth_route.rst |
+| Static IR drop | 3% per rail | 0.80% (9.6 mV) on VDD and 0.66% on VSS, fed at the core supply pads | runs/eighth_route.rst |
 | Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. Seventh run, sign-off: LVS passed; DRC broke only fill density (M1Fil.h 1, M2Fil.h 15, M3Fil.h 11, M4Fil.h 12, M5Fil.h 12 windows of 800 um, and M2.j) with the kit's metal fill. The flow's own metal fill since passes the kit's density deck with no marker; sign-off's drc has not run on it | runs/seventh_route.rst, runs/fill_density.rst |
 | Coverage | 90% of lines and branches | 99.56% of lines and 98.34% of branches | signoff, runs/seventh_route.rst |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/seventh_route.rst |
@@ -50,16 +53,15 @@ measured; `signoff/pending` lists every known miss with its figure.
 
 ## Known problems
 
-- Timing: on the seventh routed run, placed by wirelength alone, setup
-  missed by 1.93 ns at the slow corner after the ECO, in the decoder
-  (runs/seventh_route.rst). With timing-driven placement the present RTL
-  meets setup at placement (+0.162 ns) and reads -1.32 ns at global route
-  (runs/eighth_route.rst); its routed figures are not in yet.
+- Timing: with timing-driven placement the present RTL misses setup by
+  0.815 ns at the slow corner after routing and the ECO, from
+  `u_ctx_select.cur_type` into the decoder's rLPS rows (runs/eighth_route.rst).
 - The core_clk tree has up to 2 ns of skew at the slow corner (latencies
   of 1.88 to 3.84 ns on the seventh run), with branches of equal depth but
-  unequal loads. The seventh run's worst setup path lost 0.86 ns to it, and
-  the eighth run's hold misses at global route (-0.41 ns) are between
-  decoder registers on different branches.
+  unequal loads. The seventh run's worst setup path lost 0.86 ns to it, the
+  eighth run's hold misses (-0.33 ns at fast after routing) are between
+  decoder registers on different branches, and its core_clk port skew is
+  0.62 ns against 0.5. The flow repairs hold only at the clock tree stage.
 - Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
   the rate and the clock with an associative window (doc/design_review.rst,
   R15). The parameter is still passed from `trx_core` without effect.
