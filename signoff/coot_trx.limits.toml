@@ -96,3 +96,16 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 0.85
+
+# Outline fixed at RTL freeze: 54% starting utilization gave a core of
+# 2,234.88 x 2,233.98 um and a die of 2,954.88 x 2,960.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 8746445.0
+
+# Near-square die
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.97
+max = 1.03
