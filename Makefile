@@ -148,3 +148,13 @@ signoff: gds
 	signoff run signoff/coot_trx.toml -j $(NUM_CORES) --record || status=1; \
 	scripts/checks/run_all.sh $(BUILD)/6_final.odb || status=1; \
 	exit $$status
+
+# Pad list and bond table for the package, from the final database. Name the
+# run in the document with PAD_LIST_SOURCE="the database of ...".
+PAD_LIST_SOURCE ?= the final database
+.PHONY: pad-list pad-list-self-test
+pad-list: $(BUILD)/6_final.odb
+	python3 scripts/handoff/pad_list.py --source "$(PAD_LIST_SOURCE)" --output doc/pad_list.rst $(BUILD)/6_final.odb
+
+pad-list-self-test: $(BUILD)/6_final.odb
+	python3 scripts/handoff/pad_list.py --self-test $(BUILD)/6_final.odb
