@@ -148,3 +148,30 @@ signoff: gds
 	signoff run signoff/coot_trx.toml -j $(NUM_CORES) --record || status=1; \
 	scripts/checks/run_all.sh $(BUILD)/6_final.odb || status=1; \
 	exit $$status
+
+# Hand-off views of the final database in $(BUILD)/views: GDS, LEF abstract,
+# netlists with and without physical cells, Liberty and SPEF at each corner,
+# and the SDC of each mode. VIEWS_BUILD names another folder that holds
+# 6_final.odb, .gds and .spef (a copy of a routed build, say), whose files
+# are then taken as they stand.
+# Each Liberty view is written in a session of its own, with that corner's
+# libraries and parasitics alone. A fast view written beside the slow corner
+# took the slow corner's operating point and its clock-to-output delays
+# (in_ready 5.5 ns at 1 pF, against 2.4 ns from a session of its own), which
+# would hide hold misses at the board.
+VIEWS_BUILD ?= $(BUILD)
+VIEWS_FROM = $(abspath $(VIEWS_BUILD))
+VIEWS_DIR = $(VIEWS_FROM)/views
+VIEWS_CORNERS = slow typ fast
+.PHONY: views
+views: $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final.odb
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_FROM)/6_final.gds $(VIEWS_DIR)/coot_trx.gds
+	cp flow/coot_trx_func.sdc flow/coot_trx_shift.sdc $(VIEWS_DIR)/
+	cd $(VIEWS_FROM) && VIEWS_BUILD=$(VIEWS_FROM) $(OPENROAD) -log $(VIEWS_FROM)/7_views.log $(FLOW_DIR)/views.tcl
+	for corner in $(VIEWS_CORNERS); do \
+	  cd $(VIEWS_FROM) && VIEWS_BUILD=$(VIEWS_FROM) VIEWS_CORNER=$$corner \
+	    $(OPENROAD) -log $(VIEWS_FROM)/7_views_$$corner.log $(FLOW_DIR)/views_timing.tcl || exit 1; \
+	done
+	flow/check_views.sh $(VIEWS_DIR) $(VIEWS_CORNERS)
