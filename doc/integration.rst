@@ -289,8 +289,11 @@ board must be read from the netlist's timing and not from a model. The
 supply ports appear in the models as input pins without timing.
 
 The first views were made by ``make views`` on a copy of the eighth run's
-final database in 3 minutes 14 seconds at 2 threads. Their corner sessions
-read the worst slacks of that run's sign-off to within 0.01 ns.
+final database, twice, in 3 minutes 14 seconds and 3 minutes 48 seconds at
+2 threads. The slow Liberty view and the netlist with physical cells came
+out identical in both runs, and the other views were not compared. The
+corner sessions read the worst slacks of that run's sign-off to within
+0.01 ns.
 
 
 Deviations from the specification
