@@ -27,13 +27,14 @@ scan=$!
 python3 scripts/checks/four_state.py "${option[@]}" "$database" > $logs/fourstate.log 2>&1 &
 fourstate=$!
 python3 scripts/checks/chip_targets.py "${option[@]}" --gds "${database%.odb}.gds" "$database" > $logs/chip.log 2>&1
+python3 scripts/checks/clock_tree.py "${option[@]}" "$database" > $logs/clock.log 2>&1
 python3 scripts/checks/skip_latency.py "${option[@]}" > $logs/skip.log 2>&1
 wait $scan $fourstate
 
 # A self-test passes only when its check fails for the planted reason
 failed=0
 for check in "scan:scan shift:chain 2: " "fourstate:four-state:interrupt unknown" "skip:skip latency:limit 1;" \
-             "chip:chip targets:corner cells, corner metal, corner GDS"; do
+             "chip:chip targets:corner cells, corner metal, corner GDS" "clock:clock tree:io_clk skew"; do
   IFS=: read -r file name reason <<< "$check"
   log=$logs/$file.log
   line=$(grep -E "^(PASS|FAIL) $name:" $log | tail -1)

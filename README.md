@@ -144,7 +144,7 @@ targets, and `signoff run --early` on the placed database).
 | `tests/unit/dec/run.sh`, `tests/unit/enc/run.sh`, `tests/unit/rew/run.sh` | unit benches against the model |
 | `scripts/bench_rtl.sh FOLDER [RUN ...]` | the twelve bench runs on the RTL outside sign-off, with the plusargs of `design.json` and the kit's SRAM and cell models |
 | `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
-| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, and the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side) |
+| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side), and the clock trees' skew and insertion delay at the slow and fast corners against the budget in `scripts/checks/clock_tree.py` (the database's `_slow.spef` and `_fast.spef` must lie beside it) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, setup repair by cell size on the extracted wires with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
 | `make picture` | the layout picture of the final database (`runs/route.png` is a scaled copy) |
