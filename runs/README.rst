@@ -133,5 +133,5 @@ trial global route before the clock tree.
      - core 2,235 x 2,234 um, 53% placed, 57% after routing
 
 Records of runs of the bench and of the context window's size are in
-``ctx_window.rst`` and ``bench.rst``, and the fill of the GDS in ``fill_density.rst``. ``route.png`` is the eighth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``ctx_window.rst`` and ``bench.rst``, the fill of the GDS in ``fill_density.rst``, and the clock trees of the eighth run in ``eighth_clock_tree.rst``. ``route.png`` is the eighth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

@@ -62,6 +62,9 @@ measured; `signoff/pending` lists every known miss with its figure.
   eighth run's hold misses (-0.33 ns at fast after routing) are between
   decoder registers on different branches, and its core_clk port skew is
   0.62 ns against 0.5. The flow repairs hold only at the clock tree stage.
+  On the eighth run's final database the late arrivals at slow spread over
+  1.82 ns and the early ones at fast over 1.05 ns, so the clock tree check
+  fails (runs/eighth_clock_tree.rst).
 - Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
   the rate and the clock with an associative window (doc/design_review.rst,
   R15). The parameter is still passed from `trx_core` without effect.
