@@ -62,6 +62,9 @@ measured; `signoff/pending` lists every known miss with its figure.
   eighth run's hold misses (-0.33 ns at fast after routing) are between
   decoder registers on different branches, and its core_clk port skew is
   0.62 ns against 0.5. The flow repairs hold only at the clock tree stage.
+  On the eighth run's final database the late arrivals at slow spread over
+  1.82 ns and the early ones at fast over 1.05 ns, so the clock tree check
+  fails (runs/eighth_clock_tree.rst).
 - Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
   the rate and the clock with an associative window (doc/design_review.rst,
   R15). The parameter is still passed from `trx_core` without effect.
@@ -144,7 +147,7 @@ targets, and `signoff run --early` on the placed database).
 | `tests/unit/dec/run.sh`, `tests/unit/enc/run.sh`, `tests/unit/rew/run.sh` | unit benches against the model |
 | `scripts/bench_rtl.sh FOLDER [RUN ...]` | the twelve bench runs on the RTL outside sign-off, with the plusargs of `design.json` and the kit's SRAM and cell models |
 | `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
-| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, and the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side) |
+| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side), and the clock trees' skew and insertion delay at the slow and fast corners against the budget in `scripts/checks/clock_tree.py` (the database's `_slow.spef` and `_fast.spef` must lie beside it) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, setup repair by cell size on the extracted wires with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
 | `make picture` | the layout picture of the final database (`runs/route.png` is a scaled copy) |
