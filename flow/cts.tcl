@@ -169,6 +169,21 @@ read_constraints
 estimate_parasitics -placement
 report_stage "clock tree" $report
 
+# Balancing by delay
+# Each pass fills a growing share of every branch's lead, because a chain's
+# delay depends on what its last buffer drives and an overshoot can't be
+# taken back. In trials on the eighth run's placement the core_clk sinks went
+# from 2.81 to 4.05 ns at slow to 3.96 to 4.17 ns for all but 1%.
+source $flow_dir/clock_balance.tcl
+foreach fraction {0.6 0.7 0.8 0.9} {
+  foreach port {core_clk io_clk ring_clk} {
+    balance_clock $port $fraction 0.15 sg13g2_buf_2
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_stage "balanced tree" $report
+
 # Setup repair
 # One pass over the violating endpoints bounds the run time while the RTL
 # misses the core clock by several nanoseconds.
@@ -186,7 +201,7 @@ report_stage "setup repair" $report
 # those on.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -allow_setup_violations -max_passes 10
-hold_delays 8 0 -from [all_inputs]
+hold_delays 8 0 placement -from [all_inputs]
 
 # Hold at the SRAM inputs
 # An SRAM's clock pin hangs on the nearest leaf, which may be reached later
@@ -195,7 +210,7 @@ hold_delays 8 0 -from [all_inputs]
 # Routed, these pins lost up to 0.3 ns of hold against the placement's
 # estimate (-0.30 ns at fast in the seventh routed run), so they are
 # repaired here to 0.35 ns of margin.
-hold_delays 4 0.35 -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
+hold_delays 4 0.35 placement -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

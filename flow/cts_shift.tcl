@@ -26,7 +26,7 @@ report_stage "shift, before hold repair" $report
 # path that gets them is a crossing in functional mode, bounded there by its
 # own max_delay, and global route reports functional timing again.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_passes 10
-hold_delays 8 0
+hold_delays 8 0 placement
 detailed_placement
 check_placement -verbose
 global_connect

@@ -45,6 +45,16 @@ repair_timing -setup -setup_margin 0.0 -max_passes $::env(ECO_SETUP_PASSES) -ski
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_stage "sized" $report
 
+# Hold repair by delay cells
+# Each endpoint under 0.05 ns of hold at fast on the extracted wires gets a
+# delay cell, in the functional paths and, with scan_en free, the shift
+# paths. The new nets have no extracted wires until the final stage, so a
+# second round sees only the cells' own delay.
+unset_case_analysis [get_ports scan_en]
+hold_delays 2 0.05 none
+set_case_analysis 0 [get_ports scan_en]
+report_stage "hold repaired" $report
+
 # Legalisation of the resized cells only
 foreach inst [$block getInsts] {
   set name [$inst getName]

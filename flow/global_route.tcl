@@ -116,6 +116,20 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $work/5_1_grt_congestion_timing.rpt
 check_placement -verbose
 
+# Hold repair on the global route
+# The tree stage repairs hold on placement parasitics, and sign-off of the
+# eighth routed run still read -0.33 ns at fast. Hold is repaired again here
+# on the global route's wires to 0.1 ns, with scan_en free so that the shift
+# paths are repaired too.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 3 -max_passes 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $work/5_1_grt_congestion_hold.rpt
+check_placement -verbose
+
 # Antenna repair
 # Left out for now: on this database the antenna check of the global route
 # spent over 30 minutes on one net (in wiresToPolygonSetMap) with every

@@ -165,11 +165,14 @@ proc check_reserved_corner {} {
 # stops (RSZ-0064), where the register behind it is clocked a whole tree
 # later, and it leaves the crossings that the shift mode times alone in the
 # same way. Each endpoint whose hold slack at the fast corner is under the
-# caller's margin gets a delay cell in front of it, one round at a time. The paths are chosen by
-# the caller's arguments to find_timing_paths. An endpoint with less than
-# 1.5 ns of setup slack at the slow corner is left alone, since a delay cell
-# takes about 1 ns there.
-proc hold_delays {rounds margin args} {
+# caller's margin gets a delay cell in front of it, one round at a time, and
+# the wires are estimated again from the placement or the global route, or
+# not at all where extracted parasitics are loaded. The paths are chosen by
+# the caller's arguments to find_timing_paths. The cell is the long delay
+# cell (about 0.7 ns at slow, 0.3 ns at fast) where the endpoint has 1.2 ns
+# of setup slack at slow, the short one (0.35 ns and 0.15 ns) where it has
+# 0.6 ns, and none below that.
+proc hold_delays {rounds margin parasitics args} {
   set inserted 0
   set skipped {}
   for {set round 0} {$round < $rounds} {incr round} {
@@ -182,22 +185,28 @@ proc hold_delays {rounds margin args} {
       }
       lappend pins $pin
     }
-    set pins [lmap pin $pins {
-      if {[get_property $pin slack_max] < 1.5} {
+    set cells {}
+    foreach pin $pins {
+      set setup [get_property $pin slack_max]
+      if {$setup >= 1.2} {
+        lappend cells $pin sg13g2_dlygate4sd3_1
+      } elseif {$setup >= 0.6} {
+        lappend cells $pin sg13g2_dlygate4sd1_1
+      } else {
         dict set skipped [get_full_name $pin] 1
-        continue
       }
-      set pin
-    }]
-    if {[llength $pins] == 0} {
+    }
+    if {[llength $cells] == 0} {
       break
     }
-    foreach pin $pins {
+    foreach {pin cell} $cells {
       incr inserted
-      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
         -buffer_name hold_delay_$inserted -net_name hold_delay_net_$inserted
     }
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} {
+      estimate_parasitics -$parasitics
+    }
   }
   puts "hold delay cells: $inserted in $round rounds, [dict size $skipped] endpoints left for their setup slack"
 }
