@@ -185,9 +185,11 @@ foreach fraction {0.6 0.7 0.8 0.9} {
 report_stage "balanced tree" $report
 
 # Setup repair
-# One pass over the violating endpoints bounds the run time while the RTL
-# misses the core clock by several nanoseconds.
-repair_timing -setup -setup_margin 0.0 -max_passes 1 -skip_last_gasp
+# On the eighth run setup read 1.19 ns worse at global route than here, and
+# 0.77 ns of that was skew between the worst path's launch and capture,
+# which the balancing now takes out. The margin of 0.3 ns covers the rest of
+# the gap between the placement's wire estimates and the global route.
+repair_timing -setup -setup_margin 0.3 -max_passes 3 -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
 report_stage "setup repair" $report
@@ -195,12 +197,12 @@ report_stage "setup repair" $report
 # Hold repair at the fast corner, with the slow corner watched
 # Scan shift paths are repaired too: scan_en is freed from its functional
 # case analysis here, so that the shift mode's short paths get buffers. The
-# hold buffers are bounded to 5% of the cells, and setup may get worse where
-# it already misses. repair_timing stops at the paths from the input pads
-# (-1.21 ns at scan_in, with 1% of the cells added), and hold_delays takes
-# those on.
+# hold buffers are bounded to 5% of the cells, and no setup is given up for
+# them, since the global route and the ECO repair hold again. repair_timing
+# stops at the paths from the input pads (-1.21 ns at scan_in, with 1% of the
+# cells added), and hold_delays takes those on.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -allow_setup_violations -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_passes 10
 hold_delays 8 0 placement -from [all_inputs]
 
 # Hold at the SRAM inputs
