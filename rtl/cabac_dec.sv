@@ -11,10 +11,7 @@ module cabac_dec
   import trx_pkg::*;
   import ctx_select_pkg::*;
   import cabac_dec_pkg::*;
-#(
-  // The window holds whole residual sets, so its size no longer follows this parameter of trx_core.
-  parameter int CTX_WINDOW = 64
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
 

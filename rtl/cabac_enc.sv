@@ -7,8 +7,6 @@
 module cabac_enc
   import trx_pkg::*;
 #(
-  // Not used: the encoder keeps no context window, and the parameter stays for the instance in trx_core.
-  parameter int CTX_WINDOW = 32,
   parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        clk,

@@ -5,9 +5,7 @@
 // longer move against it: the core read side of the input FIFO enters reset at
 // once and leaves after the io side, the core write side of the output FIFO
 // follows the io side.
-module trx_core #(
-  parameter int CTX_WINDOW = 64
-) (
+module trx_core (
   input  logic       core_clk,
   input  logic       io_clk,
   input  logic       ring_clk,
@@ -461,9 +459,7 @@ module trx_core #(
   //--------------------------------------------------------------------------
   // decoder
 
-  cabac_dec #(
-    .CTX_WINDOW (CTX_WINDOW)
-  ) u_cabac_dec (
+  cabac_dec u_cabac_dec (
     .clk               (core_clk),
     .rst_n             (datapath_rst_n),
     .slice_valid       (slice_valid),
@@ -698,9 +694,7 @@ module trx_core #(
   //--------------------------------------------------------------------------
   // encoder
 
-  cabac_enc #(
-    .CTX_WINDOW (CTX_WINDOW)
-  ) u_cabac_enc (
+  cabac_enc u_cabac_enc (
     .clk                 (core_clk),
     .rst_n               (datapath_rst_n),
     .scan_en             (scan_en),

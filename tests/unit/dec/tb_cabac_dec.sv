@@ -2,7 +2,6 @@
 module tb_cabac_dec;
   import cabac_dec_pkg::*;
 
-  parameter int CTX_WINDOW = 32;
   parameter int STALL = 0;
   string FOLDER;
 
@@ -130,9 +129,7 @@ module tb_cabac_dec;
   end
 
 
-  cabac_dec #(
-    .CTX_WINDOW (CTX_WINDOW)
-  ) dut (
+  cabac_dec dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .slice_valid       (slice_valid),
