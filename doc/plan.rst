@@ -339,11 +339,20 @@ is a small set of flops beside the syntax buffer, which keeps a single writer
 on the buffer.
 
 The project's own script (scripts/checks/skip_latency.py) measures the
-latency on the bench. Over the 360 macroblocks of the workload run it gave at
-most 5 cycles on the RTL before commit 015dad0, which added the registers on
-entry to ``mb_rewrite`` and before the decision queue, so the figure must be
-measured again. The unit bench of ``mb_rewrite`` now gives a worst case of 4
-to 6 cycles from the decoder's mb_done, against 2 to 4 before that commit.
+latency on the whole chip in Verilator. It runs every case of the bench with
+transrated P slices, and every stream of tests/cases whole as a case of its
+own with SKIP_THRESHOLD 12. Cycles in which the decoder waits for
+``mb_rewrite`` or for room in the syntax buffer count as contention and are
+left out, and a case over the limit fails the check. On the RTL of
+fbf4c17 without ``CTX_WINDOW`` the worst case is 8 cycles over 22,441
+macroblocks of 24 cases, and 3 cycles from the decoder's mb_done. With
+contention a decision came up to 1,305 cycles after the last bin (``pcm``)
+(runs/, Skip-decision latency over every case).
+The ``passthrough`` case runs there without the starved input of its bench
+run. Four streams were not run, because their P slices pass through (10-bit,
+MBAFF and frame pictures with frame_mbs_only_flag 0, and SPS id 3). The unit
+bench of ``mb_rewrite`` gives 4 to 6 cycles from its mb_done input on random
+streams.
 
 Throughput
 ~~~~~~~~~~

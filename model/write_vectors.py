@@ -742,8 +742,8 @@ CASE_BUILDERS = {
 }
 
 
-def write_case(name, folder):
-    packets, writes, mid_writes = CASE_BUILDERS[name]()
+def write_case(name, folder, builder=None):
+    packets, writes, mid_writes = (builder or CASE_BUILDERS[name])()
     assert all(address == CONTROL for _, address, _ in mid_writes)
     output, chip = run(packets, writes, mid_writes=mid_writes)
     with open(os.path.join(folder, name + ".in.hex"), "w") as handle:

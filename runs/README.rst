@@ -132,6 +132,7 @@ trial global route before the clock tree.
      - none after the ECO (208 router markers before it)
      - core 2,235 x 2,234 um, 53% placed, 57% after routing
 
-Records of runs of the bench and of the context window's size are in
-``ctx_window.rst`` and ``bench.rst``, and the fill of the GDS in ``fill_density.rst``. ``route.png`` is the eighth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+Records of runs of the bench, of the context window's size and of the
+skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
+``skip_latency.rst``, and the fill of the GDS in ``fill_density.rst``. ``route.png`` is the eighth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

@@ -12,6 +12,7 @@ module skip_latency_tb;
   localparam int INPUT_DEPTH = 1 << 20;
   localparam int REGISTER_DEPTH = 256;
   localparam int PENDING_DEPTH = 64;
+  localparam int MID_DEPTH = 64;
   localparam real TIME_LIMIT_NS = 50.0e6;
 
   logic core_clk = 1'b0;
@@ -114,6 +115,8 @@ module skip_latency_tb;
   longint worst_port = -1;
   int worst_slice = 0;
   logic [12:0] worst_mb = '0;
+  int worst_free_slice = 0;
+  logic [12:0] worst_free_mb = '0;
   longint histogram [0:31];
   int slice_count = 0;
   logic [12:0] current_mb = '0;
@@ -160,7 +163,11 @@ module skip_latency_tb;
             worst_slice = slice_count;
             worst_mb = current_mb;
           end
-          if (free_latency > worst_free) worst_free = free_latency;
+          if (free_latency > worst_free) begin
+            worst_free = free_latency;
+            worst_free_slice = slice_count;
+            worst_free_mb = current_mb;
+          end
           if (port_latency > worst_port) worst_port = port_latency;
         end
       end
@@ -197,17 +204,19 @@ module skip_latency_tb;
 
   // Vectors
   string case_name = "workload";
+  string vector_folder = "tb/vectors";
   logic [11:0] input_memory [INPUT_DEPTH];
   logic [11:0] output_memory [INPUT_DEPTH];
   logic [39:0] register_memory [REGISTER_DEPTH];
-  logic [55:0] mid_memory [64];
+  logic [55:0] mid_memory [MID_DEPTH];
   logic [31:0] status_memory [8];
   int input_length = 0;
   int output_length = 0;
   int register_count = 0;
+  int mid_count = 0;
 
   task automatic load_vectors();
-    string base = {"tb/vectors/", case_name};
+    string base = {vector_folder, "/", case_name};
     for (int i = 0; i < INPUT_DEPTH; i++) begin
       input_memory[i] = 12'hEEE;
       output_memory[i] = 12'hEEE;
@@ -216,7 +225,7 @@ module skip_latency_tb;
     $readmemh({base, ".in.hex"}, input_memory);
     $readmemh({base, ".out.hex"}, output_memory);
     $readmemh({base, ".regs.hex"}, register_memory);
-    mid_memory[0] = 56'hEE_EEEE_EEEE_EEEE;
+    for (int i = 0; i < MID_DEPTH; i++) mid_memory[i] = 56'hEE_EEEE_EEEE_EEEE;
     $readmemh({base, ".midregs.hex"}, mid_memory);
     for (int i = 0; i < 8; i++) status_memory[i] = 32'hEEEE_EEEE;
     $readmemh({base, ".status.hex"}, status_memory);
@@ -228,9 +237,16 @@ module skip_latency_tb;
       $display("SKIP FAIL vectors of case %s missing or not terminated", case_name);
       $finish;
     end
-    if (mid_memory[0] != 56'hFF_FFFF_FFFF_FFFF) begin
-      $display("SKIP FAIL case %s writes registers during its input, which this bench does not do", case_name);
+    while (mid_count < MID_DEPTH && mid_memory[mid_count] != 56'hFF_FFFF_FFFF_FFFF) mid_count++;
+    if (mid_count == MID_DEPTH) begin
+      $display("SKIP FAIL midregs.hex of case %s missing or not terminated", case_name);
       $finish;
+    end
+    for (int i = 0; i < mid_count; i++) begin
+      if (int'(mid_memory[i][55:40]) >= input_length || (i > 0 && mid_memory[i][55:40] < mid_memory[i - 1][55:40])) begin
+        $display("SKIP FAIL mid-input write %014h of case %s is not inside the input, in order", mid_memory[i], case_name);
+        $finish;
+      end
     end
   endtask
 
@@ -287,6 +303,7 @@ module skip_latency_tb;
 
   // Input stream, driven 2 ns after the io_clk edge
   int input_sent = 0;
+  int input_limit = 0;
   bit input_enable = 1'b0;
 
   initial begin
@@ -294,7 +311,7 @@ module skip_latency_tb;
       @(posedge io_clk);
       if (in_valid && in_ready) input_sent++;
       #(IO_DRIVE_NS);
-      if (input_enable && input_sent < input_length) begin
+      if (input_enable && input_sent < input_limit) begin
         in_valid = 1'b1;
         in_start = input_memory[input_sent][8];
         in_data = input_memory[input_sent][7:0];
@@ -312,9 +329,26 @@ module skip_latency_tb;
     if (reset_n && out_valid) output_received++;
   end
 
+  // CONTROL writes during the input, as the top-level bench makes them: the input stops at the
+  // write's byte index and the write waits until the output has been still for 30 us.
+  task automatic mid_input_writes();
+    int received;
+    for (int i = 0; i < mid_count; i++) begin
+      input_limit = int'(mid_memory[i][55:40]);
+      while (input_sent < input_limit) @(posedge io_clk);
+      do begin
+        received = output_received;
+        #30000.0;
+      end while (output_received != received);
+      ring_write(mid_memory[i][39:0]);
+    end
+    input_limit = input_length;
+  endtask
+
   initial begin
     int limit;
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("vectors=%s", vector_folder));
     void'($value$plusargs("report_above=%d", report_above));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -325,6 +359,7 @@ module skip_latency_tb;
     repeat (2 * 48) @(posedge ring_clk);
     for (int i = 0; i < register_count; i++) ring_write(register_memory[i]);
     input_enable = 1'b1;
+    mid_input_writes();
 
     while (output_received < output_length && $realtime < TIME_LIMIT_NS) @(posedge io_clk);
     repeat (64) @(posedge core_clk);
@@ -336,7 +371,8 @@ module skip_latency_tb;
       if (histogram[i] != 0) $display("SKIP latency %0d: %0d macroblocks", i, histogram[i]);
     $display("SKIP worst %0d cycles at slice %0d macroblock %0d (%0d cycles from the decoder's mb_done or mb_skip)",
              worst, worst_slice, worst_mb, worst_port);
-    $display("SKIP contention %0d macroblocks, worst %0d cycles without it", contended, worst_free);
+    $display("SKIP contention %0d macroblocks, worst %0d cycles without it at slice %0d macroblock %0d",
+             contended, worst_free, worst_free_slice, worst_free_mb);
     $display("SKIP open %0d unpaired %0d", bin_tail - bin_head, unpaired);
     // The model's SKIPPED count shows that the threshold was written and the slices transrated
     if (output_received != output_length || input_sent != input_length) $display("SKIP FAIL stream did not complete");

@@ -38,7 +38,7 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
 | Hold | no violation | eighth run, sign-off: -0.33 ns at fast (335 endpoints, inside the decoder, from core_clk skew), -0.28 ns at typical, -0.18 ns at slow, removal -0.21 ns; seventh run: -0.30 ns into the SRAM write data | runs/eighth_route.rst, runs/seventh_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, fbf4c17 |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers | signoff --only size, fbf4c17 |
 | Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2), 53% placed; 58.2% of the core less the corner after routing on the seventh run, over the plan's band of 50 to 58% | runs/eighth_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
@@ -77,12 +77,12 @@ measured; `signoff/pending` lists every known miss with its figure.
   num_ref_idx_l1_default_active_minus1 above 31. The model also accepts
   num_ref_idx_l0_active_minus1 of 16 to 31 on frame slices, which the RTL
   rejects. No bench run reaches these.
-- The skip-latency script holds only the workload to the 10-cycle limit. On
-  the RTL before the unit boundaries were registered, other cases took 11 to
-  12 cycles on runs of macroblocks already skipped in the input, and up to
-  1,257 while the encoder held the decision queue back. The requirement counts
-  only cycles without contention, and without the waits every case took at
-  most 5.
+- A skip decision can come up to 1,305 cycles after the last bin (pcm) while
+  the decoder waits for `mb_rewrite` or for room in the syntax buffer. The
+  requirement counts only cycles without contention, and without them no case
+  takes more than 8. The
+  skip-latency script runs the `passthrough` case without the starved input
+  of its bench run.
 - On the seventh routed run: hold misses by 0.30 ns into the write data of
   `u_nbr_rew` and `u_syn_0`, and two pins are over the slew limit by at
   most 8 ps. Sign-off's DRC found
