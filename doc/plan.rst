@@ -121,7 +121,7 @@ half of the word. The chroma DC set (8 words) stays in flops of its own for the
 whole slice and is never written back, because nothing else reads it during
 the slice. The 25 header contexts outside the residual sets join the contexts
 that take a neighbour increment in a flop file of 22 groups of up to four.
-That is about 174 states in flops.
+That is up to 173 context states in flops (see `Context states in flops`_).
 
 A set predictor in ``cabac_dec_hint`` names the set in use and the set that
 follows it, from the syntax order and the CBP. Until a macroblock's CBP and
@@ -405,17 +405,59 @@ The figure that counts is ``bins_per_cycle`` from the bench's workload run.
 On the merged RTL of commit 632b7f5, scripts/bench_rtl.sh gives 0.8819 bins
 per cycle for workload and 0.9449 for alternate.
 
-The plan made ``CTX_WINDOW``, the number of context states in flops beside each
-engine (planned 32, accepted 16 to 64), the sizing parameter, to be chosen
-after the first synthesis. The first synthesis took 64. At 32 and 16 the
-workload run gave 0.714 and 0.561 bins per cycle, and at 64 it reached 0.8735
-after the encoder's later changes (runs/, Context window size). The
-associative window of that design (``ctx_window``) missed 8.5 ns by 11.86 ns
-after placement and was the largest single block (runs/, Third placement), so
-both engines were restructured as described above. Neither engine's size
-follows ``CTX_WINDOW`` any more. The parameter is still passed from
-``trx_core`` to both engines, where it changes nothing, and the chip's size
-now comes from the units themselves (see Design review, R15).
+Context states in flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements size each engine by ``CTX_WINDOW``, the number of context
+states held in flops beside it, planned at 32 and accepted from 16 to 64.
+That target is missed. Three sizes were tried with the associative window of
+the first design (runs/, Context window size). At 16 and 32 the workload run
+gave 0.561 and 0.714 bins per cycle, because a window of that size cannot
+hold the 44 contexts of one residual category together with those of the
+macroblock header, and both engines missed in the residual. At 64 the rate
+was met (0.8735 after the encoder's later changes), but the window's lookup
+in one cycle missed 8.5 ns by 11.86 ns after placement, and the window was
+the largest single block (runs/, Third placement). No accepted size met both
+the rate and the clock, so both engines were restructured as described above
+(Design review, R15). The parameter sized nothing after that and has been
+removed from the RTL, which left the synthesised netlist unchanged.
+
+The decoder now holds up to 173 context states in flops and the encoder none.
+The places and states below are counted in the RTL (``cabac_dec_pkg`` and
+``cabac_dec_window``), and the flops in the flat netlist of fbf4c17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - Engine
+     - Store
+     - Places of 7 bits
+     - Context states
+   * - ``cabac_dec``
+     - flop file, 22 groups of four
+     - 88 (616 flops)
+     - 78, of which 53 take a neighbour increment
+   * -
+     - two residual set banks, 20 words of two states each
+     - 80 (560 flops)
+     - up to 80, one whole set of 34 to 40 in each bank
+   * -
+     - chroma DC set, 8 words of two states
+     - 16 (112 flops)
+     - 15
+   * - ``cabac_enc``
+     - none
+     - 0
+     - 0
+
+Synthesis keeps all 88 places of the flop file, including the ten that no
+context uses, so the decoder spends 1,288 flops on at most 173 states. The
+encoder reads the state of every regular bin from ``u_ctx_enc`` four cycles
+before its range stage. Six 7-bit registers carry states in flight there: the
+landing register, the three write-backs of the history, and the issued and
+written-back states of the range stage. None of them holds a context between
+its uses.
 
 
 Memories

@@ -40,6 +40,7 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers | signoff --only size, fbf4c17 |
+| Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
 | Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2), 53% placed; 58.2% of the core less the corner after routing on the seventh run, over the plan's band of 50 to 58% | runs/eighth_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
@@ -62,9 +63,11 @@ measured; `signoff/pending` lists every known miss with its figure.
   eighth run's hold misses (-0.33 ns at fast after routing) are between
   decoder registers on different branches, and its core_clk port skew is
   0.62 ns against 0.5. The flow repairs hold only at the clock tree stage.
-- Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
-  the rate and the clock with an associative window (doc/design_review.rst,
-  R15). The parameter is still passed from `trx_core` without effect.
+- The context window target is missed: no accepted `CTX_WINDOW` met both the
+  rate and the clock with an associative window (doc/design_review.rst, R15).
+  The restructured decoder holds up to 173 context states in flops and the
+  encoder none. The parameter has been removed from the RTL, with no change
+  to the synthesised netlist.
 - When ring_sync pauses, a frame that crosses the pause reaches the next
   device with bit 47 read as 0 (doc/interface.rst, Pauses).
 - A non-conforming stream whose mvd or coefficient level stays within the
