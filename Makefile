@@ -24,7 +24,7 @@ PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk flow/coot_trx_func.sdc fl
   flow/wire_rc.tcl
 
 .PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE \
-  cts global-route route eco final gds signoff picture
+  cts global-route route eco final gds signoff picture unit-size
 all: place
 
 # Digest of a stage's inputs, the source list and the make variables that it
@@ -44,6 +44,15 @@ synth: $(ORFS_RESULTS)/1_2_yosys.v
 $(ORFS_RESULTS)/1_2_yosys.v: $(DIGESTS)/synth.sha256
 	rm -rf $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/clock_period.txt $(ORFS_RESULTS)/mem.json
 	$(ORFS) synth
+
+# Cells and registers per unit: the same synthesis with every module kept,
+# in a build folder of its own, against the flat netlist
+HIER = $(PROJECT_DIR)/build/hier
+unit-size: synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(HIER) \
+	  SYNTH_HIERARCHICAL=1 synth
+	python3 scripts/unit_size.py $(HIER)/reports/ihp-sg13g2/coot_trx/base/synth_stat.txt \
+	  $(BUILD)/reports/ihp-sg13g2/coot_trx/base/synth_stat.txt $(ORFS_RESULTS)/1_2_yosys.v
 
 # Floorplan: die, pads, macros, reserved corner, scan flops and the power grid
 floorplan: $(BUILD)/2_floorplan.odb

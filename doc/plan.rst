@@ -674,17 +674,105 @@ and 40 um for the core ring, 360 um in all. The die is then about
 2,522 x 2,523 um. Sixteen 80 um pads fill 1,280 um of the 1,883 um between the
 corner cells. The die is set by the core and not by the pads.
 
-The cell area above is the plan's estimate, and the synthesised design is
-about twice as large (85,108 cells without ABC's buffers and 1.58 mm2 placed
-in the second placement run, against about 31,000 cells and 0.73 mm2
-planned). Until RTL freeze the floorplan stage therefore sizes the core from
-the netlist it reads: the synthesised cell area times the growth that scan,
+The cell area above is the plan's estimate of about 31,000 cells and
+0.73 mm2. The frozen netlist of fbf4c17 has 89,358 cells, buffers and ties
+aside, and 13,694 registers (``signoff run --only size``), 2.9 times the
+estimate. Until RTL freeze the floorplan stage therefore sized the core from
+the netlist it read: the synthesised cell area times the growth that scan,
 ties and placement repair added in the last run (1.260 in the second
 placement run), plus the macros, at 54%, plus the reserved corner, rounded to
-whole rows and sites. The second placement run gave a core of
-2,197.44 x 2,196.18 um (4,578 sites by 581 rows), a die of
-2,917.44 x 2,920 um and 54.0% utilization. At RTL freeze the outline is
-frozen, and runs/ records the figures.
+whole rows and sites. The outline frozen at RTL freeze has a core of
+2,234.88 x 2,233.98 um and a die of 2,954.88 x 2,960.00 um
+(runs/, Eighth run: timing-driven placement).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist keeps no units, so the table comes from a second synthesis
+of the same RTL that keeps every module (``make unit-size``: the flow's ORFS
+synthesis with ``SYNTH_HIERARCHICAL=1``, the same slang front end, slow
+Liberty, ``ABC_AREA`` and ``SYNTH_CANONICALIZE_TCL``, in a build folder of its
+own). Cells are counted as in sign-off's size check, without buffers, ties,
+pads and SRAMs. Each engine includes its own ``ctx_select``. The last column
+gives the registers of each unit in the flat netlist, whose register names
+keep the hierarchy. The run was made on fbf4c17 with ``CTX_WINDOW`` removed,
+whose flat netlist is that of fbf4c17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Cells
+     - Registers
+     - Registers, flat
+   * - ``cabac_dec``
+     - 46,919
+     - 3,693
+     - 3,621
+   * - ``cabac_enc``
+     - 21,805
+     - 3,822
+     - 3,731
+   * - ``mb_rewrite``
+     - 19,722
+     - 3,589
+     - 3,468
+   * - ``nal_parser``
+     - 6,103
+     - 1,263
+     - 1,247
+   * - ``in_port``, ``in_fifo``, ``out_fifo``, ``out_port``
+     - 2,099
+     - 419
+     - 418
+   * - ``ring_node``, ``reg_file``
+     - 1,571
+     - 343
+     - 327
+   * - SRAM wrappers, nine
+     - 1,441
+     - 361
+     - 310
+   * - ``side_fifo``
+     - 1,128
+     - 393
+     - 393
+   * - ``syntax_buffer``
+     - 652
+     - 139
+     - 139
+   * - ``out_sequencer``, ``init_arbiter``
+     - 181
+     - 17
+     - 17
+   * - reset synchronizers, ``sync_2ff`` and ``trx_core`` itself
+     - 76
+     - 23
+     - 23
+   * - total
+     - 101,697
+     - 14,062
+     - 13,694
+
+The decoder alone is half as large again as the estimate for the whole chip.
+Within it the residual set banks (``cabac_dec_window``) take 9,939 cells,
+the logic of ``cabac_dec`` itself, with the flop file and the candidate reads,
+16,262, its ``ctx_select`` 6,722, and each of the two syntax steps about
+3,500. The encoder's ``ctx_select`` takes 6,804 cells and its block
+loader 4,403, and each view of ``mb_rewrite`` about 8,870.
+
+The total is 12,339 cells and 368 registers above the flat count, because a
+kept module is synthesised alone. Constants are not carried across its ports,
+logic behind an output that the instance leaves unread stays, and equal
+logic in two instances is not merged, while the flat synthesis does all
+three. The extra registers lie in ``mb_rewrite`` (121), the encoder (91), the
+decoder (72), the SRAM wrappers (51), the parser and the ring node (16 each)
+and ``out_fifo`` (1). In the wrappers they are read data bits that no reader
+uses: the flat netlist keeps 8 of the 17 registers of ``u_ctx_enc``, the
+seven state bits and the read flag. Buffers are counted in neither figure.
+The flat netlist has 100,609 of them from ABC and the kept one 11,051, and
+the floorplan stage removes ABC's buffers before placement.
 
 Rows
 ~~~~
@@ -797,10 +885,10 @@ Figures from runs
 -----------------
 
 Each estimate above is replaced by a run figure once the run exists. The
-first synthesis gave the cell count at each tried ``CTX_WINDOW``. Since
-neither engine follows that parameter any more, the synthesis of the units as
-they stand gives the cell count and area, and with them the outline. Placement
-gives the utilization and the decoder
+first synthesis gave the cell count at each tried ``CTX_WINDOW``. The
+synthesis of the frozen RTL gives the cell count and area, and with them the
+outline, and the synthesis that keeps every module gives the count of each
+unit (see `Cells by unit`_). Placement gives the utilization and the decoder
 loop path. The clock tree run gives the ``io_clk`` latencies behind the port
 budgets. Routing and extraction give the sign-off timing at both corners, and
 the power run gives the current and IR drop. The bench's workload run gives

@@ -39,7 +39,7 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Hold | no violation | eighth run, sign-off: -0.33 ns at fast (335 endpoints, inside the decoder, from core_clk skew), -0.28 ns at typical, -0.18 ns at slow, removal -0.21 ns; seventh run: -0.30 ns into the SRAM write data | runs/eighth_route.rst, runs/seventh_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers | signoff --only size, fbf4c17 |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
 | Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2), 53% placed; 58.2% of the core less the corner after routing on the seventh run, over the plan's band of 50 to 58% | runs/eighth_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
@@ -142,6 +142,7 @@ targets, and `signoff run --early` on the placed database).
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of the flow; a stage runs again only when the content of its inputs changed |
 | `make ci-checks`, `make check-floorplan` | the checks of the placed design |
+| `make unit-size` | cells and registers per unit, from the flow's synthesis with every module kept (build/hier), beside the flat netlist |
 | `python3 -m pytest -q model` | the model's tests |
 | `python3 model/write_vectors.py` | regenerates the bench vectors |
 | `tests/unit/dec/run.sh`, `tests/unit/enc/run.sh`, `tests/unit/rew/run.sh` | unit benches against the model |
