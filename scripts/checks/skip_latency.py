@@ -43,18 +43,21 @@ def build(folder):
 
 
 def bench_cases():
-    """Vector cases that the bench's runs send, with the model's count of transrated bins."""
+    """Vector cases that the bench's runs send, with the model's count of transrated bins, and the runs that
+    have no vector case of their own."""
     with open(os.path.join(kit_models.PROJECT_DIR, "design.json")) as handle:
         plusargs = json.load(handle)["bench"]["plusargs"]
     vectors = os.path.join(kit_models.PROJECT_DIR, "tb", "vectors")
     cases = []
+    others = []
     for line in plusargs:
         name = re.search(r"\+test=(\S+)", line).group(1)
-        if name in [case[0] for case in cases] or not os.path.isfile(os.path.join(vectors, name + ".in.hex")):
+        if not os.path.isfile(os.path.join(vectors, name + ".in.hex")):
+            others.append(name)
             continue
         with open(os.path.join(vectors, name + ".bins.hex")) as handle:
             cases.append((name, vectors, int(handle.readline(), 16)))
-    return cases
+    return cases, others
 
 
 def stream_cases(folder):
@@ -109,7 +112,8 @@ def main():
     jobs = max(1, min(arguments.jobs, 4))
 
     folder = kit_models.build_dir("skip")
-    cases = bench_cases() + stream_cases(os.path.join(folder, "streams"))
+    cases, others = bench_cases()
+    cases += stream_cases(os.path.join(folder, "streams"))
     if arguments.case:
         unknown = sorted(set(arguments.case) - set(case[0] for case in cases))
         if unknown:
@@ -153,6 +157,8 @@ def main():
     print("\n".join(rows))
     if idle:
         print("  no transrated P slice, not run: %s" % ", ".join(idle))
+    if others and not arguments.case:
+        print("  bench runs with no vector case of their own, not run: %s" % ", ".join(others))
     sys.stdout.flush()
 
     measured = [(name, figures) for (name, _, _), (_, _, figures, _) in zip(cases, runs) if figures]

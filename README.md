@@ -50,7 +50,7 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. Seventh run, sign-off: LVS passed; DRC broke only fill density (M1Fil.h 1, M2Fil.h 15, M3Fil.h 11, M4Fil.h 12, M5Fil.h 12 windows of 800 um, and M2.j) with the kit's metal fill. The flow's own metal fill since passes the kit's density deck with no marker; sign-off's drc has not run on it | runs/seventh_route.rst, runs/fill_density.rst |
 | Coverage | 90% of lines and branches | 99.56% of lines and 98.34% of branches | signoff, runs/seventh_route.rst |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/seventh_route.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20; the six survivors and why each stands are in runs/bench.rst | signoff, runs/seventh_route.rst (with the starved passthrough run) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Known problems
 
@@ -94,8 +94,11 @@ measured; `signoff/pending` lists every known miss with its figure.
   density deck, but sign-off's drc has not run on it. Utilization after
   routing reached 58.2% of the core less the corner, over the plan's band
   of 50 to 58% (scripts/checks/chip_targets.py).
-- Six sign-off mutants survive on the present RTL. Five cannot be caught
-  by a bench run and one is equivalent by design (runs/bench.rst). The
+- Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
+  on 0c345da too, and five of those cannot be caught by a bench run and one
+  is equivalent by design (runs/bench.rst). The seventh, in the decoder's
+  `ctx_select` (the `QUERY_NONE` term of `mb_ready` stuck at 1, control
+  draw), has not been examined yet. The
   mutant in the decoder's standing candidate is caught only by the
   `passthrough` run with its P slices starved, and there on one or two
   macroblocks, so a change to the case or to the decoder's timing can let
