@@ -121,7 +121,7 @@ half of the word. The chroma DC set (8 words) stays in flops of its own for the
 whole slice and is never written back, because nothing else reads it during
 the slice. The 25 header contexts outside the residual sets join the contexts
 that take a neighbour increment in a flop file of 22 groups of up to four.
-That is about 174 states in flops.
+That is up to 173 context states in flops (see `Context states in flops`_).
 
 A set predictor in ``cabac_dec_hint`` names the set in use and the set that
 follows it, from the syntax order and the CBP. Until a macroblock's CBP and
@@ -339,11 +339,20 @@ is a small set of flops beside the syntax buffer, which keeps a single writer
 on the buffer.
 
 The project's own script (scripts/checks/skip_latency.py) measures the
-latency on the bench. Over the 360 macroblocks of the workload run it gave at
-most 5 cycles on the RTL before commit 015dad0, which added the registers on
-entry to ``mb_rewrite`` and before the decision queue, so the figure must be
-measured again. The unit bench of ``mb_rewrite`` now gives a worst case of 4
-to 6 cycles from the decoder's mb_done, against 2 to 4 before that commit.
+latency on the whole chip in Verilator. It runs every case of the bench with
+transrated P slices, and every stream of tests/cases whole as a case of its
+own with SKIP_THRESHOLD 12. Cycles in which the decoder waits for
+``mb_rewrite`` or for room in the syntax buffer count as contention and are
+left out, and a case over the limit fails the check. On the RTL of
+fbf4c17 without ``CTX_WINDOW`` the worst case is 8 cycles over 22,441
+macroblocks of 24 cases, and 3 cycles from the decoder's mb_done. With
+contention a decision came up to 1,305 cycles after the last bin (``pcm``)
+(runs/, Skip-decision latency over every case).
+The ``passthrough`` case runs there without the starved input of its bench
+run. Four streams were not run, because their P slices pass through (10-bit,
+MBAFF and frame pictures with frame_mbs_only_flag 0, and SPS id 3). The unit
+bench of ``mb_rewrite`` gives 4 to 6 cycles from its mb_done input on random
+streams.
 
 Throughput
 ~~~~~~~~~~
@@ -396,17 +405,59 @@ The figure that counts is ``bins_per_cycle`` from the bench's workload run.
 On the merged RTL of commit 632b7f5, scripts/bench_rtl.sh gives 0.8819 bins
 per cycle for workload and 0.9449 for alternate.
 
-The plan made ``CTX_WINDOW``, the number of context states in flops beside each
-engine (planned 32, accepted 16 to 64), the sizing parameter, to be chosen
-after the first synthesis. The first synthesis took 64. At 32 and 16 the
-workload run gave 0.714 and 0.561 bins per cycle, and at 64 it reached 0.8735
-after the encoder's later changes (runs/, Context window size). The
-associative window of that design (``ctx_window``) missed 8.5 ns by 11.86 ns
-after placement and was the largest single block (runs/, Third placement), so
-both engines were restructured as described above. Neither engine's size
-follows ``CTX_WINDOW`` any more. The parameter is still passed from
-``trx_core`` to both engines, where it changes nothing, and the chip's size
-now comes from the units themselves (see Design review, R15).
+Context states in flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements size each engine by ``CTX_WINDOW``, the number of context
+states held in flops beside it, planned at 32 and accepted from 16 to 64.
+That target is missed. Three sizes were tried with the associative window of
+the first design (runs/, Context window size). At 16 and 32 the workload run
+gave 0.561 and 0.714 bins per cycle, because a window of that size cannot
+hold the 44 contexts of one residual category together with those of the
+macroblock header, and both engines missed in the residual. At 64 the rate
+was met (0.8735 after the encoder's later changes), but the window's lookup
+in one cycle missed 8.5 ns by 11.86 ns after placement, and the window was
+the largest single block (runs/, Third placement). No accepted size met both
+the rate and the clock, so both engines were restructured as described above
+(Design review, R15). The parameter sized nothing after that and has been
+removed from the RTL, which left the synthesised netlist unchanged.
+
+The decoder now holds up to 173 context states in flops and the encoder none.
+The places and states below are counted in the RTL (``cabac_dec_pkg`` and
+``cabac_dec_window``), and the flops in the flat netlist of fbf4c17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - Engine
+     - Store
+     - Places of 7 bits
+     - Context states
+   * - ``cabac_dec``
+     - flop file, 22 groups of four
+     - 88 (616 flops)
+     - 78, of which 53 take a neighbour increment
+   * -
+     - two residual set banks, 20 words of two states each
+     - 80 (560 flops)
+     - up to 80, one whole set of 34 to 40 in each bank
+   * -
+     - chroma DC set, 8 words of two states
+     - 16 (112 flops)
+     - 15
+   * - ``cabac_enc``
+     - none
+     - 0
+     - 0
+
+Synthesis keeps all 88 places of the flop file, including the ten that no
+context uses, so the decoder spends 1,288 flops on at most 173 states. The
+encoder reads the state of every regular bin from ``u_ctx_enc`` four cycles
+before its range stage. Six 7-bit registers carry states in flight there: the
+landing register, the three write-backs of the history, and the issued and
+written-back states of the range stage. None of them holds a context between
+its uses.
 
 
 Memories
@@ -623,17 +674,105 @@ and 40 um for the core ring, 360 um in all. The die is then about
 2,522 x 2,523 um. Sixteen 80 um pads fill 1,280 um of the 1,883 um between the
 corner cells. The die is set by the core and not by the pads.
 
-The cell area above is the plan's estimate, and the synthesised design is
-about twice as large (85,108 cells without ABC's buffers and 1.58 mm2 placed
-in the second placement run, against about 31,000 cells and 0.73 mm2
-planned). Until RTL freeze the floorplan stage therefore sizes the core from
-the netlist it reads: the synthesised cell area times the growth that scan,
+The cell area above is the plan's estimate of about 31,000 cells and
+0.73 mm2. The frozen netlist of fbf4c17 has 89,358 cells, buffers and ties
+aside, and 13,694 registers (``signoff run --only size``), 2.9 times the
+estimate. Until RTL freeze the floorplan stage therefore sized the core from
+the netlist it read: the synthesised cell area times the growth that scan,
 ties and placement repair added in the last run (1.260 in the second
 placement run), plus the macros, at 54%, plus the reserved corner, rounded to
-whole rows and sites. The second placement run gave a core of
-2,197.44 x 2,196.18 um (4,578 sites by 581 rows), a die of
-2,917.44 x 2,920 um and 54.0% utilization. At RTL freeze the outline is
-frozen, and runs/ records the figures.
+whole rows and sites. The outline frozen at RTL freeze has a core of
+2,234.88 x 2,233.98 um and a die of 2,954.88 x 2,960.00 um
+(runs/, Eighth run: timing-driven placement).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist keeps no units, so the table comes from a second synthesis
+of the same RTL that keeps every module (``make unit-size``: the flow's ORFS
+synthesis with ``SYNTH_HIERARCHICAL=1``, the same slang front end, slow
+Liberty, ``ABC_AREA`` and ``SYNTH_CANONICALIZE_TCL``, in a build folder of its
+own). Cells are counted as in sign-off's size check, without buffers, ties,
+pads and SRAMs. Each engine includes its own ``ctx_select``. The last column
+gives the registers of each unit in the flat netlist, whose register names
+keep the hierarchy. The run was made on fbf4c17 with ``CTX_WINDOW`` removed,
+whose flat netlist is that of fbf4c17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Cells
+     - Registers
+     - Registers, flat
+   * - ``cabac_dec``
+     - 46,919
+     - 3,693
+     - 3,621
+   * - ``cabac_enc``
+     - 21,805
+     - 3,822
+     - 3,731
+   * - ``mb_rewrite``
+     - 19,722
+     - 3,589
+     - 3,468
+   * - ``nal_parser``
+     - 6,103
+     - 1,263
+     - 1,247
+   * - ``in_port``, ``in_fifo``, ``out_fifo``, ``out_port``
+     - 2,099
+     - 419
+     - 418
+   * - ``ring_node``, ``reg_file``
+     - 1,571
+     - 343
+     - 327
+   * - SRAM wrappers, nine
+     - 1,441
+     - 361
+     - 310
+   * - ``side_fifo``
+     - 1,128
+     - 393
+     - 393
+   * - ``syntax_buffer``
+     - 652
+     - 139
+     - 139
+   * - ``out_sequencer``, ``init_arbiter``
+     - 181
+     - 17
+     - 17
+   * - reset synchronizers, ``sync_2ff`` and ``trx_core`` itself
+     - 76
+     - 23
+     - 23
+   * - total
+     - 101,697
+     - 14,062
+     - 13,694
+
+The decoder alone is half as large again as the estimate for the whole chip.
+Within it the residual set banks (``cabac_dec_window``) take 9,939 cells,
+the logic of ``cabac_dec`` itself, with the flop file and the candidate reads,
+16,262, its ``ctx_select`` 6,722, and each of the two syntax steps about
+3,500. The encoder's ``ctx_select`` takes 6,804 cells and its block
+loader 4,403, and each view of ``mb_rewrite`` about 8,870.
+
+The total is 12,339 cells and 368 registers above the flat count, because a
+kept module is synthesised alone. Constants are not carried across its ports,
+logic behind an output that the instance leaves unread stays, and equal
+logic in two instances is not merged, while the flat synthesis does all
+three. The extra registers lie in ``mb_rewrite`` (121), the encoder (91), the
+decoder (72), the SRAM wrappers (51), the parser and the ring node (16 each)
+and ``out_fifo`` (1). In the wrappers they are read data bits that no reader
+uses: the flat netlist keeps 8 of the 17 registers of ``u_ctx_enc``, the
+seven state bits and the read flag. Buffers are counted in neither figure.
+The flat netlist has 100,609 of them from ABC and the kept one 11,051, and
+the floorplan stage removes ABC's buffers before placement.
 
 Rows
 ~~~~
@@ -746,10 +885,10 @@ Figures from runs
 -----------------
 
 Each estimate above is replaced by a run figure once the run exists. The
-first synthesis gave the cell count at each tried ``CTX_WINDOW``. Since
-neither engine follows that parameter any more, the synthesis of the units as
-they stand gives the cell count and area, and with them the outline. Placement
-gives the utilization and the decoder
+first synthesis gave the cell count at each tried ``CTX_WINDOW``. The
+synthesis of the frozen RTL gives the cell count and area, and with them the
+outline, and the synthesis that keeps every module gives the count of each
+unit (see `Cells by unit`_). Placement gives the utilization and the decoder
 loop path. The clock tree run gives the ``io_clk`` latencies behind the port
 budgets. Routing and extraction give the sign-off timing at both corners, and
 the power run gives the current and IR drop. The bench's workload run gives

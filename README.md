@@ -38,8 +38,9 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
 | Hold | no violation | eighth run, sign-off: -0.33 ns at fast (335 endpoints, inside the decoder, from core_clk skew), -0.28 ns at typical, -0.18 ns at slow, removal -0.21 ns; seventh run: -0.30 ns into the SRAM write data | runs/eighth_route.rst, runs/seventh_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 6 cycles without contention, 8 with it, over the workload's 360 macroblocks | scripts/checks/skip_latency.py, fbf4c17 |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers | signoff --only size, fbf4c17 |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
+| Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
 | Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2), 53% placed; 58.2% of the core less the corner after routing on the seventh run, over the plan's band of 50 to 58% | runs/eighth_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
@@ -49,7 +50,7 @@ measured; `signoff/pending` lists every known miss with its figure.
 | Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. Seventh run, sign-off: LVS passed; DRC broke only fill density (M1Fil.h 1, M2Fil.h 15, M3Fil.h 11, M4Fil.h 12, M5Fil.h 12 windows of 800 um, and M2.j) with the kit's metal fill. The flow's own metal fill since passes the kit's density deck with no marker; sign-off's drc has not run on it | runs/seventh_route.rst, runs/fill_density.rst |
 | Coverage | 90% of lines and branches | 99.56% of lines and 98.34% of branches | signoff, runs/seventh_route.rst |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/seventh_route.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20; the six survivors and why each stands are in runs/bench.rst | signoff, runs/seventh_route.rst (with the starved passthrough run) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Known problems
 
@@ -65,9 +66,11 @@ measured; `signoff/pending` lists every known miss with its figure.
   On the eighth run's final database the late arrivals at slow spread over
   1.82 ns and the early ones at fast over 1.05 ns, so the clock tree check
   fails (runs/eighth_clock_tree.rst).
-- Neither engine is sized by `CTX_WINDOW` any more: no accepted size met both
-  the rate and the clock with an associative window (doc/design_review.rst,
-  R15). The parameter is still passed from `trx_core` without effect.
+- The context window target is missed: no accepted `CTX_WINDOW` met both the
+  rate and the clock with an associative window (doc/design_review.rst, R15).
+  The restructured decoder holds up to 173 context states in flops and the
+  encoder none. The parameter has been removed from the RTL, with no change
+  to the synthesised netlist.
 - When ring_sync pauses, a frame that crosses the pause reaches the next
   device with bit 47 read as 0 (doc/interface.rst, Pauses).
 - A non-conforming stream whose mvd or coefficient level stays within the
@@ -80,12 +83,12 @@ measured; `signoff/pending` lists every known miss with its figure.
   num_ref_idx_l1_default_active_minus1 above 31. The model also accepts
   num_ref_idx_l0_active_minus1 of 16 to 31 on frame slices, which the RTL
   rejects. No bench run reaches these.
-- The skip-latency script holds only the workload to the 10-cycle limit. On
-  the RTL before the unit boundaries were registered, other cases took 11 to
-  12 cycles on runs of macroblocks already skipped in the input, and up to
-  1,257 while the encoder held the decision queue back. The requirement counts
-  only cycles without contention, and without the waits every case took at
-  most 5.
+- A skip decision can come up to 1,305 cycles after the last bin (pcm) while
+  the decoder waits for `mb_rewrite` or for room in the syntax buffer. The
+  requirement counts only cycles without contention, and without them no case
+  takes more than 8. The
+  skip-latency script runs the `passthrough` case without the starved input
+  of its bench run.
 - On the seventh routed run: hold misses by 0.30 ns into the write data of
   `u_nbr_rew` and `u_syn_0`, and two pins are over the slew limit by at
   most 8 ps. Sign-off's DRC found
@@ -94,8 +97,11 @@ measured; `signoff/pending` lists every known miss with its figure.
   density deck, but sign-off's drc has not run on it. Utilization after
   routing reached 58.2% of the core less the corner, over the plan's band
   of 50 to 58% (scripts/checks/chip_targets.py).
-- Six sign-off mutants survive on the present RTL. Five cannot be caught
-  by a bench run and one is equivalent by design (runs/bench.rst). The
+- Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
+  on 0c345da too, and five of those cannot be caught by a bench run and one
+  is equivalent by design (runs/bench.rst). The seventh, in the decoder's
+  `ctx_select` (the `QUERY_NONE` term of `mb_ready` stuck at 1, control
+  draw), has not been examined yet. The
   mutant in the decoder's standing candidate is caught only by the
   `passthrough` run with its P slices starved, and there on one or two
   macroblocks, so a change to the case or to the decoder's timing can let
@@ -142,6 +148,7 @@ targets, and `signoff run --early` on the placed database).
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of the flow; a stage runs again only when the content of its inputs changed |
 | `make ci-checks`, `make check-floorplan` | the checks of the placed design |
+| `make unit-size` | cells and registers per unit, from the flow's synthesis with every module kept (build/hier), beside the flat netlist |
 | `python3 -m pytest -q model` | the model's tests |
 | `python3 model/write_vectors.py` | regenerates the bench vectors |
 | `tests/unit/dec/run.sh`, `tests/unit/enc/run.sh`, `tests/unit/rew/run.sh` | unit benches against the model |
