@@ -148,3 +148,16 @@ signoff: gds
 	signoff run signoff/coot_trx.toml -j $(NUM_CORES) --record || status=1; \
 	scripts/checks/run_all.sh $(BUILD)/6_final.odb || status=1; \
 	exit $$status
+
+# Board timing sheet: the ports' pin timing read from the final database and
+# its extracted parasitics, then the check of the sheet against them.
+# BOARD_DATABASE can name another final database with its SPEFs beside it,
+# and BOARD_RUN names the run that made it in the sheet.
+BOARD_DATABASE ?= $(BUILD)/6_final.odb
+BOARD_RUN ?= the final database of the build
+BOARD_WORK ?= $(BUILD)/board_timing
+.PHONY: board-timing
+board-timing: $(BOARD_DATABASE)
+	python3 scripts/board_timing.py --database $(BOARD_DATABASE) --work $(BOARD_WORK) --run "$(BOARD_RUN)" \
+	  doc/board_timing.rst
+	python3 scripts/checks/board_timing_sheet.py --database $(BOARD_DATABASE) --work $(BOARD_WORK) doc/board_timing.rst

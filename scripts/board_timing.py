@@ -13,7 +13,7 @@ from decimal import ROUND_CEILING, ROUND_FLOOR, ROUND_HALF_EVEN, Decimal
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MEASURE_TCL = os.path.join(PROJECT_DIR, "flow", "board_timing.tcl")
 GENERATOR = "scripts/board_timing.py"
-CHECK = "scripts/checks/board_timing.py"
+CHECK = "scripts/checks/board_timing_sheet.py"
 ENVIRONMENT = ["FLOW_DIR", "PLATFORM_DIR", "ADDITIONAL_SLOW_LIBS", "ADDITIONAL_FAST_LIBS"]
 SESSION_SECONDS = 1800
 
@@ -39,6 +39,7 @@ CLOCK_PINS = ["io_clk", "ring_clk", "core_clk"]
 FIGURES = {("in", "max"): ("setup", True), ("in", "min"): ("hold", True),
            ("out", "max"): ("clock-to-out max", True), ("out", "min"): ("clock-to-out min", False)}
 HEADER = ["Port", "Figure", "Slow", "Fast", "Specification", "Margin"]
+MISS_HEADER = ["Port", "Figure", "Specification", "Margin", "Corner", "Worst path"]
 HELD = "held"
 NO_MARGIN = "n/a"
 CENT = Decimal("0.01")
@@ -405,7 +406,7 @@ def render(rows, drivers, database, run):
                       "``%s`` to ``%s``" % (detail["port"], detail["far_pin"])
                       if detail["port"] != detail["far_pin"] else "``%s``" % detail["port"]]
                      for port, figure, spec, margin, corner, detail in all_misses]
-        lines += list_table(["Port", "Figure", "Specification", "Margin", "Corner", "Worst path"], miss_rows)
+        lines += list_table(MISS_HEADER, miss_rows)
     else:
         lines += paragraph("Every figure meets the specification.")
 
