@@ -352,7 +352,7 @@ def render(rows, drivers, database, run):
         "and outputs the sg13g2_IOPadOut16mA (``c2p`` to ``pad``), with the delays of the pad Liberty of each "
         "corner. The output pad's delay is looked up at the load on its ``pad`` pin, where the 10 pF is placed by "
         "``set_load`` on the port. The net from that pin to the bond pad has no extracted parasitics, so the pad "
-        "drives exactly the 10 pF.")
+        "drives the 10 pF alone.")
     lines += paragraph(
         "The constraints drive every input, the clocks included, from a sg13g2_buf_4, and time counts from that "
         "driver's input. In setup and hold its delay enters at both the data pin and the clock pin and mostly "
@@ -379,12 +379,15 @@ def render(rows, drivers, database, run):
             lines += paragraph(
                 "The ring ports are sampled or launched by the rising edge of ``ring_clk``. The inputs may arrive "
                 "40 ns after an edge, which leaves 60 ns of setup, and ``ring_out`` must be valid 45 ns before the "
-                "next edge, which allows 55 ns clock-to-out. Both hold figures are 0.")
+                "next edge, which allows 55 ns clock-to-out. The constraints' minimum delays are 0, so the "
+                "specification's hold and minimum clock-to-out are 0.")
         else:
             lines += paragraph(
                 "In shift the three clock pads are driven in phase, so every scan figure is against the rising "
                 "edge at any of them. ``scan_in`` is timed against ``core_clk`` and ``scan_out`` against "
-                "``io_clk``, as the shift constraints time them.")
+                "``io_clk``, as the shift constraints time them. ``scan_in`` may arrive 20 ns after an edge and "
+                "``scan_out`` must be valid 20 ns before the next, which leaves 20 ns of setup and 20 ns "
+                "clock-to-out, with 0 for hold and for the minimum clock-to-out.")
         lines += list_table(HEADER, table, widths=[22, 22, 12, 12, 16, 16])
         if title == "Scan shift":
             lines += [""] + paragraph(
@@ -394,7 +397,7 @@ def render(rows, drivers, database, run):
                 "The timer's checks behind these rows are as follows. Recovery and removal are the setup and hold "
                 "of a flop's asynchronous reset.")
             held_rows = [["``%s``" % port] + [held_roles(rows[port, figure]) for figure in ("setup", "hold")]
-                         for port in ports if rows.get((port, "setup"), {}).get("spec", 0) is None]
+                         for port in ports if (port, "setup") in rows and rows[port, "setup"]["spec"] is None]
             lines += list_table(["Port", "Setup row", "Hold row"], held_rows)
 
     # Misses
