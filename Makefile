@@ -194,3 +194,16 @@ views: $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final.odb
 	    $(OPENROAD) -log $(VIEWS_FROM)/7_views_$$corner.log $(FLOW_DIR)/views_timing.tcl || exit 1; \
 	done
 	flow/check_views.sh $(VIEWS_DIR) $(VIEWS_CORNERS)
+
+# Board timing sheet: the ports' pin timing read from the final database and
+# its extracted parasitics, then the check of the sheet against them.
+# BOARD_DATABASE can name another final database with its SPEFs beside it,
+# and BOARD_RUN names the run that made it in the sheet.
+BOARD_DATABASE ?= $(BUILD)/6_final.odb
+BOARD_RUN ?= the final database of the build
+BOARD_WORK ?= $(BUILD)/board_timing
+.PHONY: board-timing
+board-timing: $(BOARD_DATABASE)
+	python3 scripts/board_timing.py --database $(BOARD_DATABASE) --work $(BOARD_WORK) --run "$(BOARD_RUN)" \
+	  doc/board_timing.rst
+	python3 scripts/checks/board_timing_sheet.py --database $(BOARD_DATABASE) --work $(BOARD_WORK) doc/board_timing.rst
