@@ -563,6 +563,65 @@ output port sits at the east edge. It is balanced for the port-skew check,
 which puts all ``io_clk`` flops about 2 to 2.7 ns after the pin (estimate,
 until the clock tree run).
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock pad drives its own tree. The tree builder clusters the sinks in
+eights, because the kit's fanout limit of 8 binds clock nets too, and puts a
+buffer every 300 um on the trunk. The SRAM clock pins are taken off before it
+runs and hung on the nearest leaf that drives fewer than eight pins, so that
+an SRAM is clocked at the depth of its registers.
+
+The builder balances its branches by level. On the eighth run the gated
+branches, which sit behind 120 clock gates, reached their registers up to
+1.5 ns before the free ones, and long top-level wires made whole regions
+late, so the core_clk sinks spread from 2.15 to 3.97 ns at slow after
+routing. We balance the trees by delay in the flow's own step
+(``flow/clock_balance.tcl``). It reads every sink's arrival, finds for each
+branch how much earlier than the latest sink its earliest sink is clocked,
+and puts that lead in front of the branch as a chain of ``sg13g2_buf_2``, as
+high in the tree as it can go. Each pass fills a growing share of the lead,
+because a chain's delay depends on its load and an overshoot can't be taken
+back. The tree stage runs four passes on the placement's wire estimate, and
+the global route stage two more on its own wires, since the placement's
+estimate of the clock wires scatters by 0.26 ns from sink to sink against the
+extraction. Buffers of the tree's own family keep the balance at the fast
+corner close to that at slow.
+
+The budget of the trees follows from the period and the hold margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Budget
+     - Reason
+   * - core_clk skew at slow
+     - 0.35 ns
+     - Skew between launch and capture comes straight off setup slack. The
+       tree stage repairs setup to 0.3 ns of margin, and the placement of the
+       eighth run left 0.16 ns on its worst path.
+   * - core_clk skew at fast
+     - 0.25 ns
+     - The shortest paths (a flop into its scan neighbour) have about
+       0.15 ns of clock-to-output at fast, against 0.05 ns of hold
+       uncertainty. At 0.25 ns of skew one short delay cell (0.15 ns at fast)
+       repairs such a path.
+   * - core_clk insertion delay at slow
+     - 4.5 ns
+     - The 5% derate acts on launch and capture below their common point.
+       With about 1 ns of common trunk, 4.5 ns costs at most
+       2 x 0.05 x 3.5 = 0.35 ns of setup on a path between distant branches.
+   * - io_clk and ring_clk skew at slow
+     - 1.0 ns
+     - Their periods are 37 and 100 ns, and sign-off's port-skew limit for
+       io_clk is 1.11 ns.
+
+``scripts/checks/clock_tree.py`` measures skew and insertion delay per clock
+on the final database with the flow's extraction, and prints the latency
+histogram that the run records quote.
+
 Port budgets
 ~~~~~~~~~~~~
 
