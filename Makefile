@@ -97,7 +97,7 @@ groute: place
 export DROUTE_END_ITERATION ?= 3
 STAGE_COMMON = flow/config.mk flow/coot_trx_func.sdc flow/stages.tcl flow/wire_rc.tcl
 INPUTS_cts = $(BUILD)/3_place.odb $(STAGE_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/cts_shift.tcl flow/coot_trx_shift.sdc
-INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl flow/clock_balance.tcl
+INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl
 INPUTS_route = $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl
 SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 export ECO_SETUP_PASSES ?= 3

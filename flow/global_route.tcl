@@ -103,29 +103,6 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $work/5_1_grt_congestion_repair.rpt
 check_placement -verbose
 
-# Clock trees balanced again on the global route
-# On the eighth run's final database the placement's wire estimate put the
-# core_clk sinks 0.75 ns later than the extraction did, with 0.26 ns of
-# scatter from sink to sink, so a tree balanced at the tree stage came out
-# of global route with 0.77 ns of skew across the worst setup path. Two more
-# passes here work on the routed clock wires.
-source $flow_dir/clock_balance.tcl
-foreach fraction {0.8 0.95} {
-  estimate_parasitics -global_routing
-  foreach port {core_clk io_clk ring_clk} {
-    balance_clock $port $fraction 0.15 sg13g2_buf_2
-  }
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $work/5_1_grt_congestion_clock.rpt
-  check_placement -verbose
-}
-estimate_parasitics -global_routing
-foreach port {core_clk io_clk ring_clk} {
-  balance_clock $port 0 0.15 sg13g2_buf_2
-}
-report_stage "clock trees balanced" $report
-
 # Setup repair on the global route
 # Setup read 1 ns worse at global route than after the tree's repair, and
 # 2.2 ns worse again once extracted, on long nets across the decoder that
