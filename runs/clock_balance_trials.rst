@@ -71,6 +71,38 @@ Two more balancing passes on the global route's wires (fractions 0.8 and
 and setup to -3.19 ns (TNS -759 ns). That step was taken off the flow again
 (c0a2a92).
 
+A third trial measured the chains' stage delay on the global route's wires
+before each pass (0.149 ns over 400 chain buffers, so the assumed 0.15 ns
+held) and filled 50, 75 and 90% of each lead. It diverged the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass on the global route
+     - core_clk sinks at slow
+     - Buffers added
+   * - 1 (50%)
+     - 3.01 to 4.34 ns
+     - 85
+   * - 2 (75%)
+     - 3.44 to 4.42 ns
+     - 242
+   * - 3 (90%)
+     - 3.65 to 4.60 ns
+     - 257
+   * - after
+     - 3.87 to 5.01 ns
+     -
+
+The latest sink moves later in every pass, although a chain never goes in
+front of it. Each pass moves the new buffers and their neighbours in
+legalisation and routes the changed clock nets again, and the parent nets'
+new routes slow their other branches. The balancer only adds delay, so each
+such change raises the target of the next pass. A balance on the routed
+clock needs the chains placed and routed without disturbing the rest of the
+tree (fixed clock cells and nets around the legalisation), which the flow
+does not do yet.
+
 ECO stage
 ---------
 
