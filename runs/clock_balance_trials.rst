@@ -94,7 +94,13 @@ held) and filled 50, 75 and 90% of each lead. It diverged the same way:
      - 3.87 to 5.01 ns
      -
 
-The latest sink moves later in every pass, although a chain never goes in
+A fourth trial balanced at the tree stage with the clock wires estimated
+at Metal4's resistance and capacitance, the model that had come closest to
+the extraction on average. On the global route's wires its sinks spread
+wider, from 2.80 to 4.43 ns (1.63 ns, against 1.33 ns with the fitted
+figure), so the fitted figure stays.
+
+The latest sink in the third trial moves later in every pass, although a chain never goes in
 front of it. Each pass moves the new buffers and their neighbours in
 legalisation and routes the changed clock nets again, and the parent nets'
 new routes slow their other branches. The balancer only adds delay, so each
