@@ -132,7 +132,16 @@ trial global route before the clock tree.
      - none after the ECO (208 router markers before it)
      - core 2,235 x 2,234 um, 53% placed, 57% after routing
 
+   * - ninth_route
+     - release 1.0: commit c0a2a92 from an empty build folder to GDS with the clock trees balanced by delay and hold repaired at global route and in the ECO, then make signoff in full; clock_balance_trials on the eighth run's placement before it
+     - +0.16 (placed), +0.05 (tree), -1.24 (global route), -1.08 (routed, extracted), -0.73 (after the ECO, sign-off)
+     - 0 (placed), -55 (global route), -18.5 (after the ECO)
+     - +0.035 (fast, functional, after the ECO); -0.19 (shift mode, sign-off)
+     - 6
+     - none after the ECO (191 router markers before it); sign-off DRC: fill off the 5 nm grid only
+     - core 2,235 x 2,234 um, 53% placed, 58.0% after routing
+
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, and the clock trees of the eighth run in ``eighth_clock_tree.rst``. ``route.png`` is the eighth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the ninth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

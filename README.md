@@ -11,61 +11,76 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** The chip (the RTL of 0c345da with the flow of
-17258cb) was built from an empty build folder to a GDS, and `make signoff`
-ran the whole sign-off on it, in both modes and at every corner
-(runs/seventh_route.rst; figures in `runs/signoff.csv`). The verdict was
-FAIL: setup missed by 1.93 ns at the slow corner, hold by 0.30 ns at the
-SRAM inputs, two pins by a few picoseconds of slew, and DRC on the metal
-fill's density only. The top-layer item is a fault of the tool, and the
-antenna, LVS and clock groups failed only because their pending rows had
-nothing left under them. The project's own checks passed but for
-utilization after routing (58.2% against the band of 50 to 58%). That
-chip was placed by wirelength alone, because the placer's timing-driven mode
-was off. With it on, the present RTL (fbf4c17) meets setup at placement with
-+0.162 ns, and after routing and the ECO sign-off's timing reads -0.815 ns
-(runs/eighth_route.rst); that run has not been through DRC, LVS or the
-logic groups yet.
+**Status: not signed off.** Release 1.0 is commit c0a2a92. One `make signoff`
+in a clean clone of it, from an empty build folder to the GDS and the whole
+sign-off (the ninth run, runs/ninth_route.rst, figures in `runs/signoff.csv`),
+gave SIGNOFF FAIL. Setup misses by 0.732 ns at the slow corner on 45
+endpoints, from core_clk skew between the decoder's context selection and its
+engine. Hold misses by 0.19 ns in shift mode only, into one synchronizer.
+Five pins are 0.12 ns over the slew limit and one driver is 1.8 fF over the
+capacitance limit. DRC found the flow's metal fill off the kit's 5 nm grid and
+nothing else. The routing item is a fault of the tool, and the clock group
+failed only on a pending row with nothing left under it. LVS, antenna,
+equivalence, crossings, gate-level simulation, IR drop, power, coverage,
+mutants and the outline's goals passed, and so did the project's own checks
+but for the clock tree budget (core_clk skew 1.29 ns at slow against 0.35).
+
+## Release 1.0
+
+| Item | Figure | Cause |
+|---|---|---|
+| Setup, slow corner | -0.732 ns, 45 endpoints, TNS -18.47 ns | the capture register of the worst path (`engine_rows[83]`) is clocked 0.68 ns before its launch register; the tree is balanced on the placement's wire estimate, which scatters by 0.26 ns a sink against the extraction, and balancing again on the global route did not converge in three trials (runs/clock_balance_trials.rst) |
+| Hold, shift mode | -0.186 ns at typical and fast, 13 endpoints | `u_in_fifo` write_gray into its write-pointer synchronizer, a crossing that only the shift constraints time; the ECO's hold pass runs on the functional constraints |
+| Slew and capacitance | 5 pins at 2.625 ns against 2.507; one driver at 301.8 fF against 300 | repaired last at global route; the ECO sizes for setup only |
+| DRC | 2,241,720 fill shapes off the 5 nm grid | `flow/gds/fill.py` let fill origins fall on the 1 nm database grid; fixed after the release, not yet through sign-off |
+| Clock tree budget | core_clk skew 1.293 ns at slow, 0.654 ns at fast | as for setup |
+| Routing, top layer | 40 bond pads on TopMetal2 | tool row |
+| Context window | decoder 173 states in flops, encoder none, against 16 to 64 | both engines were restructured (doc/plan.rst, Context states in flops) |
+
+The hand-off was built from the release database: the pad list and bond
+table (doc/pad_list.rst), the board timing sheet (doc/board_timing.rst, every
+port within the specification), the integration notes (doc/integration.rst)
+and `make views`. Commits after c0a2a92 change documents, records and the
+fill script only, and the RTL's removed `CTX_WINDOW` was already part of it.
 
 The table gives each target of the specification against what has been
 measured; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | present RTL: +0.162 ns at placement (TNS 0), -1.32 ns at global route, -0.815 ns after routing and the ECO (sign-off, extracted, 242 endpoints, TNS -48.3 ns); seventh run, placed by wirelength: -1.93 ns | runs/eighth_route.rst (fbf4c17), runs/seventh_route.rst (0c345da) |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in setup in sign-off on both runs; port skew of io_clk 0.34 ns (limit 1.11) on the seventh run; core_clk port skew 0.62 ns against 0.5 on the eighth | runs/seventh_route.rst, runs/eighth_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.732 ns after routing and the ECO (sign-off, 45 endpoints, TNS -18.47 ns), from +0.162 ns at placement, +0.048 ns after the tree and -1.238 ns at global route; eighth run -0.815 ns | runs/ninth_route.rst (c0a2a92), runs/eighth_route.rst |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | eighth run, sign-off: -0.33 ns at fast (335 endpoints, inside the decoder, from core_clk skew), -0.28 ns at typical, -0.18 ns at slow, removal -0.21 ns; seventh run: -0.30 ns into the SRAM write data | runs/eighth_route.rst, runs/seventh_route.rst |
+| Hold | no violation | functional mode met at every corner; shift mode -0.186 ns at typical and fast, -0.138 ns at slow (13 endpoints into the write-pointer synchronizer of `u_in_fifo`); eighth run -0.33 ns at fast | runs/ninth_route.rst (c0a2a92), runs/eighth_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2), 53% placed; 58.2% of the core less the corner after routing on the seventh run, over the plan's band of 50 to 58% | runs/eighth_route.rst, scripts/checks/chip_targets.py |
-| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/seventh_route.rst |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 58.0% of the core less the corner after routing, inside the plan's band of 50 to 58%; sign-off's outline goals passed | runs/ninth_route.rst (c0a2a92), scripts/checks/chip_targets.py |
+| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,414 and 3,415 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/seventh_route.rst |
-| Routing | signals on Metal1 to Metal5 | no router marker and no antenna net after the ECO on both runs; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/seventh_route.rst, runs/eighth_route.rst |
-| Static IR drop | 3% per rail | 0.80% (9.6 mV) on VDD and 0.66% on VSS, fed at the core supply pads | runs/eighth_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | GDS with seal ring and fill. Seventh run, sign-off: LVS passed; DRC broke only fill density (M1Fil.h 1, M2Fil.h 15, M3Fil.h 11, M4Fil.h 12, M5Fil.h 12 windows of 800 um, and M2.j) with the kit's metal fill. The flow's own metal fill since passes the kit's density deck with no marker; sign-off's drc has not run on it | runs/seventh_route.rst, runs/fill_density.rst |
-| Coverage | 90% of lines and branches | 99.56% of lines and 98.34% of branches | signoff, runs/seventh_route.rst |
-| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/seventh_route.rst |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
+| Routing | signals on Metal1 to Metal5 | no router marker and no antenna net after the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/ninth_route.rst (c0a2a92) |
+| Static IR drop | 3% per rail | 0.83% (9.98 mV worst) on VDD, fed at the core supply pads | runs/ninth_route.rst (c0a2a92) |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | LVS passed; DRC passed every rule, density included, but the 5 nm grid of the flow's Metal1 to Metal5 fill (2,241,720 shapes). The fill script has been corrected since, and sign-off's drc has not run on the corrected fill | runs/ninth_route.rst (c0a2a92) |
+| Coverage | 90% of lines and branches | passed in sign-off (99.56% of lines and 98.38% of branches with the RTL of fbf4c17 without CTX_WINDOW) | runs/ninth_route.rst (c0a2a92) |
+| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Known problems
 
-- Timing: with timing-driven placement the present RTL misses setup by
-  0.815 ns at the slow corner after routing and the ECO, from
-  `u_ctx_select.cur_type` into the decoder's rLPS rows (runs/eighth_route.rst).
-- The core_clk tree has up to 2 ns of skew at the slow corner (latencies
-  of 1.88 to 3.84 ns on the seventh run), with branches of equal depth but
-  unequal loads. The seventh run's worst setup path lost 0.86 ns to it, the
-  eighth run's hold misses (-0.33 ns at fast after routing) are between
-  decoder registers on different branches, and its core_clk port skew is
-  0.62 ns against 0.5. The flow repairs hold only at the clock tree stage.
-  On the eighth run's final database the late arrivals at slow spread over
-  1.82 ns and the early ones at fast over 1.05 ns, so the clock tree check
-  fails (runs/eighth_clock_tree.rst).
+- Timing: release 1.0 misses setup by 0.732 ns at the slow corner after
+  routing and the ECO, from the decoder's `ctx_select` into its engine rows,
+  and hold by 0.19 ns in shift mode into one synchronizer of `u_in_fifo`
+  (runs/ninth_route.rst).
+- The core_clk tree is balanced by delay at the tree stage, on the
+  placement's wire estimate. After routing its sinks still spread over
+  1.29 ns at slow and 0.65 ns at fast (1.82 and 1.05 ns on the eighth run),
+  so the clock tree check fails its budget of 0.35 and 0.25 ns. Balancing
+  again on the global route's wires did not converge in two trials, and the
+  Metal4 wire model at the tree stage spread the sinks wider
+  (runs/clock_balance_trials.rst).
 - The context window target is missed: no accepted `CTX_WINDOW` met both the
   rate and the clock with an associative window (doc/design_review.rst, R15).
   The restructured decoder holds up to 173 context states in flops and the
@@ -89,14 +104,12 @@ measured; `signoff/pending` lists every known miss with its figure.
   takes more than 8. The
   skip-latency script runs the `passthrough` case without the starved input
   of its bench run.
-- On the seventh routed run: hold misses by 0.30 ns into the write data of
-  `u_nbr_rew` and `u_syn_0`, and two pins are over the slew limit by at
-  most 8 ps. Sign-off's DRC found
-  only the fill density of Metal1 to Metal5 under its minimum, with the kit's
-  metal fill. The flow's own fill (runs/fill_density.rst) passes the kit's
-  density deck, but sign-off's drc has not run on it. Utilization after
-  routing reached 58.2% of the core less the corner, over the plan's band
-  of 50 to 58% (scripts/checks/chip_targets.py).
+- On release 1.0, five pins are over the slew limit (2.625 ns against
+  2.507) and one driver over 300 fF (301.8 fF), because slew and capacitance
+  are repaired last at global route. Sign-off's DRC found the flow's metal
+  fill off the kit's 5 nm grid. `flow/gds/fill.py` has been corrected since,
+  and the kit's deck on the release GDS refilled with it is in
+  runs/ninth_route.rst; sign-off's drc has not run on it.
 - Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
   is equivalent by design (runs/bench.rst). The seventh, in the decoder's
@@ -165,7 +178,7 @@ targets, and `signoff run --early` on the placed database).
 
 The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
 the Makefile) until the design routes clean, so that a run always reaches the
-GDS. From an empty build folder at 8 threads the seventh run reached its GDS
-in about 2 hours 25 minutes, half an hour of it in the ECO stage, and the
-whole sign-off then took 1 hour 49 minutes at 8 threads, most of it in the
-DRC decks (runs/seventh_route.rst).
+GDS. From an empty build folder at 12 threads (`make signoff NUM_CORES=12`)
+the ninth run reached its GDS in about 1 hour 45 minutes, and the whole
+sign-off then took about 1 hour 40 minutes more, most of it in one DRC deck
+that runs on one core (runs/ninth_route.rst).
