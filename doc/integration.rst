@@ -313,58 +313,38 @@ the figure, and is updated when a later run is signed off.
      - Run
    * - setup, slow corner
      - ``core_clk`` at 8.5 ns with 250 ps uncertainty
-     - -0.815 ns on 242 endpoints (48.3 ns in all), from
-       ``u_ctx_select.cur_type`` into the decoder's rLPS rows
-     - eighth, sign-off
+     - -0.732 ns on 45 endpoints (18.47 ns in all), from the decoder's
+       ``ctx_select`` into its engine rows, whose clock arrives 0.68 ns
+       early
+     - ninth (release 1.0), sign-off
    * - hold
      - no violation
-     - -0.33 ns at fast (335 endpoints) inside the decoder, between
-       ``core_clk`` branches about 0.9 ns apart. -0.28 ns at typical (105)
-       and -0.18 ns at slow (7), from the encoder's ``write_value`` into the
-       scan input of ``write_index``.
-     - eighth, sign-off
-   * - removal
-     - no violation
-     - -0.21 ns at fast on 11 endpoints, from the datapath reset into the
-       decoder's engine
-     - eighth, sign-off
+     - Functional mode meets hold at every corner. In shift mode 13
+       endpoints miss by up to 0.186 ns, from ``u_in_fifo`` write_gray into
+       its write-pointer synchronizer.
+     - ninth, sign-off
    * - slew and capacitance, slow corner
      - within the Liberty limits
-     - 2 SRAM data pins over the slew limit (``u_mv_orig`` A_DIN[29] at
-       0.644 ns against 0.595 ns, ``u_nbr_rew`` A_DIN[8] at 0.600 ns), 3 pins
-       over 300 fF (worst 326 fF)
-     - eighth, sign-off
-   * - clocks
-     - port skew within 0.5 ns, clock slew within 150 ps
-     - ``core_clk`` port skew 0.62 ns at slow, 2 clock pins at 174 ps at
-       typical. The ``core_clk`` tree has latencies of 1.9 to 3.8 ns.
-     - eighth, sign-off
+     - 5 pins at 2.625 ns of slew against 2.507 ns, one driver at 301.8 fF
+       against 300 fF
+     - ninth, sign-off
+   * - clock tree skew
+     - the plan's budget of 0.35 ns at slow and 0.25 ns at fast
+     - ``core_clk`` 1.293 ns at slow and 0.654 ns at fast. Port skew and
+       clock pin slew pass in sign-off.
+     - ninth, project check
    * - DRC
      - clean
-     - With the kit's metal fill, fill density alone failed. The flow's own
-       fill passes the kit's density deck, but sign-off's DRC has not run on
-       it or on the eighth run.
-     - seventh, sign-off
-   * - LVS, logic and bench groups
-     - pass
-     - LVS matched on the seventh run, where its group failed only on a stale
-       pending row, and the logic and bench groups passed. None of them has
-       run on the eighth.
-     - seventh, sign-off
-   * - utilization after routing
-     - 50 to 58% of the core less the corner
-     - 58.2%, not yet read on the eighth run
-     - seventh
+     - Every rule passed, density included, except the 5 nm drawing grid,
+       which 2,241,720 shapes of the flow's Metal1 to Metal5 fill missed.
+       The fill script has been corrected since, and sign-off's DRC has not
+       run on the corrected fill.
+     - ninth, sign-off
    * - top routing layer
      - signals on Metal1 to Metal5
      - no signal wire above Metal5. Sign-off counts the ports' pins on the
        TopMetal2 bond pads, which is listed as a tool row.
-     - eighth
-   * - skip decision latency
-     - at most 10 cycles after a macroblock's last bin, without contention
-     - at most 6 cycles without contention and 8 with it, measured on the
-       workload run alone. Other cases are not held to the limit.
-     - workload run, RTL fbf4c17
+     - ninth
    * - ring frame across a pause
      - a node passes the fields of a frame as they came
      - a frame that crosses a pause reaches the next device with bit 47

@@ -14,6 +14,7 @@ GATPOLY = (5, 0)
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
+DFPAD = (41, 0)
 FILL = 22
 NO_FILL = 23
 
@@ -118,11 +119,25 @@ def fill_cell(name, layer, width, height, pitch_x, pitch_y):
 
 
 # One pass, the origin chosen per polygon, returning the area left over
+# The chosen origins fall on the 1 nm database grid, and sign-off's DRC
+# found 2.2 million fill shapes off the kit's 5 nm drawing grid on the
+# ninth run, so each new instance is moved to the nearest 5 nm point. The
+# footprints and the boxes inside them are whole multiples of 5 nm, and a
+# move of 2 nm at most stays inside the 20 nm that the fill keeps beyond
+# the kit's spacing.
 def place(area, cell, footprint):
     left = pya.Region()
     row = pya.Vector(footprint.width(), 0)
     column = pya.Vector(0, footprint.height())
     top.fill_region(area, cell.cell_index(), footprint, row, column, None, left, pya.Vector(0, 0), None)
+    grid = um(0.005)
+    for instance in [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]:
+        array = instance.cell_inst
+        shift = array.trans.disp
+        snapped = pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid)
+        if snapped != shift:
+            array.trans = pya.Trans(array.trans.rot, array.trans.is_mirror(), snapped)
+            instance.cell_inst = array
     return left
 
 
@@ -148,7 +163,9 @@ def fill_metal():
     # the same step took 150 s on Metal2, against 5 s.
     store = pya.DeepShapeStore()
     store.threads = 1
-    keep_out = region(*TRANS).sized(um(TO_TRANS)) + region(*NO_METAL_FILL)
+    # Metal that crosses a pad's edge must run 7 um beyond it (Pad.fR), so
+    # no fill comes within 1 um of the bond pads.
+    keep_out = region(*TRANS).sized(um(TO_TRANS)) + region(*NO_METAL_FILL) + region(*DFPAD).sized(um(1.0))
 
     for name, layer, direction, pitch in METALS:
         start = time.time()
