@@ -156,8 +156,14 @@ most 8 cycles without contention over 24 cases), and the chip targets
 The fill was off the grid because ``fill_region`` picks an origin for each
 polygon on the 1 nm database grid. ``flow/gds/fill.py`` now moves every fill
 instance to the nearest 5 nm point and keeps fill 1 um off the bond pads. On
-this run's GDS, refilled with it, the kit's deck read the figures given in
-the run table. Sign-off has not run on it.
+this run's GDS, refilled with it (Metal1 to Metal5 only), sign-off's own
+generated deck run by hand on the raw GDS found no fill shape off the grid.
+What it did find was present on the release GDS too, or is an effect of the
+raw input: the 863 Pad.fR markers inside the bond pads, and 4,096 Metal1 pin
+shapes off the grid, which sign-off's prepared copy of the GDS does not show.
+Metal1 fill fell from 1.741 to 1.519 mm2, because fill no longer lies under
+the bond pads, and the kit's density deck still passed every rule on
+Metal1 to Metal5. Sign-off has not run on the refilled GDS.
 
 The hand-off was built from this database: ``make pad-list`` (and its
 self-test), ``make board-timing`` (68 figures, no miss against the
