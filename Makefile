@@ -101,7 +101,8 @@ INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl
 INPUTS_route = $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl
 SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 export ECO_SETUP_PASSES ?= 3
-INPUTS_eco = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco.tcl
+INPUTS_eco = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_shift_hold.tcl \
+  flow/coot_trx_shift.sdc flow/eco_procs.tcl flow/eco.tcl
 SETTINGS_eco = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES)
 INPUTS_final = $(BUILD)/5_3_eco.odb $(STAGE_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/config.mk flow/gds/stream.sh flow/gds/fill.py flow/gds/check_corner.py
@@ -125,12 +126,14 @@ $(DIGESTS)/route.sha256: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(DIGESTS)/route.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_2_route.log $(FLOW_DIR)/route.tcl
 
-# Setup repair by sizing on the extracted wires, and the changed nets routed
-# again
+# On the extracted wires: the shift mode's hold delay cells chosen, then
+# useful skew and sizing for setup, driver sizing for slew and capacitance,
+# hold repair, and the changed nets routed again
 eco: $(BUILD)/5_3_eco.odb
 $(DIGESTS)/eco.sha256: $(BUILD)/5_2_route.odb
 $(BUILD)/5_3_eco.odb: $(DIGESTS)/eco.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco_extract.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco_shift_hold.log $(FLOW_DIR)/eco_shift_hold.tcl
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
 # Final database, netlist, constraints, DEF and extracted timing

@@ -1,10 +1,13 @@
-# Setup repair on the extracted wires of coot_trx, with the changed nets
-# routed again. Runs in build/flow.
+# Setup repair on the extracted wires of coot_trx by useful skew and cell
+# sizing, driver sizing for slew and capacitance, hold repair in the
+# functional mode and the shift mode's delay cells from eco_shift_hold.tcl,
+# with the changed nets routed again. Runs in build/flow.
 
 set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set work $::env(WORK_HOME)
 source $flow_dir/stages.tcl
+source $flow_dir/eco_procs.tcl
 
 load_stage $work/5_2_route.odb
 read_constraints
@@ -41,9 +44,22 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+
+# Useful skew: up to eight steps of about 0.15 ns at slow (0.07 ns at fast)
+# in front of registers whose capture clock comes early, keeping 0.05 ns of
+# hold into them at fast, the hold pass's own margin, so that the hold pass
+# puts no delay cell in front of them
+useful_skew 8 0.15 0.07 0.05
+report_stage "useful skew" $report
+
 repair_timing -setup -setup_margin 0.0 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_stage "sized" $report
+
+# Slew and capacitance with 10% of margin on the slow Liberty's limits, in
+# up to three rounds
+electrical_sizing 3 0.1 $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $work/5_3_eco_electrical.rpt
+report_stage "drivers sized" $report
 
 # Hold repair by delay cells
 # Each endpoint under 0.05 ns of hold at fast on the extracted wires gets a
@@ -54,6 +70,10 @@ unset_case_analysis [get_ports scan_en]
 hold_delays 2 0.05 none
 set_case_analysis 0 [get_ports scan_en]
 report_stage "hold repaired" $report
+
+# Delay cells for hold in shift mode, as eco_shift_hold.tcl chose them
+replay_shift_hold $work/5_3_eco_shift_hold.txt
+report_stage "shift-mode delay cells" $report
 
 # Legalisation of the resized cells only
 foreach inst [$block getInsts] {

@@ -171,7 +171,9 @@ proc check_reserved_corner {} {
 # the caller's arguments to find_timing_paths. The cell is the long delay
 # cell (about 0.7 ns at slow, 0.3 ns at fast) where the endpoint has 1.2 ns
 # of setup slack at slow, the short one (0.35 ns and 0.15 ns) where it has
-# 0.6 ns, and none below that.
+# 0.6 ns, and none below that. Each cell is logged in ::hold_delay_log as
+# its endpoint pin and cell, in the order of insertion.
+set ::hold_delay_log {}
 proc hold_delays {rounds margin parasitics args} {
   set inserted 0
   set skipped {}
@@ -201,6 +203,7 @@ proc hold_delays {rounds margin parasitics args} {
     }
     foreach {pin cell} $cells {
       incr inserted
+      lappend ::hold_delay_log [list [get_full_name $pin] $cell]
       insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
         -buffer_name hold_delay_$inserted -net_name hold_delay_net_$inserted
     }

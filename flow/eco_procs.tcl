@@ -1,0 +1,251 @@
+# Procedures of the ECO stage on the routed, extracted database: useful
+# skew for registers whose capture clock comes early, and driver sizing for
+# slew and capacitance. Sourced by eco.tcl after stages.tcl.
+
+# Useful skew
+# The core_clk tree is balanced on the placement's wire estimate, and after
+# routing some registers are clocked well before the registers that launch
+# into them (the ninth run's worst path: capture clock 0.68 ns early). Each
+# round takes every register whose setup slack at slow is negative on a
+# path within one clock (a crossing's max_delay ignores clock latency) and
+# whose own launch paths can give up one step, and puts one sg13g2_buf_2 in
+# front of its clock pin, shared by the registers of the same clock net:
+#   setup slack out of the register - step >= setup slack into it + step,
+#   hold slack into the register at fast - fast step >= hold margin.
+# The first keeps the worst path no worse than the one repaired; the second
+# keeps hold into the register from needing delay cells that would cost
+# setup again. Paths out of the register gain hold. Hold into its scan
+# input, which the functional mode doesn't time, is taken by the ECO's hold
+# pass, which runs later with scan_en free. Timing is updated after each
+# round; the new nets have no extracted wires until the final stage, so the
+# buffers' delay is that of their pins' load.
+proc useful_skew {rounds step_slow step_fast hold_margin} {
+  set inserted 0
+  set registers [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups [dict create]
+    # Endpoints first: a path's object is gone once a pin's slack is asked
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max 0.0] {
+      set launch [get_property $path startpoint_clock]
+      set capture [get_property $path endpoint_clock]
+      set same [expr {$launch ne "" && $capture ne "" && [get_name $launch] eq [get_name $capture]}]
+      lappend endpoints [get_property $path endpoint] [get_property $path slack] $same
+    }
+    foreach {pin slack_in same} $endpoints {
+      if {!$same || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+      if {[llength $clock_pin] != 1 || ![string match sg13g2_*df* [get_property $inst ref_name]]} {
+        continue
+      }
+      set slack_out 1e9
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "" && $slack < $slack_out} {
+          set slack_out $slack
+        }
+      }
+      set hold_in 1e9
+      foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $input is_clock]} {
+          continue
+        }
+        set slack [get_property $input slack_min]
+        if {$slack ne "" && $slack < $hold_in} {
+          set hold_in $slack
+        }
+      }
+      if {$slack_out - $step_slow < $slack_in + $step_slow || $hold_in - $step_fast < $hold_margin} {
+        continue
+      }
+      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+      dict incr registers [get_full_name $inst]
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net pins} $groups {
+      incr inserted
+      insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell sg13g2_buf_2 \
+        -buffer_name useful_skew_$inserted -net_name useful_skew_net_$inserted
+    }
+    puts [format "useful skew round %d: %d clock nets, setup slow wns %.3f ns, hold fast wns %.3f ns" \
+      [expr {$round + 1}] [dict size $groups] [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  }
+  set steps [lsort -integer -decreasing [dict values $registers]]
+  puts "useful skew: $inserted buffers in $round rounds on [dict size $registers] registers, at most [lindex $steps 0] steps"
+}
+
+# Driver sizing for slew and capacitance
+# repair_design runs last at global route; the routed wires then put a few
+# pins over the Liberty limits (ninth run: 2.625 ns of slew against 2.507
+# behind a sg13g2_nor2_1 300 um from its loads, and a sg13g2_buf_1 at
+# 301.8 fF against 300). Buffers would need wire estimates that don't mix
+# with the read parasitics, so each round gives the driver of every pin over
+# the limits less the margin the next drive strength of the same function,
+# where the library has one. For this session only, set_max_transition and
+# set_max_capacitance on the design set the margin below the Liberty's
+# default slew limit and its smallest capacitance limit (OpenSTA takes the
+# lower of the design's and the pin's), and a driver is taken for its load
+# only where that is over its own pin's limit, read from the slow Liberty,
+# less the margin.
+proc electrical_sizing {rounds margin liberty report} {
+  # Capacitance limits of the output pins, and the default limits
+  set limits [dict create]
+  set channel [open $liberty]
+  set cell ""
+  set pin ""
+  set slew_default ""
+  set cap_default ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $pin ne ""} {
+      dict set limits $cell/$pin $value
+    } elseif {[regexp {^\s*default_max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set slew_default $value
+    } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set cap_default $value
+    }
+  }
+  close $channel
+  if {[dict size $limits] == 0 || $slew_default eq "" || $cap_default eq ""} {
+    error "electrical_sizing: no capacitance or slew limits read from $liberty"
+  }
+  set cap_floor [tcl::mathfunc::min $cap_default {*}[dict values $limits]]
+  set slew_limit [expr {$slew_default * (1.0 - $margin)}]
+  set cap_limit [expr {$cap_floor * (1.0 - $margin)}]
+  set_max_transition $slew_limit [current_design]
+  set_max_capacitance $cap_limit [current_design]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dont_use $::env(DONT_USE_CELLS)
+  set resized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set file $report.round$round
+    report_check_types -max_slew -max_capacitance -violators -scenes slow -max_count 100000 -digits 4 > $file
+    set pins {}
+    set unparsed 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit value]} {
+        lappend pins $name [expr {abs($limit - $cap_limit) < 1e-5}] $value
+      } elseif {[string match "*VIOLATED*" $line]} {
+        incr unparsed
+      }
+    }
+    close $channel
+    if {$unparsed > 0} {
+      error "electrical_sizing: $unparsed violation lines not understood in $file"
+    }
+    # Drivers of the pins, found in the database: a name with brackets is
+    # no pattern there
+    set drivers [dict create]
+    set taken 0
+    foreach {name is_cap value} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        # A top-level port
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "electrical_sizing: no pin $name in the database"
+      }
+      if {$is_cap} {
+        set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+        set own $cap_default
+        if {[dict exists $limits $key]} {
+          set own [dict get $limits $key]
+        }
+        if {$value <= $own * (1.0 - $margin)} {
+          continue
+        }
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      incr taken
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set drivers [[$driver getInst] getName] 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![[$inst getMaster] isCore] || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> function size]} {
+        # Pads and SRAMs have limits that sign-off sets for the board
+        continue
+      }
+      set next ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate <= $size} {
+          continue
+        }
+        set cell ${function}_$candidate
+        set skip 0
+        foreach pattern $dont_use {
+          if {[string match $pattern $cell]} {
+            set skip 1
+          }
+        }
+        if {!$skip && [$db findMaster $cell] ne "NULL"} {
+          set next $cell
+          break
+        }
+      }
+      if {$next eq ""} {
+        puts "electrical_sizing: no larger cell for $name ($master)"
+        continue
+      }
+      if {![replace_cell $name $next]} {
+        puts "electrical_sizing: $next does not replace $name ($master)"
+        continue
+      }
+      incr changed
+    }
+    puts [format "electrical sizing round %d: %d pins over %.3f ns or their load limit less %.0f%%, %d drivers resized" \
+      [expr {$round + 1}] $taken $slew_limit [expr {100 * $margin}] $changed]
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "electrical sizing: $resized drivers resized"
+}
+
+# Replay of the delay cells that eco_shift_hold.tcl chose in shift mode:
+# one line a cell, with the endpoint pin and the cell, in the order of
+# insertion.
+proc replay_shift_hold {file} {
+  set channel [open $file]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "replay_shift_hold: line not understood in $file: $line"
+    }
+    lassign $line name cell
+    set pin [get_pins $name]
+    incr count
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
+      -buffer_name shift_hold_delay_$count -net_name shift_hold_delay_net_$count
+  }
+  close $channel
+  puts "shift hold delay cells replayed: $count"
+}

@@ -1,0 +1,48 @@
+# Hold in shift mode on the extracted routed wires, before the ECO. Runs in
+# build/flow, in a session of its own, since the functional and shift
+# constraints can't be loaded one after the other.
+#
+# In shift mode the three clock pads run in phase, and the paths between
+# clocks, which the functional constraints bound as crossings with no hold
+# check, get hold checks (the ninth run: -0.186 ns at typical and fast from
+# u_in_fifo's write_gray into its write-pointer synchronizer, where io_clk
+# reaches the launch 0.6 ns before core_clk reaches the capture). Hold
+# within one clock is left to the ECO's hold pass, which times the scan
+# paths with scan_en free. The delay cells that this session chooses are
+# written to 5_3_eco_shift_hold.txt, and eco.tcl inserts the same cells;
+# this session writes no database.
+
+set flow_dir $::env(FLOW_DIR)
+set work $::env(WORK_HOME)
+source $flow_dir/stages.tcl
+
+load_stage $work/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/coot_trx_shift.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/5_3_eco_before_$corner.spef
+}
+set report $work/5_3_eco_shift_timing.rpt
+close [open $report w]
+report_stage "shift, routed" $report
+
+# Each endpoint of a path between two clocks under 0.1 ns of hold at fast
+# gets delay cells, up to three rounds
+set clocks {core_clk io_clk ring_clk}
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from ne $to} {
+      hold_delays 3 0.1 none -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+report_stage "shift, with delay cells" $report
+
+set channel [open $work/5_3_eco_shift_hold.txt w]
+puts $channel "# Delay cells for hold in shift mode: endpoint pin and cell (eco_shift_hold.tcl)"
+foreach entry $::hold_delay_log {
+  puts $channel $entry
+}
+close $channel
+puts "shift hold delay cells: [llength $::hold_delay_log]"
