@@ -127,9 +127,12 @@ detailed_route -droute_end_iter 10 \
   -output_drc $work/5_3_eco_drc.rpt -output_maze $work/5_3_eco_maze.log -verbose 1
 
 # Antennas on the new wires
+# The incremental global route above ends with congestion allowed, and
+# repair_antennas routes its diodes' nets again with the same allowance, or
+# the detailed router refuses the guides (DRT-0352, tenth run).
 if {[check_antennas -report_file $work/5_3_eco_antenna_before.rpt] > 0} {
   remove_fillers
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
