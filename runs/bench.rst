@@ -212,3 +212,114 @@ ones in the two tables above, and no cheap test was found for any of them.
 Not run: gate-level simulation and coverage with the starved run, and
 starvation in any run but ``passthrough``, apart from one pass of each
 other run at ``+starve=95`` on the clean RTL, which all passed.
+
+Mutant 110: mb_ready of the decoder's second query port
+-------------------------------------------------------
+
+The control draw on the RTL of fbf4c17 left mutant 110 in the decoder's
+``ctx_select``, at the line ``assign mb_ready = !dividing &&
+query_ready(query_kind_0) && query_ready(query_kind_1)``. The result of
+``query_ready`` for port 1 is stuck at 1, so mb_ready follows port 0 alone
+(the draw's netlist puts the stuck value on the last term of the AND) and a
+bin of 1 could take an increment from above-neighbour data that has not landed
+(``above_valid``, ``edge_fresh``, ``above_word1_ready``).
+
+We found no stream that reaches it, and by our reading none can, because port
+1 never asks early. The decoder asks on port 1 for the context that follows a
+bin of 1, and a macroblock's first such query that needs above data comes
+late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin of 1 at
+     - Port 1 asks for
+     - Earliest step after mb_start
+   * - bin 0 of the fourth sub_mb_type (P_L0_8x8)
+     - ref_idx_l0 or mvd_l0 of partition 0
+     - 7
+   * - the sixteenth prev_intra4x4_pred_mode_flag (no 8x8 transform)
+     - intra_chroma_pred_mode
+     - 18
+   * - bin 0 of the chroma CBP
+     - bin 1 of the chroma CBP
+     - after bin 0, which needed the same word 1
+
+Everywhere else port 1 asks for no neighbour, or for what port 0 asks for in
+the same cycle. By our reading of the RTL, above word 0 is read two
+macroblocks ahead and lands three cycles after its read, before the macroblock
+starts even when both macroblocks between are skipped (two cycles each).
+``edge_fresh`` is high only in the cycle after a shift, an mb_end or a landing
+in slot 0, and a landing in slot 0 would need two macroblock starts within
+three cycles. Word 1 is read in the first free cycle after the write of the
+previous macroblock's word 1 and lands about six cycles after mb_start, and it
+stays valid until the next macroblock starts. One bin is decoded a cycle at
+most, so every late query on port 1 finds its data in place. Where port 1 is
+the stalled context's own port (the resolve step), the decoder uses only port
+0's increment.
+
+We applied the mutant by hand to a copy of the RTL, on the decoder's instance
+only, and added a probe to another copy. The probe counts the cycles of the
+run phase in which ``query_ready(query_kind_1)`` is low. Every run is
+``scripts/bench_rtl.sh`` with two jobs on the tree of 8ca935b, or its binary
+with ``+test=pcm +case=NAME`` for the extra streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clean RTL
+     - Mutant
+     - Probe: port 1 low / mb_ready low (cycles)
+   * - the twelve runs of design.json
+     - 12 pass (39 s in all, two at a time)
+     - 12 pass
+     - 0 / 0 to 476
+   * - 48x64 (3 macroblocks wide) from x264
+     - pass
+     - pass
+     - 0 / 10
+   * - 48x64, 64x48, and 48x64 in slices of four macroblocks, crafted as skip,
+       skip, P_8x8 of four P_L0_8x8 (references 0 and 1) and I_NxN with every
+       mode predicted, in turn
+     - 3 pass
+     - 3 pass
+     - 0 / 9 to 27
+
+The extra streams came from x264 on ``testsrc2`` (``--bframes 0 --ref 2 --qp
+26 --no-8x8dct``, with ``--partitions all`` for the first and
+``--slice-max-mbs 4`` for the sliced one), crafted through the model as
+``make_cases.py`` does, and were sent with the settings of the ``pcm`` run
+(``+case=``). They are not in the repository, because they catch nothing.
+
+The catch is therefore a unit bench, ``tests/unit/ctx/run.sh``. It drives
+``ctx_select`` alone through slices of 3, 4, 5 and 120 macroblocks width,
+mid-row slice starts and runs of skipped macroblocks at two cycles each. In
+the middle of every cycle it asks each query kind on each port alone and in
+every pair, and fails when a kind is ready on one port and not on the other,
+or when a pair's mb_ready is not the AND of its two kinds. On the clean RTL it
+passes, and on the mutant it fails at the first swept cycle::
+
+   RESULT PASS: 1834 cycles swept, 4172 waiting query kinds, 375 vector queries held after mb_start, 0 errors
+   ERROR at 30000 ns: query kind 0: mb_ready 0 on port 0 and 1 on port 1
+   RESULT FAIL: 1834 cycles swept, 4172 waiting query kinds, 375 vector queries held after mb_start, 4172 errors
+
+Sign-off's mutant check runs only the top-level bench, so mutant 110 will
+still be drawn as a survivor. In the chip the term changes nothing, because
+the decoder never asks early on port 1 and the encoder asks the same query on
+both ports. ``signoff run signoff/coot_trx.toml --only bench -j 2`` on this
+tree passed its 17 items in 55 s, with the bench unchanged. Not run:
+sign-off's mutant check on this tree.
+
+Pictures narrower than three macroblocks
+----------------------------------------
+
+``ctx_select`` reads above word 0 two macroblocks ahead and needs a picture of
+at least three macroblocks width, while the slice rules of the Coot-TRX ports
+and registers (Which slices are transrated) transrate any width up to 120.
+With a width of 1 or 2 the read comes before the above macroblock is written.
+Streams of 16x160 and 32x96 pixels made as above fail on the clean RTL. With
+the ``pcm`` run's settings the chip raises SLICE_ERROR, and with those of
+``damaged`` the output differs from the model at byte 1,246 of 1,488 (width
+1) and at byte 1,484 of 1,743 (width 2). No bench run holds such a picture, and
+the miss is not yet in the pending list or in the README's known problems.
