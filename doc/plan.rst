@@ -582,11 +582,20 @@ branch how much earlier than the latest sink its earliest sink is clocked,
 and puts that lead in front of the branch as a chain of ``sg13g2_buf_2``, as
 high in the tree as it can go. Each pass fills a growing share of the lead,
 because a chain's delay depends on its load and an overshoot can't be taken
-back. The tree stage runs four passes on the placement's wire estimate, and
-the global route stage two more on its own wires, since the placement's
-estimate of the clock wires scatters by 0.26 ns from sink to sink against the
-extraction. Buffers of the tree's own family keep the balance at the fast
-corner close to that at slow.
+back. The tree stage runs four passes on the placement's wire estimate.
+That estimate of the clock wires scatters by 0.26 ns from sink to sink
+against the extraction, so the balance does not survive routing, and passes
+on the global route's own wires diverged in trials
+(runs/clock_balance_trials.rst). Buffers of the tree's own family keep the
+balance at the fast corner close to that at slow.
+
+What is left after routing is taken as useful skew in the ECO, on the
+extracted wires. A register whose setup fails within one clock gets a
+``sg13g2_buf_2`` in front of its clock pin, one round at a time, as long as
+the paths it launches keep at least the slack it gains and hold into it at
+fast keeps 0.05 ns. This moves a few dozen capture registers of the
+decoder's engine past the rest of the tree (4.49 ns on the tenth run), so the
+skew that the clock check reports grows while setup improves.
 
 The budget of the trees follows from the period and the hold margin.
 
