@@ -313,33 +313,33 @@ the figure, and is updated when a later run is signed off.
      - Run
    * - setup, slow corner
      - ``core_clk`` at 8.5 ns with 250 ps uncertainty
-     - -0.732 ns on 45 endpoints (18.47 ns in all), from the decoder's
-       ``ctx_select`` into its engine rows, whose clock arrives 0.68 ns
-       early
-     - ninth (release 1.0), sign-off
+     - -0.538 ns on 24 endpoints (3.93 ns in all), from the decoder's
+       ``ctx_select`` into its engine rows, whose clock arrives 0.56 ns
+       early (release 1.0: -0.732 ns)
+     - tenth, sign-off
    * - hold
      - no violation
-     - Functional mode meets hold at every corner. In shift mode 13
-       endpoints miss by up to 0.186 ns, from ``u_in_fifo`` write_gray into
-       its write-pointer synchronizer.
-     - ninth, sign-off
+     - Both modes meet hold at every corner. Release 1.0 missed by
+       0.186 ns in shift mode into ``u_in_fifo``'s write-pointer
+       synchronizer.
+     - tenth, sign-off
    * - slew and capacitance, slow corner
      - within the Liberty limits
-     - 5 pins at 2.625 ns of slew against 2.507 ns, one driver at 301.8 fF
-       against 300 fF
-     - ninth, sign-off
+     - 2 SRAM data pins at 0.626 and 0.601 ns of slew against 0.595 ns,
+       each driven from a long delay cell (release 1.0: 5 pins at 2.625 ns,
+       one driver at 301.8 fF)
+     - tenth, sign-off
    * - clock tree skew
      - the plan's budget of 0.35 ns at slow and 0.25 ns at fast
-     - ``core_clk`` 1.293 ns at slow and 0.654 ns at fast. Port skew and
-       clock pin slew pass in sign-off.
-     - ninth, project check
+     - ``core_clk`` 1.755 ns at slow and 0.796 ns at fast, with the ECO's
+       useful skew (release 1.0: 1.293 and 0.654 ns). Port skew and clock
+       pin slew pass in sign-off.
+     - tenth, project check
    * - DRC
      - clean
-     - Every rule passed, density included, except the 5 nm drawing grid,
-       which 2,241,720 shapes of the flow's Metal1 to Metal5 fill missed.
-       The fill script has been corrected since, and sign-off's DRC has not
-       run on the corrected fill.
-     - ninth, sign-off
+     - Every rule passed, density and the 5 nm grid included (release 1.0:
+       2,241,720 fill shapes off the grid)
+     - tenth, sign-off
    * - top routing layer
      - signals on Metal1 to Metal5
      - no signal wire above Metal5. Sign-off counts the ports' pins on the
@@ -359,7 +359,8 @@ the figure, and is updated when a later run is signed off.
      - model and RTL
    * - ``CTX_WINDOW``
      - sizes the context window
-     - passed from ``trx_core`` without effect
+     - removed; the decoder holds up to 173 context states in flops and
+       the encoder none, against 16 to 64
      - RTL
 
 Running ``core_clk`` slower recovers the setup miss but none of the hold or

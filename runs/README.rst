@@ -140,8 +140,16 @@ trial global route before the clock tree.
      - 6
      - none after the ECO (191 router markers before it); sign-off DRC: fill off the 5 nm grid only
      - core 2,235 x 2,234 um, 53% placed, 58.0% after routing
+   * - tenth_route
+     - the ECO with useful skew, driver sizing and the shift mode's hold cells: commit 8ca935b from an empty build folder, whose ECO stopped on DRT-0352; with f1ed697 the same make signoff resumed at the ECO and ran the whole sign-off
+     - -1.08 (routed, extracted, as the ninth), -0.90 (ECO, useful skew), -0.47 (ECO, sized), -0.54 (final, sign-off)
+     - -46.9 (routed), -3.9 (after the ECO)
+     - +0.012 (fast, functional, after the ECO); shift mode passes in sign-off
+     - 6
+     - none after the ECO; sign-off DRC see the record
+     - core 2,235 x 2,234 um, 58.01% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the ninth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the tenth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

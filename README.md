@@ -11,19 +11,20 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** Release 1.0 is commit c0a2a92. One `make signoff`
-in a clean clone of it, from an empty build folder to the GDS and the whole
-sign-off (the ninth run, runs/ninth_route.rst, figures in `runs/signoff.csv`),
-gave SIGNOFF FAIL. Setup misses by 0.732 ns at the slow corner on 45
-endpoints, from core_clk skew between the decoder's context selection and its
-engine. Hold misses by 0.19 ns in shift mode only, into one synchronizer.
-Five pins are 0.12 ns over the slew limit and one driver is 1.8 fF over the
-capacitance limit. DRC found the flow's metal fill off the kit's 5 nm grid and
-nothing else. The routing item is a fault of the tool, and the clock group
-failed only on a pending row with nothing left under it. LVS, antenna,
-equivalence, crossings, gate-level simulation, IR drop, power, coverage,
-mutants and the outline's goals passed, and so did the project's own checks
-but for the clock tree budget (core_clk skew 1.29 ns at slow against 0.35).
+**Status: not signed off.** The last run is the tenth (runs/tenth_route.rst,
+figures in `runs/signoff.csv`). `make signoff NUM_CORES=12` began in a clean
+clone of commit 8ca935b from an empty build folder, stopped in the ECO on a
+router error, and after its fix (f1ed697) resumed there in the same folder,
+every earlier stage unchanged. It gave SIGNOFF FAIL. Setup misses by
+0.538 ns at the slow corner on 24 endpoints, from core_clk skew between the
+decoder's context selection and its engine. Two SRAM data pins are 0.03 ns
+over their slew limit. The routing item is a fault of the tool, and DRC
+failed only on a pending row with nothing left under it, since every rule
+passed. Hold in both modes, LVS, antenna, equivalence, crossings, gate-level
+simulation, IR drop, power, coverage, mutants, clocks and the outline's
+goals passed. Of the project's own checks, the clock tree budget fails
+(core_clk skew 1.76 ns at slow against 0.35) and utilization is 58.01%
+against the plan's band of 50 to 58%.
 
 ## Release 1.0
 
@@ -37,6 +38,11 @@ but for the clock tree budget (core_clk skew 1.29 ns at slow against 0.35).
 | Routing, top layer | 40 bond pads on TopMetal2 | tool row |
 | Context window | decoder 173 states in flops, encoder none, against 16 to 64 | both engines were restructured (doc/plan.rst, Context states in flops) |
 
+The tenth run, after the release, closed the shift-mode hold, the DRC and
+every standard cell's slew and capacitance, and took setup to -0.538 ns
+(24 endpoints, TNS -3.93 ns), with useful skew, driver sizing and shift-mode
+hold cells in the ECO. Its open items are in `signoff/pending`.
+
 The hand-off was built from the release database: the pad list and bond
 table (doc/pad_list.rst), the board timing sheet (doc/board_timing.rst, every
 port within the specification), the integration notes (doc/integration.rst)
@@ -48,36 +54,38 @@ measured; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.732 ns after routing and the ECO (sign-off, 45 endpoints, TNS -18.47 ns), from +0.162 ns at placement, +0.048 ns after the tree and -1.238 ns at global route; eighth run -0.815 ns | runs/ninth_route.rst (c0a2a92), runs/eighth_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.538 ns after routing and the ECO (sign-off, 24 endpoints, TNS -3.93 ns), from +0.162 ns at placement, +0.048 ns after the tree, -1.238 ns at global route and -1.080 ns routed; ninth run -0.732 ns | runs/tenth_route.rst (8ca935b, f1ed697), runs/ninth_route.rst |
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | functional mode met at every corner; shift mode -0.186 ns at typical and fast, -0.138 ns at slow (13 endpoints into the write-pointer synchronizer of `u_in_fifo`); eighth run -0.33 ns at fast | runs/ninth_route.rst (c0a2a92), runs/eighth_route.rst |
+| Hold | no violation | met in both modes at every corner in sign-off; the ninth run missed by 0.186 ns in shift mode into the write-pointer synchronizer of `u_in_fifo` | runs/tenth_route.rst (8ca935b, f1ed697), runs/ninth_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 58.0% of the core less the corner after routing, inside the plan's band of 50 to 58%; sign-off's outline goals passed | runs/ninth_route.rst (c0a2a92), scripts/checks/chip_targets.py |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 58.01% of the core less the corner after routing and the ECO, just over the plan's band of 50 to 58% (ninth run 58.0%); sign-off's outline goals passed | runs/tenth_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
 | Routing | signals on Metal1 to Metal5 | no router marker and no antenna net after the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/ninth_route.rst (c0a2a92) |
-| Static IR drop | 3% per rail | 0.83% (9.98 mV worst) on VDD, fed at the core supply pads | runs/ninth_route.rst (c0a2a92) |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | LVS passed; DRC passed every rule, density included, but the 5 nm grid of the flow's Metal1 to Metal5 fill (2,241,720 shapes). The fill script has been corrected since, and sign-off's drc has not run on the corrected fill | runs/ninth_route.rst (c0a2a92) |
+| Static IR drop | 3% per rail | 0.83% (9.98 mV worst) on VDD, fed at the core supply pads; passed again on the tenth run | runs/ninth_route.rst (c0a2a92), runs/tenth_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | LVS passed; DRC passed every rule, density and the 5 nm grid of the corrected fill included (the ninth run's fill had 2,241,720 shapes off the grid) | runs/tenth_route.rst, runs/ninth_route.rst (c0a2a92) |
 | Coverage | 90% of lines and branches | passed in sign-off (99.56% of lines and 98.38% of branches with the RTL of fbf4c17 without CTX_WINDOW) | runs/ninth_route.rst (c0a2a92) |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Known problems
 
-- Timing: release 1.0 misses setup by 0.732 ns at the slow corner after
-  routing and the ECO, from the decoder's `ctx_select` into its engine rows,
-  and hold by 0.19 ns in shift mode into one synchronizer of `u_in_fifo`
-  (runs/ninth_route.rst).
+- Timing: the tenth run misses setup by 0.538 ns at the slow corner after
+  routing and the ECO, from the decoder's `ctx_select` into its engine rows
+  (runs/tenth_route.rst). Two SRAM data pins, each driven from a long delay
+  cell for hold, are 0.03 ns over their slew limit.
 - The core_clk tree is balanced by delay at the tree stage, on the
   placement's wire estimate. After routing its sinks still spread over
   1.29 ns at slow and 0.65 ns at fast (1.82 and 1.05 ns on the eighth run),
-  so the clock tree check fails its budget of 0.35 and 0.25 ns. Balancing
+  so the clock tree check fails its budget of 0.35 and 0.25 ns. The ECO's
+  useful skew moves some capture registers later still (skew 1.76 ns at slow
+  on the tenth run). Balancing
   again on the global route's wires did not converge in two trials, and the
   Metal4 wire model at the tree stage spread the sinks wider
   (runs/clock_balance_trials.rst).
@@ -111,12 +119,10 @@ measured; `signoff/pending` lists every known miss with its figure.
   takes more than 8. The
   skip-latency script runs the `passthrough` case without the starved input
   of its bench run.
-- On release 1.0, five pins are over the slew limit (2.625 ns against
-  2.507) and one driver over 300 fF (301.8 fF), because slew and capacitance
-  are repaired last at global route. Sign-off's DRC found the flow's metal
-  fill off the kit's 5 nm grid. `flow/gds/fill.py` has been corrected since,
-  and the kit's deck on the release GDS refilled with it is in
-  runs/ninth_route.rst; sign-off's drc has not run on it.
+- Release 1.0 has five pins over the slew limit, one driver over 300 fF and
+  its metal fill off the kit's 5 nm grid. The tenth run, with the ECO's
+  driver sizing and the corrected `flow/gds/fill.py`, passed DRC and left
+  only the two SRAM pins above.
 - Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
   is equivalent by design (runs/bench.rst). The seventh, in the decoder's
@@ -177,7 +183,7 @@ targets, and `signoff run --early` on the placed database).
 | `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
 | `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side), and the clock trees' skew and insertion delay at the slow and fast corners against the budget in `scripts/checks/clock_tree.py` (the database's `_slow.spef` and `_fast.spef` must lie beside it) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, setup repair by cell size on the extracted wires with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, the ECO on the extracted wires (useful skew and cell sizing for setup, driver sizing for slew and capacitance, hold delay cells in both modes) with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
 | `make picture` | the layout picture of the final database (`runs/route.png` is a scaled copy) |
 | `make pad-list`, `make pad-list-self-test` | `doc/pad_list.rst` from the final database by `scripts/handoff/pad_list.py`, checked against the pad order of `flow/pads.tcl`, the supply pads per side and the bond pads; the self-test plants a swapped pair, a lost core pad and a moved bond pad |
 | `make board-timing` | `doc/board_timing.rst` from the final database's extracted timing, one mode and corner per session (`scripts/board_timing.py`), then `scripts/checks/board_timing_sheet.py`, which fails when a figure of the sheet is looser than the timing (`--self-test` alters the sheet) |
