@@ -1,5 +1,5 @@
 Tenth run: useful skew and electrical repair in the ECO
-======================================================
+=======================================================
 
 The tenth run was built by ``make signoff NUM_CORES=12`` in a clean clone of
 commit 8ca935b, from an empty build folder. Its RTL, and every stage up to
