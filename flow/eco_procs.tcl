@@ -14,16 +14,52 @@
 #   hold slack into the register at fast - fast step >= hold margin.
 # The first keeps the worst path no worse than the one repaired; the second
 # keeps hold into the register from needing delay cells that would cost
-# setup again. Paths out of the register gain hold. Hold into its scan
-# input, which the functional mode doesn't time, is taken by the ECO's hold
-# pass, which runs later with scan_en free. Timing is updated after each
-# round; the new nets have no extracted wires until the final stage, so the
-# buffers' delay is that of their pins' load.
-proc useful_skew {rounds step_slow step_fast hold_margin} {
+# setup again. Paths out of the register gain hold. Timing is updated after
+# each round; the new nets have no extracted wires until the final stage,
+# so the buffers' delay is that of their pins' load.
+# Where only hold stops a register (tenth run: the decoder's engine rows,
+# held at two to five steps by short paths from miss_row and written_row and
+# by the scan chain into SCD), the round pads the worst short path into each
+# input pin short of the margin instead: a delay cell goes in front of the
+# first pin of that path, from its start, whose setup slack at slow keeps
+# the cell's delay with room (hold_pad_point), so that the setup paths
+# through the register's input, which pass elsewhere, keep their timing.
+# The next round then finds the register free to take its step. A register
+# gets at most pad_limit pads; the pads are counted in the summary.
+proc hold_pad_point {pin} {
+  set paths [find_timing_paths -path_delay min -scenes fast -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set first 1
+  foreach point [get_property [lindex $paths 0] points] {
+    set load [get_property $point pin]
+    if {$first} {
+      # The launch register's clock pin or the start port
+      set first 0
+      continue
+    }
+    if {[get_property $load direction] ne "input" || [get_property $load is_clock]} {
+      continue
+    }
+    set setup [get_property $load slack_max]
+    if {$setup eq "" || $setup >= 1.2} {
+      return [list $load sg13g2_dlygate4sd3_1]
+    } elseif {$setup >= 0.6} {
+      return [list $load sg13g2_dlygate4sd1_1]
+    }
+  }
+  return {}
+}
+
+proc useful_skew {rounds step_slow step_fast hold_margin pad_limit} {
   set inserted 0
+  set padded 0
   set registers [dict create]
+  set pads_of [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set groups [dict create]
+    set pads [dict create]
     # Endpoints first: a path's object is gone once a pin's slack is asked
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 \
@@ -38,7 +74,8 @@ proc useful_skew {rounds step_slow step_fast hold_margin} {
         continue
       }
       set inst [get_cells -of_objects $pin]
-      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+      set name [get_full_name $inst]
+      set clock_pin [get_pins -quiet $name/CLK]
       if {[llength $clock_pin] != 1 || ![string match sg13g2_*df* [get_property $inst ref_name]]} {
         continue
       }
@@ -49,23 +86,43 @@ proc useful_skew {rounds step_slow step_fast hold_margin} {
           set slack_out $slack
         }
       }
-      set hold_in 1e9
+      if {$slack_out - $step_slow < $slack_in + $step_slow} {
+        continue
+      }
+      set short {}
       foreach input [get_pins -of_objects $inst -filter "direction == input"] {
         if {[get_property $input is_clock]} {
           continue
         }
         set slack [get_property $input slack_min]
-        if {$slack ne "" && $slack < $hold_in} {
-          set hold_in $slack
+        if {$slack ne "" && $slack - $step_fast < $hold_margin} {
+          lappend short $input
         }
       }
-      if {$slack_out - $step_slow < $slack_in + $step_slow || $hold_in - $step_fast < $hold_margin} {
+      if {[llength $short] == 0} {
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+        dict incr registers $name
         continue
       }
-      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-      dict incr registers [get_full_name $inst]
+      if {[dict exists $pads_of $name] && [dict get $pads_of $name] >= $pad_limit} {
+        continue
+      }
+      set points {}
+      foreach input $short {
+        set point [hold_pad_point $input]
+        if {[llength $point] == 0} {
+          set points {}
+          break
+        }
+        lappend points $point
+      }
+      foreach point $points {
+        lassign $point load cell
+        dict set pads [get_full_name $load] [list $load $cell]
+        dict incr pads_of $name
+      }
     }
-    if {[dict size $groups] == 0} {
+    if {[dict size $groups] == 0 && [dict size $pads] == 0} {
       break
     }
     dict for {net pins} $groups {
@@ -73,11 +130,19 @@ proc useful_skew {rounds step_slow step_fast hold_margin} {
       insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell sg13g2_buf_2 \
         -buffer_name useful_skew_$inserted -net_name useful_skew_net_$inserted
     }
-    puts [format "useful skew round %d: %d clock nets, setup slow wns %.3f ns, hold fast wns %.3f ns" \
-      [expr {$round + 1}] [dict size $groups] [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+    dict for {name point} $pads {
+      lassign $point load cell
+      incr padded
+      insert_buffer -load_pins $load -buffer_cell $cell \
+        -buffer_name useful_skew_pad_$padded -net_name useful_skew_pad_net_$padded
+    }
+    puts [format "useful skew round %d: %d clock nets, %d pads, setup slow wns %.3f ns, hold fast wns %.3f ns" \
+      [expr {$round + 1}] [dict size $groups] [dict size $pads] [sta::worst_slack -max -scene slow] \
+      [sta::worst_slack -min -scene fast]]
   }
   set steps [lsort -integer -decreasing [dict values $registers]]
-  puts "useful skew: $inserted buffers in $round rounds on [dict size $registers] registers, at most [lindex $steps 0] steps"
+  puts "useful skew: $inserted buffers in $round rounds on [dict size $registers] registers, at most\
+    [lindex $steps 0] steps; $padded hold pads on the short paths into [dict size $pads_of] registers"
 }
 
 # Driver sizing for slew and capacitance
@@ -126,6 +191,8 @@ proc electrical_sizing {rounds margin liberty report} {
   set block [ord::get_db_block]
   set dont_use $::env(DONT_USE_CELLS)
   set resized 0
+  set ::electrical_buffers 0
+  set buffered [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set file $report.round$round
     report_check_types -max_slew -max_capacitance -violators -scenes slow -max_count 100000 -digits 4 > $file
@@ -175,7 +242,8 @@ proc electrical_sizing {rounds margin liberty report} {
       incr taken
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
-          dict set drivers [[$driver getInst] getName] 1
+          set load [expr {[$iterm isInputSignal] ? [list $iterm] : {}}]
+          dict lappend drivers [[$driver getInst] getName] {*}$load
         }
       }
     }
@@ -208,7 +276,32 @@ proc electrical_sizing {rounds margin liberty report} {
         }
       }
       if {$next eq ""} {
-        puts "electrical_sizing: no larger cell for $name ($master)"
+        # A buffer beside the driver takes the long wire to the loads over
+        # their slew limit (tenth run: two long delay cells for SRAM hold,
+        # the library's largest, 0.626 and 0.601 ns at SRAM data pins
+        # against 0.595). The driver's side keeps the read wire in this
+        # session, and only the final extraction sees the new one, so a
+        # driver gets one buffer.
+        set loads [dict get $drivers $name]
+        if {[llength $loads] == 0 || [dict exists $buffered $name]} {
+          puts "electrical_sizing: no larger cell for $name ($master)"
+          continue
+        }
+        set pins {}
+        foreach load $loads {
+          lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        dict set buffered $name 1
+        incr ::electrical_buffers
+        insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell sg13g2_buf_4 \
+          -location [list $x $y] \
+          -buffer_name electrical_buffer_$::electrical_buffers -net_name electrical_buffer_net_$::electrical_buffers
+        puts "electrical_sizing: no larger cell for $name ($master), sg13g2_buf_4 beside it before [llength $pins] of its loads"
+        incr changed
         continue
       }
       if {![replace_cell $name $next]} {
