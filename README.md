@@ -125,9 +125,12 @@ measured; `signoff/pending` lists every known miss with its figure.
   only the two SRAM pins above.
 - Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
-  is equivalent by design (runs/bench.rst). The seventh, in the decoder's
-  `ctx_select` (the `QUERY_NONE` term of `mb_ready` stuck at 1, control
-  draw), has not been examined yet. The
+  is equivalent by design (runs/bench.rst). The seventh, mutant 110 in the decoder's
+  `ctx_select` (port 1's `query_ready` term of `mb_ready` stuck at 1,
+  control draw), is reached by no stream that we found, since port 1 never
+  asks early (runs/bench.rst, Mutant 110). The unit bench
+  `tests/unit/ctx/run.sh` catches it, but sign-off's mutant check runs only
+  the top-level bench and still counts it as a survivor. The
   mutant in the decoder's standing candidate is caught only by the
   `passthrough` run with its P slices starved, and there on one or two
   macroblocks, so a change to the case or to the decoder's timing can let
