@@ -45,12 +45,15 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# Useful skew: up to twelve steps of about 0.15 ns at slow (0.07 ns at
+# Useful skew: up to eight steps of about 0.15 ns at slow (0.07 ns at
 # fast) in front of registers whose capture clock comes early, keeping
 # 0.05 ns of hold into them at fast, the hold pass's own margin, so that the
-# hold pass puts no delay cell in front of them; up to four delay cells on
-# the short paths into a register where hold alone stops its step
-useful_skew 12 0.15 0.07 0.05 4
+# hold pass puts no delay cell in front of them. No delay cells go on short
+# paths to free a step (pad limit 0): on the eleventh run, twelve steps with
+# such cells took setup to -0.371 ns but, once the skew buffers' wires were
+# extracted, missed hold by 0.27 ns at slow and left setup 40 ns in all
+# (runs/eleventh_route.rst)
+useful_skew 8 0.15 0.07 0.05 0
 report_stage "useful skew" $report
 
 repair_timing -setup -setup_margin 0.0 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \

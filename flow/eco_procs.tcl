@@ -25,20 +25,20 @@
 # the cell's delay with room (hold_pad_point), so that the setup paths
 # through the register's input, which pass elsewhere, keep their timing.
 # The next round then finds the register free to take its step. A register
-# gets at most pad_limit pads; the pads are counted in the summary.
+# gets at most pad_limit pads, and none where it is 0; the pads are counted
+# in the summary.
 proc hold_pad_point {pin} {
   set paths [find_timing_paths -path_delay min -scenes fast -to $pin -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     return {}
   }
-  set first 1
+  # Pins first: a path's object is gone once a pin's slack is asked
+  set loads {}
   foreach point [get_property [lindex $paths 0] points] {
-    set load [get_property $point pin]
-    if {$first} {
-      # The launch register's clock pin or the start port
-      set first 0
-      continue
-    }
+    lappend loads [get_property $point pin]
+  }
+  # The first is the launch register's clock pin or the start port
+  foreach load [lrange $loads 1 end] {
     if {[get_property $load direction] ne "input" || [get_property $load is_clock]} {
       continue
     }
@@ -104,7 +104,7 @@ proc useful_skew {rounds step_slow step_fast hold_margin pad_limit} {
         dict incr registers $name
         continue
       }
-      if {[dict exists $pads_of $name] && [dict get $pads_of $name] >= $pad_limit} {
+      if {$pad_limit == 0 || ([dict exists $pads_of $name] && [dict get $pads_of $name] >= $pad_limit)} {
         continue
       }
       set points {}
