@@ -593,16 +593,18 @@ What is left after routing is taken as useful skew in the ECO, on the
 extracted wires. A register whose setup fails within one clock gets a
 ``sg13g2_buf_2`` in front of its clock pin, one round at a time, as long as
 the paths it launches keep at least the slack it gains and hold into it at
-fast keeps 0.05 ns. Up to twelve rounds run. Where only hold into a
-register stops its step (on the tenth run the decoder's engine rows, held at
-two to five steps by short paths from ``miss_row`` and ``written_row`` and by
-the scan chain into their scan inputs), the round puts a delay cell on the
-worst short path into each short input instead, at the first pin of that
-path whose setup slack at slow keeps the cell's delay with room, at most four
-a register; the next round can then take the step. This moves some hundred
-capture registers of the decoder's engine past the rest of the tree (4.49 ns
-on the tenth run), so the skew that the clock check reports grows while
-setup improves.
+fast keeps 0.05 ns. Up to eight rounds run. This moves a few dozen capture
+registers of the decoder's engine past the rest of the tree (4.49 ns on the
+tenth run), so the skew that the clock check reports grows while setup
+improves. The ECO reads each new buffer's delay from its pins' load alone,
+since its wire is extracted only at the final stage. The eleventh run took
+twelve rounds and put delay cells on the short paths that stopped a step:
+its session read setup -0.072 ns, but the extracted steps were 0.12 to
+0.28 ns each at slow, and sign-off found setup -0.371 ns on 241 endpoints and
+hold misses up to 0.268 ns at slow into the engine rows, because skew that
+lies in the clock path alone grows with the corner's delays
+(runs/eleventh_route.rst). The flow went back to eight rounds without such
+delay cells.
 
 The budget of the trees follows from the period and the hold margin.
 

@@ -148,8 +148,16 @@ trial global route before the clock tree.
      - 6
      - none after the ECO; sign-off DRC see the record
      - core 2,235 x 2,234 um, 58.01% after routing and the ECO
+   * - eleventh_route
+     - commit 1ba83da from an empty build folder, uninterrupted make signoff: useful skew of up to twelve steps with delay cells on short paths, and buffers beside drivers with no larger cell
+     - -1.08 (routed, extracted, as the tenth), -0.73 (ECO, useful skew), -0.07 (ECO, sized), -0.37 (final, sign-off)
+     - -46.9 (routed), -40.2 (after the ECO)
+     - -0.268 (slow), -0.156 (typical), -0.111 (fast), in both modes, sign-off
+     - 6
+     - none after the ECO; sign-off DRC passed
+     - core 2,235 x 2,234 um, 58.1% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the tenth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the eleventh run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

@@ -11,20 +11,26 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** The last run is the tenth (runs/tenth_route.rst,
-figures in `runs/signoff.csv`). `make signoff NUM_CORES=12` began in a clean
-clone of commit 8ca935b from an empty build folder, stopped in the ECO on a
-router error, and after its fix (f1ed697) resumed there in the same folder,
-every earlier stage unchanged. It gave SIGNOFF FAIL. Setup misses by
-0.538 ns at the slow corner on 24 endpoints, from core_clk skew between the
-decoder's context selection and its engine. Two SRAM data pins are 0.03 ns
-over their slew limit. The routing item is a fault of the tool, and DRC
-failed only on a pending row with nothing left under it, since every rule
-passed. Hold in both modes, LVS, antenna, equivalence, crossings, gate-level
-simulation, IR drop, power, coverage, mutants, clocks and the outline's
-goals passed. Of the project's own checks, the clock tree budget fails
-(core_clk skew 1.76 ns at slow against 0.35) and utilization is 58.01%
-against the plan's band of 50 to 58%.
+**Status: not signed off.** The last run is the eleventh (runs/eleventh_route.rst,
+figures in `runs/signoff.csv`): `make signoff NUM_CORES=12` in a clean clone
+of commit 1ba83da, from an empty build folder, uninterrupted. It gave
+SIGNOFF FAIL. Its ECO took useful skew to twelve steps, and the skew
+buffers' extracted wires then left setup at -0.371 ns on 241 endpoints
+(40.2 ns in all) and hold misses of up to 0.268 ns at slow into the
+decoder's engine rows. Every pin met its electrical limits, and the
+electrical group failed only on a pending row with nothing left under it.
+The routing item is a fault of the tool. DRC, LVS, antenna, equivalence,
+crossings, gate-level simulation, IR drop, power, coverage, mutants, clocks
+and the outline's goals passed. Of the project's own checks, the clock tree
+budget fails (core_clk skew 2.43 ns at slow against 0.35) and utilization
+is 58.1% against the band of 50 to 58%.
+
+The flow at commit 4b4b711 goes back to the tenth run's eight skew steps and
+keeps the eleventh's buffers at the SRAM inputs. On the eleventh run's
+routed database it gave setup -0.519 ns (24 endpoints, 3.59 ns in all) with
+hold met at every corner and every pin within its electrical limits, in
+sign-off's slack and electrical groups alone; no whole `make signoff` has
+run on it yet.
 
 ## Release 1.0
 
@@ -41,7 +47,8 @@ against the plan's band of 50 to 58%.
 The tenth run, after the release, closed the shift-mode hold, the DRC and
 every standard cell's slew and capacitance, and took setup to -0.538 ns
 (24 endpoints, TNS -3.93 ns), with useful skew, driver sizing and shift-mode
-hold cells in the ECO. Its open items are in `signoff/pending`.
+hold cells in the ECO. The eleventh run closed the two SRAM pins' slew and
+missed hold again (above). Its open items are in `signoff/pending`.
 
 The hand-off was built from the release database: the pad list and bond
 table (doc/pad_list.rst), the board timing sheet (doc/board_timing.rst, every
@@ -54,16 +61,16 @@ measured; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.538 ns after routing and the ECO (sign-off, 24 endpoints, TNS -3.93 ns), from +0.162 ns at placement, +0.048 ns after the tree, -1.238 ns at global route and -1.080 ns routed; ninth run -0.732 ns | runs/tenth_route.rst (8ca935b, f1ed697), runs/ninth_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.371 ns after routing and the ECO on the eleventh run (sign-off, 241 endpoints, TNS -40.2 ns), from +0.162 ns at placement, +0.048 ns after the tree, -1.238 ns at global route and -1.080 ns routed; the flow of 4b4b711 gave -0.519 ns (24 endpoints, TNS -3.59 ns) on the same routed database, slack group alone; tenth run -0.538 ns | runs/eleventh_route.rst (1ba83da, 4b4b711), runs/tenth_route.rst |
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | met in both modes at every corner in sign-off; the ninth run missed by 0.186 ns in shift mode into the write-pointer synchronizer of `u_in_fifo` | runs/tenth_route.rst (8ca935b, f1ed697), runs/ninth_route.rst |
+| Hold | no violation | missed on the eleventh run: -0.268 ns at slow, -0.156 ns at typical and -0.111 ns at fast in both modes (8 or 9 endpoints into the decoder's engine rows, behind its useful skew); met at every corner in both modes with the flow of 4b4b711 on the same routed database (slack group alone, worst +0.010 ns) and on the tenth run | runs/eleventh_route.rst (1ba83da, 4b4b711), runs/tenth_route.rst (8ca935b, f1ed697) |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 58.01% of the core less the corner after routing and the ECO, just over the plan's band of 50 to 58% (ninth run 58.0%); sign-off's outline goals passed | runs/tenth_route.rst, scripts/checks/chip_targets.py |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 58.1% of the core less the corner after routing and the ECO on the eleventh run (58.0% with the flow of 4b4b711, 58.01% on the tenth), just over the band of 50 to 58% that `flow/check_floorplan.py` sets; sign-off's outline goals passed | runs/eleventh_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
@@ -76,16 +83,22 @@ measured; `signoff/pending` lists every known miss with its figure.
 
 ## Known problems
 
-- Timing: the tenth run misses setup by 0.538 ns at the slow corner after
-  routing and the ECO, from the decoder's `ctx_select` into its engine rows
-  (runs/tenth_route.rst). Two SRAM data pins, each driven from a long delay
-  cell for hold, are 0.03 ns over their slew limit.
+- Timing: the eleventh run misses setup by 0.371 ns at the slow corner
+  after routing and the ECO, from the decoder's engine rows into
+  `ctx_select`, and hold by up to 0.268 ns at slow into the engine rows
+  (runs/eleventh_route.rst). Both come from its ECO's useful skew: the
+  session reads each skew buffer's delay from its pins' load, and the
+  extracted wires make the steps longer, most at slow. The flow of 4b4b711
+  goes back to eight steps; on the same routed database it misses setup by
+  0.519 ns (24 endpoints, `ctx_select` into the engine rows) and meets hold,
+  in sign-off's slack group alone. A second ECO pass on the extraction was
+  tried twice and lost what it sized once its nets were routed again.
 - The core_clk tree is balanced by delay at the tree stage, on the
   placement's wire estimate. After routing its sinks still spread over
   1.29 ns at slow and 0.65 ns at fast (1.82 and 1.05 ns on the eighth run),
   so the clock tree check fails its budget of 0.35 and 0.25 ns. The ECO's
   useful skew moves some capture registers later still (skew 1.76 ns at slow
-  on the tenth run). Balancing
+  on the tenth run, 2.43 ns on the eleventh with its twelve steps). Balancing
   again on the global route's wires did not converge in two trials, and the
   Metal4 wire model at the tree stage spread the sinks wider
   (runs/clock_balance_trials.rst).
@@ -122,7 +135,8 @@ measured; `signoff/pending` lists every known miss with its figure.
 - Release 1.0 has five pins over the slew limit, one driver over 300 fF and
   its metal fill off the kit's 5 nm grid. The tenth run, with the ECO's
   driver sizing and the corrected `flow/gds/fill.py`, passed DRC and left
-  only the two SRAM pins above.
+  two SRAM data pins 0.03 ns over their slew limit; the eleventh run, with a
+  buffer beside each pin's delay cell, met every electrical limit.
 - Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
   is equivalent by design (runs/bench.rst). The seventh, mutant 110 in the decoder's
