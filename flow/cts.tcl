@@ -40,9 +40,18 @@ puts "SRAM clock pins taken off their nets: [expr {[llength $sram_clocks] / 2}]"
 # No non-default rule, because repair_timing after the tree can stop on one
 # (ODB-0445), and no dummy loads, because the builder stops on the kit's
 # inverter for them (CTS-0118).
+# Leaf buffers are sg13g2_buf_4: left to itself the builder takes
+# sg13g2_buf_16 for every leaf (CTS-0051), 1,678 of them on the eleventh
+# run's final database, each driving at most 8 clock pins within 60 um, where
+# a buf_4 keeps the pins' slew within limits. In a trial on the eleventh
+# run's placement the tree stage ended 54,000 um2 smaller, at setup +0.075 ns
+# (+0.048 ns with buf_16 leaves), with core_clk arrivals of 3.29 to 4.14 ns
+# at slow after balancing (3.25 to 4.17 ns) and the same three clock pins
+# over 150 ps at typical on the placement's wire estimate (0.190 ns at most,
+# 0.262 ns with buf_16 leaves).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
 
 # SRAM clock pins onto the register tree
 # Each pin joins the nearest net below its own clock net that already

@@ -17,8 +17,9 @@ set dbu [$block getDbUnitsPerMicron]
 # The SRAMs' LEFs state no gate area, so check_antennas can't see a net
 # that ends on one of their inputs or starts at one of their outputs. Each
 # such net gets a diode beside the SRAM pin, and each gate that an SRAM
-# drives gets one beside it. Nets from tie cells are left out, because the
-# floorplan puts every tie cell within 5 um of its pin.
+# drives gets one beside it. Nets from tie cells are left out: a tie cell
+# that ties an SRAM pin stands beside it (placement shares tie cells only
+# between standard-cell pins), and its output diffusion protects the net.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {block master net x y name} {
