@@ -570,7 +570,12 @@ Each clock pad drives its own tree. The tree builder clusters the sinks in
 eights, because the kit's fanout limit of 8 binds clock nets too, and puts a
 buffer every 300 um on the trunk. The SRAM clock pins are taken off before it
 runs and hung on the nearest leaf that drives fewer than eight pins, so that
-an SRAM is clocked at the depth of its registers.
+an SRAM is clocked at the depth of its registers. The leaf buffers are
+``sg13g2_buf_4``: left to choose, the builder took ``sg13g2_buf_16`` for
+every leaf (1,678 of them, 45 um2 each, on the eleventh run), though a leaf
+drives at most eight clock pins within 60 um. On the eleventh run's
+placement the smaller leaves made the tree stage 54,000 um2 smaller and left
+its setup slack and arrival spread as they were or better (``flow/cts.tcl``).
 
 The builder balances its branches by level. On the eighth run the gated
 branches, which sit behind 120 clock gates, reached their registers up to
@@ -758,7 +763,12 @@ estimate. Until RTL freeze the floorplan stage therefore sized the core from
 the netlist it read: the synthesised cell area times the growth that scan,
 ties and placement repair added in the last run (1.260 in the second
 placement run), plus the macros, at 54%, plus the reserved corner, rounded to
-whole rows and sites. The outline frozen at RTL freeze has a core of
+whole rows and sites. Two changes after RTL freeze take area back without
+touching the logic: tied pins within a 20 um square share one tie cell,
+which placement decides once the cells have places (3,296 of 5,754
+``sg13g2_tiehi`` cells, 23,900 um2, on the eleventh run's placement;
+``flow/place.tcl``), and the clock tree's leaves are ``sg13g2_buf_4`` (see
+`Clock trees`_). The outline frozen at RTL freeze has a core of
 2,234.88 x 2,233.98 um and a die of 2,954.88 x 2,960.00 um
 (runs/, Eighth run: timing-driven placement).
 

@@ -1,5 +1,6 @@
 # Setup repair on the extracted wires of coot_trx by useful skew and cell
-# sizing, driver sizing for slew and capacitance, hold repair in the
+# sizing, driver sizing for slew and capacitance, buffers beside weak
+# drivers of long wires on failing paths, hold repair in the
 # functional mode and the shift mode's delay cells from eco_shift_hold.tcl,
 # with the changed nets routed again. Runs in build/flow.
 
@@ -64,6 +65,14 @@ report_stage "sized" $report
 # up to three rounds
 electrical_sizing 3 0.1 $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $work/5_3_eco_electrical.rpt
 report_stage "drivers sized" $report
+
+# Buffers beside weak drivers of long wires on the failing paths
+# Slew over 0.4 ns and load over 0.08 pF at slow, with no larger cell. On the
+# twelfth run's routed database (3 threads) three drivers took a
+# sg13g2_buf_8, and the final extraction read setup -0.175 ns (TNS -0.5 ns)
+# against -0.445 ns (TNS -6.3 ns) without them, hold at fast +0.029 ns.
+weak_driver_buffers 0.4 0.08 sg13g2_buf_8 50
+report_stage "weak drivers buffered" $report
 
 # Hold repair by delay cells
 # Each endpoint under 0.05 ns of hold at fast on the extracted wires gets a
@@ -133,8 +142,14 @@ detailed_route -droute_end_iter 10 \
 # Antennas on the new wires
 # The incremental global route above ends with congestion allowed, and
 # repair_antennas routes its diodes' nets again with the same allowance, or
-# the detailed router refuses the guides (DRT-0352, tenth run).
-if {[check_antennas -report_file $work/5_3_eco_antenna_before.rpt] > 0} {
+# the detailed router refuses the guides (DRT-0352, tenth run). Each round's
+# detailed route can leave another net over the ratio: on the twelfth run
+# one round left two (201.0 and 223.5 against 200), and sign-off's antenna
+# group failed on them. Up to three rounds run, until the check finds none.
+set antenna_rounds 0
+while {[check_antennas -report_file $work/5_3_eco_antenna_before.rpt] > 0 && $antenna_rounds < 3} {
+  incr antenna_rounds
+  file copy -force $work/5_3_eco_antenna_before.rpt $work/5_3_eco_antenna_round$antenna_rounds.rpt
   remove_fillers
   repair_antennas -ratio_margin 10 -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -143,7 +158,8 @@ if {[check_antennas -report_file $work/5_3_eco_antenna_before.rpt] > 0} {
   detailed_route -droute_end_iter 10 \
     -output_drc $work/5_3_eco_drc.rpt -output_maze $work/5_3_eco_maze.log -verbose 1
 }
-check_antennas -report_file $work/5_3_eco_antenna.rpt
+set antenna_left [check_antennas -report_file $work/5_3_eco_antenna.rpt]
+puts "antenna repair rounds: $antenna_rounds; nets over the ratio left: $antenna_left"
 
 # Unrouted nets and markers left
 set unrouted 0

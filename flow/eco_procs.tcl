@@ -342,3 +342,119 @@ proc replay_shift_hold {file} {
   close $channel
   puts "shift hold delay cells replayed: $count"
 }
+
+# Buffers beside weak drivers of long wires on failing paths
+# After sizing, the worst paths of the eleventh and twelfth runs still
+# crossed long wires between the decoder's engine and ctx_select whose
+# drivers are the largest cells of their function: _256921_, a
+# sg13g2_nand2_2 into 0.241 pF on the twelfth run, took 0.88 ns with 1.18 ns
+# of slew, and the buffer at the wire's far end another 0.54 ns. Each driver
+# on a path that misses setup at slow, with an output slew over slew_limit,
+# a load over load_limit (wire and pins, from the read extraction) and no
+# larger cell, gets a buffer of the given cell beside it, before all its
+# loads. Drivers with a light load are left alone: a buffer there only adds
+# its own delay (a first trial, on the eleventh run's routed database,
+# buffered four such drivers and lost 0.19 ns at one). The session keeps the read wire on the driver's side and
+# gives the buffer's net only its pins' load, so it can't judge the gain:
+# the final extraction does.
+proc net_load {net} {
+  set file [file join $::env(WORK_HOME) weak_driver_net.rpt]
+  report_net -scene slow -digits 4 [get_full_name $net] > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  # One figure, or the least and the most of rise and fall ("0.0213-0.0216")
+  if {![regexp {Total capacitance:\s*([0-9.]+(?:[eE][+-]?[0-9]+)?)(?:-([0-9.]+(?:[eE][+-]?[0-9]+)?))?\s} \
+      $text -> low high]} {
+    error "weak_driver_buffers: no total capacitance for [get_full_name $net] in $file"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+proc weak_driver_buffers {slew_limit load_limit cell limit} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dont_use $::env(DONT_USE_CELLS)
+  # Pins of the failing paths first: a path's object is gone once a pin's
+  # property is asked
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach point [get_property $path points] {
+      dict set names [get_property $point pin] 1
+    }
+  }
+  set candidates {}
+  foreach pin [dict keys $names] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> function size]} {
+      continue
+    }
+    set larger 0
+    foreach candidate {2 4 8 16} {
+      set other ${function}_$candidate
+      if {$candidate <= $size || [$db findMaster $other] eq "NULL"} {
+        continue
+      }
+      set skip 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $other]} {
+          set skip 1
+        }
+      }
+      if {!$skip} {
+        set larger 1
+      }
+    }
+    if {$larger} {
+      continue
+    }
+    set load [net_load [get_nets -of_objects $pin]]
+    if {$load <= $load_limit} {
+      puts [format "weak driver %s (%s), slew %.3f ns, load %.4f pF: no long wire" $name $master $slew $load]
+      continue
+    }
+    lappend candidates [list $slew $name $inst $load]
+  }
+  set added 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    if {$added >= $limit} {
+      break
+    }
+    lassign $entry slew name inst load
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    set net [$iterm getNet]
+    set pins {}
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      }
+    }
+    if {[llength $pins] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr added
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $cell \
+      -location [list $x $y] -buffer_name weak_driver_buffer_$added -net_name weak_driver_net_$added
+    puts [format "weak driver %s (%s), slew %.3f ns, load %.4f pF at slow: %s beside it before %d loads" \
+      $name [[$inst getMaster] getName] $slew $load $cell [llength $pins]]
+  }
+  puts "weak driver buffers: $added of [llength $candidates] drivers found"
+}
