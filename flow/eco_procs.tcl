@@ -158,6 +158,21 @@ proc useful_skew {rounds step_slow step_fast hold_margin pad_limit} {
 # lower of the design's and the pin's), and a driver is taken for its load
 # only where that is over its own pin's limit, read from the slow Liberty,
 # less the margin.
+# An instance by the name that a timing report gives it. The database keeps
+# a bracket of a register's name escaped ("read_data\[37\]$_DFFE_PN0P_"),
+# and a report prints it plain. Up to the thirteenth run every register with a
+# bracket in its name was taken for a top-level port here and left unsized:
+# four SRAM read-data registers stayed over their load limit, and one
+# (u_nbr_orig.read_data[37], 305 fF against 300) failed sign-off's
+# electrical group on the thirteenth run.
+proc db_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  }
+  return $inst
+}
+
 proc electrical_sizing {rounds margin liberty report} {
   # Capacitance limits of the output pins, and the default limits
   set limits [dict create]
@@ -210,16 +225,18 @@ proc electrical_sizing {rounds margin liberty report} {
     if {$unparsed > 0} {
       error "electrical_sizing: $unparsed violation lines not understood in $file"
     }
-    # Drivers of the pins, found in the database: a name with brackets is
-    # no pattern there
+    # Drivers of the pins, found in the database by their reported names
     set drivers [dict create]
     set taken 0
     foreach {name is_cap value} $pins {
       set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$slash < 0 || $inst eq "NULL"} {
+      if {$slash < 0} {
         # A top-level port
         continue
+      }
+      set inst [db_inst $block [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "electrical_sizing: no instance for $name in the database"
       }
       set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
       if {$iterm eq "NULL"} {
@@ -394,8 +411,7 @@ proc weak_driver_buffers {slew_limit load_limit cell limit} {
     if {$slew eq "" || $slew <= $slew_limit} {
       continue
     }
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || ![[$inst getMaster] isCore]} {
       continue
     }
