@@ -35,9 +35,9 @@ Supplies
 Core pairs sit 1, 1, 2 and 2 on the west, east, north and south sides, and
 I/O pairs 1, 1, 3 and 1. Every supply pad must be bonded. The core grid has
 no other source than the bond pads of its six VDD and six VSS pads, and the
-static IR drop was 0.80% (9.6 mV) on VDD and 0.66% on VSS against the
-specification's 3% per rail (eighth run, sign-off). The power at the typical
-corner was 118.9 mW on the bench's workload (seventh run, sign-off).
+static IR drop was 0.65% (7.85 mV) on VDD and 0.54% on VSS against the
+specification's 3% per rail (twelfth run, sign-off). The power at the typical
+corner was 96.5 mW on the bench's workload (twelfth run, sign-off).
 
 Signal pads drive and receive at IOVDD levels, so the FPGA banks and the
 ring devices wired to them must use 3.3 V I/O. The chip is timed at three
@@ -313,33 +313,33 @@ the figure, and is updated when a later run is signed off.
      - Run
    * - setup, slow corner
      - ``core_clk`` at 8.5 ns with 250 ps uncertainty
-     - -0.538 ns on 24 endpoints (3.93 ns in all), from the decoder's
-       ``ctx_select`` into its engine rows, whose clock arrives 0.56 ns
-       early (release 1.0: -0.732 ns)
-     - tenth, sign-off
+     - -0.169 ns on 5 endpoints (0.50 ns in all), from the decoder's
+       ``ctx_select`` into its engine rows, across long wires between the
+       two (twelfth run -0.445 ns; release 1.0: -0.732 ns)
+     - thirteenth, sign-off
    * - hold
      - no violation
      - Both modes meet hold at every corner. Release 1.0 missed by
        0.186 ns in shift mode into ``u_in_fifo``'s write-pointer
        synchronizer.
-     - tenth, sign-off
+     - thirteenth, sign-off
    * - slew and capacitance, slow corner
      - within the Liberty limits
-     - 2 SRAM data pins at 0.626 and 0.601 ns of slew against 0.595 ns,
-       each driven from a long delay cell (release 1.0: 5 pins at 2.625 ns,
-       one driver at 301.8 fF)
-     - tenth, sign-off
+     - one register, ``u_nbr_orig.read_data[37]``, drives 305.4 fF against
+       300 fF, which a fault of the ECO's driver sizing left; the twelfth
+       run met every limit (release 1.0: 5 pins at 2.625 ns, one driver at
+       301.8 fF)
+     - thirteenth, sign-off
    * - clock tree skew
      - the plan's budget of 0.35 ns at slow and 0.25 ns at fast
-     - ``core_clk`` 1.755 ns at slow and 0.796 ns at fast, with the ECO's
+     - ``core_clk`` 1.628 ns at slow and 0.654 ns at fast, with the ECO's
        useful skew (release 1.0: 1.293 and 0.654 ns). Port skew and clock
        pin slew pass in sign-off.
-     - tenth, project check
+     - thirteenth, project check
    * - DRC
      - clean
-     - Every rule passed, density and the 5 nm grid included (release 1.0:
-       2,241,720 fill shapes off the grid)
-     - tenth, sign-off
+     - Every rule passed, density and the 5 nm grid included (release 1.0: 2,241,720 fill shapes off the grid)
+     - thirteenth, sign-off
    * - top routing layer
      - signals on Metal1 to Metal5
      - no signal wire above Metal5. Sign-off counts the ports' pins on the

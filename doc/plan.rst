@@ -611,6 +611,13 @@ lies in the clock path alone grows with the corner's delays
 (runs/eleventh_route.rst). The flow went back to eight rounds without such
 delay cells.
 
+The paths that still fail after the ECO's sizing run from ``ctx_select``
+into the decoder's engine over long wires. Where such a wire's driver has no
+larger cell, the ECO puts a ``sg13g2_buf_8`` beside the driver, for drivers
+with over 0.4 ns of slew and 0.08 pF of load on a failing path. On the
+twelfth run's routed database three drivers qualified and setup after
+extraction went from -0.445 to -0.169 ns (runs/thirteenth_route.rst).
+
 The budget of the trees follows from the period and the hold margin.
 
 .. list-table::

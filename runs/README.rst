@@ -156,8 +156,24 @@ trial global route before the clock tree.
      - 6
      - none after the ECO; sign-off DRC passed
      - core 2,235 x 2,234 um, 58.1% after routing and the ECO
+   * - twelfth_route
+     - commit 3abd65a from an empty build folder, uninterrupted make signoff: shared tie cells, sg13g2_buf_4 clock leaves, the ECO of 4b4b711
+     - +0.16 (placed), +0.07 (tree), -1.22 (global route), -0.98 (routed, extracted), -0.44 (ECO, sized), -0.445 (final, sign-off)
+     - -174.8 (global route), -35.9 (routed), -6.3 (after the ECO)
+     - +0.030 (fast), +0.083 (typical), +0.169 (slow), in both modes, sign-off
+     - 4
+     - none after the ECO (243 router markers before it); sign-off DRC passed; 2 antenna nets in sign-off
+     - core 2,235 x 2,234 um, 54.9% after the tree, 56.4% after routing and the ECO
+   * - thirteenth_route
+     - commit d7b3508, make signoff resumed at the ECO in a copy of the twelfth run's build folder: buffers beside weak drivers of long wires, antenna repair in up to three rounds
+     - -0.98 (routed, as the twelfth), -0.37 (ECO, weak drivers buffered), -0.169 (final, sign-off)
+     - -0.5 (after the ECO)
+     - +0.029 (fast), +0.081 (typical), +0.167 (slow), in both modes, sign-off
+     - 4 (the twelfth run's)
+     - none after the ECO; sign-off DRC, LVS and antenna passed; electrical: 1 pin at 305.4 fF against 300
+     - core 2,235 x 2,234 um, 56.4% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the eleventh run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the thirteenth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.
