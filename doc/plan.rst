@@ -618,6 +618,25 @@ with over 0.4 ns of slew and 0.08 pF of load on a failing path. On the
 twelfth run's routed database three drivers qualified and setup after
 extraction went from -0.445 to -0.169 ns (runs/thirteenth_route.rst).
 
+The ECO also brings repair buffers to weak drivers. Placement's repair puts
+a buffer on a long wire some way from its driver, and after routing a weak
+driver (``sg13g2_nand3_1`` has no larger cell) can be left with 90 to 300 um
+of wire to that buffer, its only load. Every such buffer over 30 um from a
+driver with over 0.3 ns of slew and under 0.1 ns of setup slack at slow
+moves beside the driver, as a ``sg13g2_buf_4`` at least, and both nets are
+routed again. In a trial on the twelfth run's routed database six buffers
+moved, and the flow's final extraction read setup -0.058 ns against -0.176
+ns without the move (runs/fourteenth_route.rst).
+
+The ECO's driver sizing keeps 10% of margin under each slew and load limit.
+The design-wide slew limit carries that margin, but a pin whose own limit is
+lower, such as an SRAM input (0.5952 ns at slow), is judged by OpenSTA
+against its own limit, so the ECO also takes every such pin over that limit
+less 10% from a second, unfiltered slew report. The same trial showed why:
+an SRAM data input 8 um from its ``sg13g2_dlygate4sd3_1`` read 0.599 ns at
+sign-off, after 0.589 ns on the ECO without the move; its delay cell now
+gets a ``sg13g2_buf_4`` in front of the SRAM pin.
+
 The budget of the trees follows from the period and the hold margin.
 
 .. list-table::

@@ -1,6 +1,7 @@
 # Setup repair on the extracted wires of coot_trx by useful skew and cell
 # sizing, driver sizing for slew and capacitance, buffers beside weak
-# drivers of long wires on failing paths, hold repair in the
+# drivers of long wires on failing paths, repair buffers brought beside
+# their weak drivers, hold repair in the
 # functional mode and the shift mode's delay cells from eco_shift_hold.tcl,
 # with the changed nets routed again. Runs in build/flow.
 
@@ -74,6 +75,12 @@ report_stage "drivers sized" $report
 weak_driver_buffers 0.4 0.08 sg13g2_buf_8 50
 report_stage "weak drivers buffered" $report
 
+# Repair buffers over 30 um from their driver, where the driver has over
+# 0.3 ns of slew and under 0.1 ns of setup slack at slow, come beside it
+# (pull_buffers in eco_procs.tcl), at least sg13g2_buf_4
+pull_buffers 0.1 0.3 30 sg13g2_buf_4
+report_stage "buffers pulled to their drivers" $report
+
 # Hold repair by delay cells
 # Each endpoint under 0.05 ns of hold at fast on the extracted wires gets a
 # delay cell, in the functional paths and, with scan_en free, the shift
@@ -88,10 +95,14 @@ report_stage "hold repaired" $report
 replay_shift_hold $work/5_3_eco_shift_hold.txt
 report_stage "shift-mode delay cells" $report
 
-# Legalisation of the resized cells only
+# Legalisation of the new, resized and moved cells only
+# A cell is held only where both its master and its place are as routed: a
+# trial that held every cell of an unchanged master left the buffers that
+# pull_buffers had moved off the sites (DPL-0033).
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }

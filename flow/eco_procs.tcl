@@ -225,6 +225,34 @@ proc electrical_sizing {rounds margin liberty report} {
     if {$unparsed > 0} {
       error "electrical_sizing: $unparsed violation lines not understood in $file"
     }
+    # Pins with a slew limit of their own below the design's (the SRAMs'
+    # inputs, 0.5952 ns at slow) are judged against that limit, which
+    # set_max_transition can't lower, so the margin is applied here: every
+    # such pin over its limit less the margin counts. On a trial of the
+    # twelfth run's routed database u_nbr_rew's A_DIN[51], behind a
+    # sg13g2_dlygate4sd3_1 and 8 um from it, read 0.589 ns at sign-off
+    # after one ECO and 0.599 ns after another, against 0.5952, while this
+    # step held it to the limit alone.
+    set listed [dict create]
+    foreach {name is_cap value} $pins {
+      dict set listed $name 1
+    }
+    report_check_types -max_slew -scenes slow -max_count 2000 -digits 4 > $file.slew
+    set channel [open $file.slew]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit value]} {
+        if {$limit < $slew_limit - 1e-5 && $value > $limit * (1.0 - $margin) && ![dict exists $listed $name]} {
+          dict set listed $name 1
+          lappend pins $name 0 $value
+        }
+      } elseif {[string match "*MET*" $line] || [string match "*VIOLATED*" $line]} {
+        incr unparsed
+      }
+    }
+    close $channel
+    if {$unparsed > 0} {
+      error "electrical_sizing: $unparsed slew lines not understood in $file.slew"
+    }
     # Drivers of the pins, found in the database by their reported names
     set drivers [dict create]
     set taken 0
@@ -473,4 +501,100 @@ proc weak_driver_buffers {slew_limit load_limit cell limit} {
       $name [[$inst getMaster] getName] $slew $load $cell [llength $pins]]
   }
   puts "weak driver buffers: $added of [llength $candidates] drivers found"
+}
+
+# Repair buffers brought to their drivers
+# repair_design puts a buffer on a long wire at some distance from a weak
+# driver, and routing leaves the driver with that wire to drive. On the
+# twelfth run's routed database, after this ECO (1965731), the worst path
+# ran from place32624 into _256211_, a sg13g2_nand3_1 (no larger cell in
+# the library) that drove 88 um to the sg13g2_buf_8 place32574, its only
+# load: 0.478 ns of delay and of slew at slow, and the buffer 0.292 ns more
+# for that slew. Moved beside the driver in a trial session on placement
+# estimates, the buffer took 0.14 to 0.21 ns off the four failing
+# endpoints through it. Every placed buffer that is the one load of its
+# driver, more than distance um from it, where the driver's output has over
+# slew_limit of slew and less than slack_max of setup slack, comes beside
+# the driver; a buffer smaller than min_cell becomes min_cell, since it now
+# drives the long wire. Both nets are routed again below, as for any moved
+# cell, and only the final extraction sees the gain. The driver's slack is
+# its pin's, not a path's: in this session the wires of the buffers beside
+# weak drivers are still the read ones, and a first trial on the twelfth
+# run's routed database that took the ten worst paths of each endpoint
+# found those through _256921_'s read wire and missed _256211_.
+proc pull_buffers {slack_max slew_limit distance min_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $min_cell -> min_size]} {
+    error "pull_buffers: $min_cell is not a sg13g2 buffer"
+  }
+  set moves {}
+  set buffers 0
+  foreach buffer [$block getInsts] {
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [[$buffer getMaster] getName] -> size] ||
+        [$buffer getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    incr buffers
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+      error "pull_buffers: no pin A on [$buffer getName]"
+    }
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set sinks 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$sinks != 1 || $driver eq "NULL" || ![[[$driver getInst] getMaster] isCore]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set from [$inst getBBox]
+    set to [$buffer getBBox]
+    set x [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y [expr {([$from yMin] + [$from yMax]) / 2}]
+    set away [expr {(abs($x - ([$to xMin] + [$to xMax]) / 2) + abs($y - ([$to yMin] + [$to yMax]) / 2)) / double($dbu)}]
+    if {$away <= $distance} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      error "pull_buffers: no timing pin for [$inst getName]/[[$driver getMTerm] getName]"
+    }
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    if {$slew eq "" || $slack eq "" || $slew <= $slew_limit || $slack >= $slack_max} {
+      continue
+    }
+    lappend moves [list $slack [get_full_name $pin] $inst $buffer $size $away $x $slew]
+  }
+  set pulled 0
+  foreach entry [lsort -real -increasing -index 0 $moves] {
+    lassign $entry slack name inst buffer size away x slew
+    set bname [$buffer getName]
+    set master [[$buffer getMaster] getName]
+    # Origin at the driver's centre, on its row; the legaliser finds the site
+    $buffer setLocation $x [[$inst getBBox] yMin]
+    if {$size < $min_size} {
+      if {![replace_cell $bname $min_cell]} {
+        error "pull_buffers: $min_cell does not replace $bname ($master)"
+      }
+    }
+    incr pulled
+    puts [format "pulled buffer %s (%s%s), %.1f um from driver %s (%s), slew %.3f ns, slack %.3f ns at slow" \
+      $bname $master [expr {$size < $min_size ? " to $min_cell" : ""}] $away $name \
+      [[$inst getMaster] getName] $slew $slack]
+  }
+  puts "pulled buffers: $pulled of $buffers placed buffers"
 }

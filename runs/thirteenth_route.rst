@@ -99,9 +99,14 @@ open.
      - passed (DRC 127 minutes of the run); IR drop 0.65% on VDD
 
 The worst setup path now crosses a 0.20 pF wire from ``place32624``, a
-``sg13g2_buf_8`` that placement's repair put at the wire's far end, into
-``_256211_`` (``sg13g2_nand3_1``), whose output takes 0.57 ns. The driver is
-strong, so the ECO's new step leaves it::
+``sg13g2_buf_8``, into ``_256211_`` (``sg13g2_nand3_1``), whose output takes
+0.57 ns. The driver is strong, so the ECO's new step leaves it. (Corrected
+after a read of the database's placement for the fourteenth run's record:
+an earlier text here said that placement had put ``place32624`` at the
+wire's far end. It stands 86 um from its own driver at the wire's near end,
+and the wire runs 450 um south to its two loads. Most of the 0.57 ns is
+``_256211_`` itself, which drives 88 um of wire to ``place32574``, its only
+load, with 0.478 ns of slew; runs/fourteenth_route.rst.)::
 
      2  201.5176    0.1635    0.2151    8.3728 ^ place32624/X (sg13g2_buf_8)
      1   28.7518    0.4782    0.5700    8.9428 v _256211_/Y (sg13g2_nand3_1)
