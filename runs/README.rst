@@ -172,6 +172,22 @@ trial global route before the clock tree.
      - 4 (the twelfth run's)
      - none after the ECO; sign-off DRC, LVS and antenna passed; electrical: 1 pin at 305.4 fF against 300
      - core 2,235 x 2,234 um, 56.4% after routing and the ECO
+   * - fourteenth_route
+     - commit 8e97ff6 (flow of 1965731), make signoff from an empty build folder; stages up to the route identical to the twelfth run's; sign-off killed for want of memory during DRC
+     - +0.162 (placed), -1.221 (global route), -0.98 (routed), -0.176 (final, sign-off)
+     - -0.47 (sign-off)
+     - +0.030 (fast), +0.083 (typical), +0.169 (slow), in both modes, sign-off
+     - 4
+     - none after the ECO; sign-off antenna and LVS passed, DRC not finished; electrical: every pin within its limits (the group failed on a stale pending row)
+     - core 2,235 x 2,234 um, 56.4% after routing and the ECO
+   * - fifteenth_route
+     - commit 02c64ac, make signoff resumed at the ECO in a copy of the fourteenth run's build folder: repair buffers beside weak drivers, SRAM slew margin; SIGNOFF OPEN (slack, routing tool row), no group failed
+     - -0.98 (routed, as the fourteenth), -0.061 (final, sign-off)
+     - -0.06 (sign-off)
+     - +0.030 (fast), in both modes, sign-off
+     - 4
+     - none after the ECO; sign-off DRC, LVS, antenna and electrical passed
+     - core 2,235 x 2,234 um, 56.4% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and

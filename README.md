@@ -37,6 +37,19 @@ pin,
 ECO's driver sizing left (below). Utilization is 56.4%, and the clock tree
 check fails on skew (1.63 ns at slow).
 
+The latest runs (runs/fourteenth_route.rst, runs/fifteenth_route.rst;
+figures in `runs/signoff.csv` from the fifteenth): the fourteenth run is
+`make signoff NUM_CORES=12` at commit 8e97ff6 from an empty build folder;
+its stages up to the route repeat the twelfth run's exactly, setup read
+-0.176 ns, and its sign-off was killed for want of memory during DRC, so it
+has no verdict. The fifteenth run, at commit 02c64ac, resumed at the ECO in a
+copy of that build folder (not from an empty folder), with repair buffers
+brought beside weak drivers and the SRAM slew margin: SIGNOFF OPEN with 27
+groups passed and none failed; open are slack (setup -0.061 ns at slow on one
+endpoint, hold met, worst +0.030 ns at fast) and the routing tool row. The
+clock tree check still fails on skew (1.63 ns at slow). The tables below
+still quote the thirteenth run where not brought up to date.
+
 ## Release 1.0
 
 | Item | Figure | Cause |
