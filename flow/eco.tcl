@@ -81,6 +81,12 @@ report_stage "weak drivers buffered" $report
 pull_buffers 0.1 0.3 30 sg13g2_buf_4
 report_stage "buffers pulled to their drivers" $report
 
+# Hold cells of the earlier stages on paths under 0.1 ns of setup slack
+# become sg13g2_buf_2 where hold keeps 0.1 ns without their delay
+# (fast_hold_cells in eco_procs.tcl)
+fast_hold_cells 0.1 0.1 sg13g2_buf_2
+report_stage "hold cells made fast" $report
+
 # Hold repair by delay cells
 # Each endpoint under 0.05 ns of hold at fast on the extracted wires gets a
 # delay cell, in the functional paths and, with scan_en free, the shift

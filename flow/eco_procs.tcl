@@ -598,3 +598,81 @@ proc pull_buffers {slack_max slew_limit distance min_cell} {
   }
   puts "pulled buffers: $pulled of $buffers placed buffers"
 }
+
+# Hold cells off failing setup paths
+# Hold repair at the tree stage and at global route works on estimated
+# wires, and some of its delay cells end up on paths that miss setup after
+# routing while the hold they bought is no longer needed. In a trial on the
+# twelfth run's routed database, hold47792 (sg13g2_dlygate4sd3_1, 0.711 ns
+# at slow) stood on the one failing path, with 0.467 ns of hold through it
+# at fast against its own 0.264 ns there. A delay cell named by hold repair
+# (holdN, hold_delay_N; the shift mode's cells stay) whose output has less
+# than setup_limit of setup slack at slow becomes the plain buffer cell
+# where, at the slow and the fast corner alike, the worst hold slack
+# through it less its whole delay keeps hold_margin, in the shift mode's
+# paths too (scan_en free). The cell keeps its nets, so only its own wires
+# are routed again; remove_buffers refuses delay cells (RSZ-0097). One cell
+# at a time, worst setup first, so that a chain of them is judged as it
+# shrinks.
+proc fast_hold_cells {setup_limit hold_margin cell} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold(_delay_)?[0-9]+$} $name] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set setup [get_property [get_pins $name/X] slack_max]
+    if {$setup ne "" && $setup < $setup_limit} {
+      lappend candidates [list $setup $name]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set swapped 0
+  foreach entry [lsort -real -index 0 $candidates] {
+    lassign $entry setup name
+    set keep 0
+    set worst {}
+    foreach scene {slow fast} {
+      set paths [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/X] \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        set keep 1
+        break
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set in ""
+      set out ""
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {$pin_name eq "$name/A"} {
+          set in [get_property $point arrival]
+        } elseif {$pin_name eq "$name/X"} {
+          set out [get_property $point arrival]
+        }
+      }
+      if {$in eq "" || $out eq ""} {
+        error "fast_hold_cells: no arrival at $name on its own hold path at $scene"
+      }
+      set left [expr {$slack - ($out - $in)}]
+      lappend worst [format %.3f $left]
+      if {$left < $hold_margin} {
+        set keep 1
+        break
+      }
+    }
+    if {$keep} {
+      continue
+    }
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![replace_cell $name $cell]} {
+      error "fast_hold_cells: $cell does not replace $name ($master)"
+    }
+    incr swapped
+    puts [format "hold cell %s (%s) now %s: setup %.3f ns at slow; hold less its delay %s ns at slow and fast" \
+      $name $master $cell $setup $worst]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts "hold cells made fast: $swapped of [llength $candidates] on paths under $setup_limit ns of setup slack"
+}
