@@ -637,6 +637,25 @@ an SRAM data input 8 um from its ``sg13g2_dlygate4sd3_1`` read 0.599 ns at
 sign-off, after 0.589 ns on the ECO without the move; its delay cell now
 gets a ``sg13g2_buf_4`` in front of the SRAM pin.
 
+Hold repair before routing works on estimated wires, and some of its delay
+cells end up on paths that miss setup once routed, while the hold that they
+bought is no longer needed. On the fifteenth run the last failing path
+carried ``hold47792``, a ``sg13g2_dlygate4sd3_1`` of 0.711 ns at slow, with
+0.467 ns of hold through it at fast against its own 0.264 ns there. The ECO
+therefore turns each delay cell of that repair whose output has under
+0.1 ns of setup slack at slow into a ``sg13g2_buf_2``, where the worst hold
+slack through it less its whole delay keeps 0.1 ns at slow and at fast, in
+the functional paths, in the scan paths within one clock, and in shift
+mode's paths between clocks. Shift mode is read in a session of its own
+before the ECO (``flow/eco_shift_hold.tcl``), because the two modes'
+constraints can't be loaded one after the other. A first version judged the
+functional constraints alone: on the twelfth run's routed database it
+swapped 11 of 14 cells and setup at sign-off came to +0.008 ns, but seven of
+the cells stood on the path from ``u_ring_node.request_address`` into
+``u_reg_file.reply_data``, which only shift mode times for hold, and
+sign-off's shift mode missed hold by 0.121 ns at fast on 17 endpoints
+(runs/sixteenth_route.rst).
+
 The budget of the trees follows from the period and the hold margin.
 
 .. list-table::

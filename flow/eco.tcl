@@ -82,9 +82,10 @@ pull_buffers 0.1 0.3 30 sg13g2_buf_4
 report_stage "buffers pulled to their drivers" $report
 
 # Hold cells of the earlier stages on paths under 0.1 ns of setup slack
-# become sg13g2_buf_2 where hold keeps 0.1 ns without their delay
+# become sg13g2_buf_2 where hold keeps 0.1 ns without their delay, in the
+# functional mode here and in shift mode as eco_shift_hold.tcl read it
 # (fast_hold_cells in eco_procs.tcl)
-fast_hold_cells 0.1 0.1 sg13g2_buf_2
+fast_hold_cells 0.1 0.1 sg13g2_buf_2 $work/5_3_eco_shift_hold_cells.txt
 report_stage "hold cells made fast" $report
 
 # Hold repair by delay cells

@@ -606,63 +606,178 @@ proc pull_buffers {slack_max slew_limit distance min_cell} {
 # twelfth run's routed database, hold47792 (sg13g2_dlygate4sd3_1, 0.711 ns
 # at slow) stood on the one failing path, with 0.467 ns of hold through it
 # at fast against its own 0.264 ns there. A delay cell named by hold repair
-# (holdN, hold_delay_N; the shift mode's cells stay) whose output has less
-# than setup_limit of setup slack at slow becomes the plain buffer cell
-# where, at the slow and the fast corner alike, the worst hold slack
-# through it less its whole delay keeps hold_margin, in the shift mode's
-# paths too (scan_en free). The cell keeps its nets, so only its own wires
-# are routed again; remove_buffers refuses delay cells (RSZ-0097). One cell
-# at a time, worst setup first, so that a chain of them is judged as it
-# shrinks.
-proc fast_hold_cells {setup_limit hold_margin cell} {
+# (holdN, hold_delay_N) whose output has less than setup_limit of setup
+# slack at slow becomes the plain buffer cell where the worst hold slack
+# through it less its whole delay keeps hold_margin at the slow and the
+# fast corner alike: in the functional paths and the scan paths within one
+# clock (scan_en free), read in this session, and in shift mode's paths
+# between clocks, read before the ECO by eco_shift_hold.tcl in a session of
+# its own (hold_cell_margins, written to shift_file). Timing there is not
+# updated by the swaps here, so that file gives each cell's worst
+# shift-mode hold path with the delay of every hold-repair delay cell on it,
+# and a cell's shift-mode margin here is that path's slack less its own
+# delay and that of each cell on the path swapped before it or no longer a
+# delay cell (the ECO's setup sizing turns some into sg13g2_buf_1). That
+# trial judged the
+# functional constraints alone and swapped seven cells on the path from
+# u_ring_node.request_address into u_reg_file.reply_data, which only shift
+# mode times for hold, and sign-off's shift mode then missed hold by
+# 0.121 ns at fast on 17 endpoints. The cell keeps its nets, so only its
+# own wires are routed again; remove_buffers refuses delay cells
+# (RSZ-0097). One cell at a time, worst setup first, so that a chain of
+# them is judged as it shrinks.
+
+# A hold-repair delay cell's name and master
+proc hold_repair_cell {inst} {
+  return [expr {[regexp {^hold(_delay_)?[0-9]+$} [$inst getName]] \
+                  && [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]
+}
+
+# Worst hold path through a cell's output at one scene: its slack and the
+# delay of each hold-repair delay cell on it, the cell's own included, as
+# {slack {cell delay ...}}; "none" where no hold path runs through it
+proc hold_cell_path {name scene} {
+  set paths [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/X] \
+               -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return none
+  }
   set block [ord::get_db_block]
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^hold(_delay_)?[0-9]+$} $name] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set inputs [dict create]
+  set delays [dict create]
+  foreach point [get_property $path points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
       continue
     }
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set port [string range $pin_name [expr {$slash + 1}] end]
+    if {$inst_name ne $name && ([set inst [$block findInst $inst_name]] eq "NULL" \
+                                  || ![hold_repair_cell $inst])} {
+      continue
+    }
+    if {$port eq "A"} {
+      dict set inputs $inst_name [get_property $point arrival]
+    } elseif {$port eq "X" && [dict exists $inputs $inst_name]} {
+      dict set delays $inst_name \
+        [format %.4f [expr {[get_property $point arrival] - [dict get $inputs $inst_name]}]]
+    }
+  }
+  if {![dict exists $delays $name] || $slack eq ""} {
+    error "hold_cell_path: no arrival or slack at $name on its own hold path at $scene"
+  }
+  return [list [format %.4f $slack] $delays]
+}
+
+# Hold left on a cell's worst hold path once the cell and every cell of
+# spent (a list of names) on that path lose their whole delay; "none" where
+# no hold path runs through it
+proc hold_path_left {entry name spent} {
+  if {$entry eq "none"} {
+    return none
+  }
+  lassign $entry slack delays
+  set left $slack
+  dict for {cell delay} $delays {
+    if {$cell eq $name || $cell in $spent} {
+      set left [expr {$left - $delay}]
+    }
+  }
+  return [format %.4f $left]
+}
+
+# Every hold-repair delay cell with its worst hold path at slow and at fast
+# under the constraints loaded, one line each: name, then for slow and for
+# fast the path's slack and the hold-repair delay cells on it with their
+# delays (hold_cell_path), as Tcl lists
+proc hold_cell_margins {file} {
+  set channel [open $file w]
+  puts $channel "# Hold-repair delay cells: name, then at slow and at fast the worst hold path through each, {slack {cell delay ...}} in ns, or none (hold_cell_margins in flow/eco_procs.tcl)"
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![hold_repair_cell $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    puts $channel [list $name [hold_cell_path $name slow] [hold_cell_path $name fast]]
+    incr count
+  }
+  close $channel
+  puts "hold cell margins: $count delay cells written to $file"
+}
+
+proc fast_hold_cells {setup_limit hold_margin cell shift_file} {
+  set block [ord::get_db_block]
+  set shift [dict create]
+  set channel [open $shift_file r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {[catch {llength $line} words] || $words != 3} {
+      error "fast_hold_cells: line not understood in $shift_file: $line"
+    }
+    foreach entry [lrange $line 1 2] {
+      if {$entry ne "none" && ([llength $entry] != 2 || ![string is double -strict [lindex $entry 0]])} {
+        error "fast_hold_cells: path not understood in $shift_file: $line"
+      }
+    }
+    dict set shift [lindex $line 0] [lrange $line 1 2]
+  }
+  close $channel
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![hold_repair_cell $inst]} {
+      continue
+    }
+    set name [$inst getName]
     set setup [get_property [get_pins $name/X] slack_max]
     if {$setup ne "" && $setup < $setup_limit} {
+      if {![dict exists $shift $name]} {
+        error "fast_hold_cells: $name has no shift-mode margin in $shift_file"
+      }
       lappend candidates [list $setup $name]
     }
   }
   unset_case_analysis [get_ports scan_en]
   set swapped 0
+  set swapped_names {}
   foreach entry [lsort -real -index 0 $candidates] {
     lassign $entry setup name
     set keep 0
     set worst {}
+    set shift_left {}
     foreach scene {slow fast} {
-      set paths [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/X] \
-                   -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $paths] == 0} {
+      set left [hold_path_left [hold_cell_path $name $scene] $name {}]
+      lappend worst $left
+      if {$left eq "none" || $left < $hold_margin} {
         set keep 1
-        break
       }
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      set in ""
-      set out ""
-      foreach point [get_property $path points] {
-        set pin_name [get_full_name [get_property $point pin]]
-        if {$pin_name eq "$name/A"} {
-          set in [get_property $point arrival]
-        } elseif {$pin_name eq "$name/X"} {
-          set out [get_property $point arrival]
+    }
+    foreach path_entry [dict get $shift $name] {
+      # Cells of the path that earlier steps of the ECO made faster or
+      # removed (the setup sizing takes delay cells for buffers) have
+      # spent their delay too
+      set spent $swapped_names
+      if {$path_entry ne "none"} {
+        foreach other [dict keys [lindex $path_entry 1]] {
+          set inst [$block findInst $other]
+          if {$inst eq "NULL" || ![hold_repair_cell $inst]} {
+            lappend spent $other
+          }
         }
       }
-      if {$in eq "" || $out eq ""} {
-        error "fast_hold_cells: no arrival at $name on its own hold path at $scene"
-      }
-      set left [expr {$slack - ($out - $in)}]
-      lappend worst [format %.3f $left]
-      if {$left < $hold_margin} {
+      set left [hold_path_left $path_entry $name $spent]
+      lappend shift_left $left
+      if {$left ne "none" && $left < $hold_margin} {
         set keep 1
-        break
       }
     }
     if {$keep} {
+      puts "hold cell $name kept: setup [format %.3f $setup] ns; hold less its delay $worst ns, shift mode $shift_left ns, at slow and fast"
       continue
     }
     set master [[[$block findInst $name] getMaster] getName]
@@ -670,8 +785,9 @@ proc fast_hold_cells {setup_limit hold_margin cell} {
       error "fast_hold_cells: $cell does not replace $name ($master)"
     }
     incr swapped
-    puts [format "hold cell %s (%s) now %s: setup %.3f ns at slow; hold less its delay %s ns at slow and fast" \
-      $name $master $cell $setup $worst]
+    lappend swapped_names $name
+    puts [format "hold cell %s (%s) now %s: setup %.3f ns at slow; hold less its delay %s ns, shift mode %s ns, at slow and fast" \
+      $name $master $cell $setup $worst $shift_left]
   }
   set_case_analysis 0 [get_ports scan_en]
   puts "hold cells made fast: $swapped of [llength $candidates] on paths under $setup_limit ns of setup slack"

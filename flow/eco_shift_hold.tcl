@@ -10,11 +10,14 @@
 # within one clock is left to the ECO's hold pass, which times the scan
 # paths with scan_en free. The delay cells that this session chooses are
 # written to 5_3_eco_shift_hold.txt, and eco.tcl inserts the same cells;
-# this session writes no database.
+# this session writes no database. Before them, the hold left through each
+# delay cell of the earlier hold repair in this mode goes to
+# 5_3_eco_shift_hold_cells.txt, which the ECO's fast_hold_cells reads.
 
 set flow_dir $::env(FLOW_DIR)
 set work $::env(WORK_HOME)
 source $flow_dir/stages.tcl
+source $flow_dir/eco_procs.tcl
 
 load_stage $work/5_2_route.odb
 set ::clock_tree_built 1
@@ -26,6 +29,7 @@ foreach corner {slow fast} {
 set report $work/5_3_eco_shift_timing.rpt
 close [open $report w]
 report_stage "shift, routed" $report
+hold_cell_margins $work/5_3_eco_shift_hold_cells.txt
 
 # Each endpoint of a path between two clocks under 0.1 ns of hold at fast
 # gets delay cells, up to three rounds
