@@ -35,9 +35,9 @@ Supplies
 Core pairs sit 1, 1, 2 and 2 on the west, east, north and south sides, and
 I/O pairs 1, 1, 3 and 1. Every supply pad must be bonded. The core grid has
 no other source than the bond pads of its six VDD and six VSS pads, and the
-static IR drop was 0.65% (7.85 mV) on VDD and 0.54% on VSS against the
-specification's 3% per rail (twelfth run, sign-off). The power at the typical
-corner was 96.5 mW on the bench's workload (twelfth run, sign-off).
+static IR drop was 0.65% (7.85 mV) on VDD and 0.54% (6.51 mV) on VSS against the
+specification's 3% per rail (sixteenth run, sign-off). The power at the typical
+corner was 96.5 mW on the bench's workload (sixteenth run, sign-off).
 
 Signal pads drive and receive at IOVDD levels, so the FPGA banks and the
 ring devices wired to them must use 3.3 V I/O. The chip is timed at three
@@ -299,9 +299,12 @@ corner sessions read the worst slacks of that run's sign-off to within
 Deviations from the specification
 ---------------------------------
 
-The chip is not signed off. Each row gives the present state of an item that
-misses the specification or has not been checked, with the run that gave
-the figure, and is updated when a later run is signed off.
+The chip is not signed off: sign-off gave SIGNOFF OPEN on the sixteenth run, with the routing tool row (the bond pads on TopMetal2) the one open item. Each row gives the present state of an item that
+misses the specification, has not been checked or missed in release 1.0,
+with the run that gave the figure. Setup at the slow corner (+0.0075 ns)
+and every slew and load limit are met in sign-off on the sixteenth run;
+release 1.0 missed both (setup -0.732 ns on 45 endpoints; 5 pins at
+2.625 ns against 2.507, one driver at 301.8 fF against 300).
 
 .. list-table::
    :header-rows: 1
@@ -311,35 +314,22 @@ the figure, and is updated when a later run is signed off.
      - Specification
      - Present state
      - Run
-   * - setup, slow corner
-     - ``core_clk`` at 8.5 ns with 250 ps uncertainty
-     - -0.169 ns on 5 endpoints (0.50 ns in all), from the decoder's
-       ``ctx_select`` into its engine rows, across long wires between the
-       two (twelfth run -0.445 ns; release 1.0: -0.732 ns)
-     - thirteenth, sign-off
    * - hold
      - no violation
-     - Both modes meet hold at every corner. Release 1.0 missed by
-       0.186 ns in shift mode into ``u_in_fifo``'s write-pointer
-       synchronizer.
-     - thirteenth, sign-off
-   * - slew and capacitance, slow corner
-     - within the Liberty limits
-     - one register, ``u_nbr_orig.read_data[37]``, drives 305.4 fF against
-       300 fF, which a fault of the ECO's driver sizing left; the twelfth
-       run met every limit (release 1.0: 5 pins at 2.625 ns, one driver at
-       301.8 fF)
-     - thirteenth, sign-off
+     - Both modes meet hold at every corner (worst +0.030 ns at fast).
+       Release 1.0 missed by 0.186 ns in shift mode into ``u_in_fifo``'s
+       write-pointer synchronizer.
+     - sixteenth, sign-off
    * - clock tree skew
      - the plan's budget of 0.35 ns at slow and 0.25 ns at fast
-     - ``core_clk`` 1.628 ns at slow and 0.654 ns at fast, with the ECO's
+     - ``core_clk`` 1.607 ns at slow and 0.641 ns at fast, with the ECO's
        useful skew (release 1.0: 1.293 and 0.654 ns). Port skew and clock
        pin slew pass in sign-off.
-     - thirteenth, project check
+     - sixteenth, project check
    * - DRC
      - clean
      - Every rule passed, density and the 5 nm grid included (release 1.0: 2,241,720 fill shapes off the grid)
-     - thirteenth, sign-off
+     - sixteenth, sign-off
    * - top routing layer
      - signals on Metal1 to Metal5
      - no signal wire above Metal5. Sign-off counts the ports' pins on the

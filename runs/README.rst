@@ -188,8 +188,16 @@ trial global route before the clock tree.
      - 4
      - none after the ECO; sign-off DRC, LVS, antenna and electrical passed
      - core 2,235 x 2,234 um, 56.4% after routing and the ECO
+   * - sixteenth_route
+     - commit 771c038 from an empty build folder (the clone moved forward from 9c49b3c during the detailed route; sign-off started again at 61372e9 after the slack row left the pending list): hold-repair delay cells on failing paths made buffers; SIGNOFF OPEN (routing tool row alone), no group failed
+     - +0.162 (placed), -1.221 (global route), -0.98 (routed), -0.366 (ECO session), +0.008 (final, flow), +0.0075 (sign-off)
+     - 0.0 (sign-off)
+     - +0.030 (fast), +0.080 (typical), +0.164 (slow), in both modes, sign-off
+     - 4
+     - none after the ECO; sign-off DRC, LVS, antenna and electrical passed
+     - core 2,235 x 2,234 um, 56.4% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the thirteenth run (``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the sixteenth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.

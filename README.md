@@ -11,44 +11,30 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off.** The last run from an empty build folder is the
-twelfth (runs/twelfth_route.rst): `make signoff NUM_CORES=12` in a clean clone
-of commit 3abd65a, uninterrupted. It gave SIGNOFF FAIL: setup -0.445 ns at
-slow on 92 endpoints (6.28 ns in all), two nets over the antenna ratio that
-the ECO's one round of repair left, and the routing item, a fault of the
-tool. Hold was met at every corner in both modes and every pin within its
-electrical limits; DRC, LVS, equivalence, crossings, gate-level simulation,
-IR drop, power (96.5 mW), coverage, mutants, clocks and the outline's goals
-passed. Its shared tie cells and `sg13g2_buf_4` clock leaves brought
-utilization to 56.4%, inside the band of 50 to 58%; the clock tree budget
-still fails on skew (core_clk 1.63 ns at slow against 0.35).
+**Status: not signed off; SIGNOFF OPEN, with only a tool row open.** The latest run is the sixteenth
+(runs/sixteenth_route.rst; figures in `runs/signoff.csv`): `make signoff
+NUM_CORES=12` in a clean clone, from an empty build folder, in one `make`
+from the synthesis to the GDS. The clone was moved forward from commit
+9c49b3c to 771c038 during the detailed route; the two differ only in the
+ECO's scripts and the plan, which no earlier stage reads, so every stage ran
+on the files of 771c038. Sign-off was then started again once, at commit
+61372e9, after the slack row was taken off the pending list (the first
+sign-off had failed the slack group only because that row had nothing left
+under it). It gave SIGNOFF OPEN: 28 groups passed and none failed; the one
+open item is routing, a tool row in `signoff/pending` (the bond pads' pins
+on TopMetal2 against the top signal layer Metal5, below). Slack, DRC, LVS,
+antenna, electrical, equivalence, crossings, gate-level simulation, power
+(96.5 mW), IR drop, coverage, mutants, clocks and the outline's goals
+passed. The project's own checks passed scan shift, four-state, skip
+latency and the chip targets (utilization 56.4%).
 
-The thirteenth run (runs/thirteenth_route.rst, figures in `runs/signoff.csv`)
-is `make signoff NUM_CORES=12` at commit d7b3508 in a copy of the twelfth
-run's build folder: the digests of every stage up to the detailed route
-matched, so it began at the ECO, and it is not a run from an empty build
-folder. With buffers beside weak drivers of long wires and antenna repair in
-up to three rounds, setup came to -0.169 ns on 5 endpoints (0.50 ns in all)
-and the antenna group passed. It gave SIGNOFF FAIL: hold was met at every
-corner in both modes (worst +0.029 ns at fast), DRC, LVS and the other
-groups passed as on the twelfth run, and the electrical group failed on one
-pin,
-`u_nbr_orig.read_data[37]` at 305.4 fF against 300, which a fault of the
-ECO's driver sizing left (below). Utilization is 56.4%, and the clock tree
-check fails on skew (1.63 ns at slow).
-
-The latest runs (runs/fourteenth_route.rst, runs/fifteenth_route.rst;
-figures in `runs/signoff.csv` from the fifteenth): the fourteenth run is
-`make signoff NUM_CORES=12` at commit 8e97ff6 from an empty build folder;
-its stages up to the route repeat the twelfth run's exactly, setup read
--0.176 ns, and its sign-off was killed for want of memory during DRC, so it
-has no verdict. The fifteenth run, at commit 02c64ac, resumed at the ECO in a
-copy of that build folder (not from an empty folder), with repair buffers
-brought beside weak drivers and the SRAM slew margin: SIGNOFF OPEN with 27
-groups passed and none failed; open are slack (setup -0.061 ns at slow on one
-endpoint, hold met, worst +0.030 ns at fast) and the routing tool row. The
-clock tree check still fails on skew (1.63 ns at slow). The tables below
-still quote the thirteenth run where not brought up to date.
+Setup is met at the slow corner by +0.0075 ns (the flow's own extraction:
++0.008 ns) and hold at every corner in both modes (worst +0.030 ns at
+fast), with the ECO's new step that turns hold-repair delay cells on
+failing paths into buffers where hold keeps 0.1 ns. Every stage up to the
+detailed route repeats the twelfth and fourteenth runs exactly. The clock
+tree check still fails on skew (core_clk 1.607 ns at slow and 0.641 ns at fast against 0.35 and 0.25 ns), a project check outside sign-off.
+The earlier runs are in the table of runs (runs/README.rst).
 
 ## Release 1.0
 
@@ -63,16 +49,14 @@ still quote the thirteenth run where not brought up to date.
 | Context window | decoder 173 states in flops, encoder none, against 16 to 64 | both engines were restructured (doc/plan.rst, Context states in flops) |
 
 The tenth run, after the release, closed the shift-mode hold, the DRC and
-every standard cell's slew and capacitance, and took setup to -0.538 ns
-(24 endpoints, TNS -3.93 ns), with useful skew, driver sizing and shift-mode
-hold cells in the ECO. The eleventh run closed the two SRAM pins' slew and
-missed hold again; the twelfth and thirteenth runs (above) met hold and
-brought utilization into its band. The open items of the thirteenth run are
-in `signoff/pending`.
+every standard cell's slew and capacitance. The eleventh run closed the two
+SRAM pins' slew and missed hold again; the twelfth to fifteenth runs met hold
+and brought setup from -0.445 to -0.061 ns, and the sixteenth met setup
+(above). The open items are in `signoff/pending`.
 
 The hand-off: the pad list and bond table (doc/pad_list.rst) and the board
 timing sheet (doc/board_timing.rst, every port within the specification)
-were generated from the thirteenth run's final database, and the integration
+were generated from the sixteenth run's final database, and the integration
 notes are in doc/integration.rst. `make views` built the GDS, LEF abstract,
 netlists, Liberty and SPEF at each corner and the SDCs from the same
 database, each Liberty view in a session of its own; the views are build
@@ -83,44 +67,43 @@ measured; `signoff/pending` lists every known miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.169 ns on the thirteenth run (sign-off, 5 endpoints, TNS -0.50 ns), with the ECO's buffers beside weak drivers; -0.445 ns on the twelfth (92 endpoints, TNS -6.28 ns), from +0.162 ns at placement, +0.068 ns after the tree, -1.221 ns at global route and -0.980 ns routed; eleventh run -0.371 ns with hold missed | runs/thirteenth_route.rst (d7b3508), runs/twelfth_route.rst (3abd65a) |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.0075 ns on the sixteenth run (sign-off; the flow's extraction +0.008 ns), with hold-repair delay cells on failing paths turned into buffers; from +0.162 ns at placement, +0.068 ns after the tree, -1.221 ns at global route and -0.980 ns routed, the same stages as the twelfth run; the fifteenth run -0.061 ns (1 endpoint), the twelfth -0.445 ns (92 endpoints) | runs/sixteenth_route.rst (771c038), runs/fifteenth_route.rst, runs/twelfth_route.rst |
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | met at every corner in both modes on the twelfth run (worst +0.030 ns at fast) and on the thirteenth (worst +0.029 ns at fast, +0.167 ns at slow) | runs/twelfth_route.rst, runs/thirteenth_route.rst |
+| Hold | no violation | met at every corner in both modes on the sixteenth run (worst +0.030 ns at fast, +0.080 ns at typical, +0.164 ns at slow), as on the twelfth to fifteenth runs | runs/sixteenth_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 56.4% of the core less the corner after routing and the ECO on the twelfth run (cells 1,789,746 um2), inside the band of 50 to 58% that `flow/check_floorplan.py` sets, with shared tie cells and `sg13g2_buf_4` clock leaves (eleventh run 58.1%); 56.4% on the thirteenth; sign-off's outline goals passed | runs/twelfth_route.rst, scripts/checks/chip_targets.py |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 56.4% of the core less the corner after routing and the ECO on the twelfth run (cells 1,789,746 um2), inside the band of 50 to 58% that `flow/check_floorplan.py` sets, with shared tie cells and `sg13g2_buf_4` clock leaves (eleventh run 58.1%); 56.4% on the thirteenth and sixteenth runs (1.79 mm2 of cells on the sixteenth); sign-off's outline goals passed | runs/sixteenth_route.rst, runs/twelfth_route.rst, scripts/checks/chip_targets.py |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; antenna passed in sign-off on the thirteenth run after two rounds of repair in the ECO (the twelfth run's one round left two nets over the ratio, 201.0 and 223.5 against 200); no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row) | runs/thirteenth_route.rst, runs/twelfth_route.rst |
-| Static IR drop | 3% per rail | 0.65% (7.85 mV worst) on VDD and 0.54% on VSS, fed at the core supply pads, on the twelfth and thirteenth runs (ninth run 0.83%) | runs/twelfth_route.rst, runs/ninth_route.rst (c0a2a92) |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | DRC and LVS passed on the twelfth run's GDS (and on the thirteenth run's); DRC passed every rule, density and the 5 nm grid of the corrected fill included, since the tenth run | runs/twelfth_route.rst, runs/thirteenth_route.rst, runs/tenth_route.rst |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; antenna passed in sign-off on the thirteenth to sixteenth runs, with up to three rounds of repair in the ECO (two on the sixteenth); no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row, tried again on the sixteenth run) | runs/sixteenth_route.rst, runs/thirteenth_route.rst |
+| Static IR drop | 3% per rail | 0.65% (7.85 mV worst) on VDD and 0.54% (6.51 mV) on VSS, fed at the core supply pads, on the sixteenth run, the same percentages as on the twelfth and thirteenth (ninth run 0.83%) | runs/sixteenth_route.rst, runs/ninth_route.rst (c0a2a92) |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | DRC and LVS passed on the sixteenth run's GDS, as on the twelfth, thirteenth and fifteenth; DRC passed every rule, density and the 5 nm grid of the corrected fill included, since the tenth run | runs/sixteenth_route.rst, runs/tenth_route.rst |
 | Coverage | 90% of lines and branches | passed in sign-off (99.56% of lines and 98.38% of branches with the RTL of fbf4c17 without CTX_WINDOW) | runs/ninth_route.rst (c0a2a92) |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Known problems
 
-- Timing: the thirteenth run misses setup by 0.169 ns at the slow corner on
-  5 endpoints, from `ctx_select` into the decoder's engine rows
-  (runs/thirteenth_route.rst). Its worst path crosses a 0.20 pF wire from
-  `place32624`, a `sg13g2_buf_8` that placement put at the wire's far end,
-  into `_256211_` (`sg13g2_nand3_1`, 0.57 ns): a strong driver, so the ECO's
-  buffers beside weak drivers leave it. Those buffers took the twelfth run's
-  -0.445 ns (92 endpoints) to -0.169 ns on the same routed database. A
-  second ECO pass on the extraction was tried twice on the eleventh run and
-  lost what it sized once its nets were routed again.
+- Timing: setup is met by 0.0075 ns at the slow corner on the sixteenth
+  run, from `u_ctx_select.edge_left[19]` into the decoder's
+  `engine_rows[83]`, and three endpoints in the engine rows have under
+  0.04 ns (runs/sixteenth_route.rst). The margin rests on the ECO: the
+  routed database reads -0.980 ns before it, and a change upstream of the
+  route, a change of thread count included, can give another route. The long wires between the decoder's engine and
+  `ctx_select` and the core_clk tree's spread after routing (next item)
+  cost the rest.
 - The core_clk tree is balanced by delay at the tree stage, on the
   placement's wire estimate, and after routing its sinks still spread: the
   clock tree check fails its skew budget of 0.35 ns at slow and 0.25 ns at
-  fast with 1.63 and 0.65 ns on the twelfth run (eleventh 2.43 and 0.91 ns
+  fast with 1.61 and 0.64 ns on the sixteenth run (twelfth 1.63 and 0.65 ns, eleventh 2.43 and 0.91 ns
   with twelve useful-skew steps, tenth 1.76 and 0.80 ns); insertion is
-  within its budget at 4.37 ns. The ECO's useful skew moves some capture
-  registers later on purpose (77 registers on the twelfth run). Balancing
+  within its budget at 4.35 ns (sixteenth run). The ECO's useful skew moves some capture
+  registers later on purpose (77 registers on the twelfth to sixteenth runs). Balancing
   again on the global route's wires did not converge in two trials, and the
   Metal4 wire model at the tree stage spread the sinks wider
   (runs/clock_balance_trials.rst).
@@ -158,14 +141,9 @@ measured; `signoff/pending` lists every known miss with its figure.
   its metal fill off the kit's 5 nm grid. The tenth run, with the ECO's
   driver sizing and the corrected `flow/gds/fill.py`, passed DRC and left
   two SRAM data pins 0.03 ns over their slew limit; the eleventh and twelfth
-  runs met every electrical limit. The thirteenth run failed the electrical
-  group on one pin: `u_nbr_orig.read_data[37]` drives 305 fF against 300.
-  The ECO's driver sizing had taken every register with a bracket in its
-  name for a port and left four SRAM read-data registers at their smallest
-  size; commit 1965731 finds them. With that commit's ECO on the twelfth
-  run's routed database, sign-off's electrical and antenna groups passed and
-  setup read -0.176 ns (slack, electrical and antenna groups alone; no GDS,
-  DRC or LVS).
+  runs met every electrical limit, the thirteenth left one register at
+  305 fF against 300 (fixed in commit 1965731), and the fourteenth to
+  sixteenth runs met every electrical limit in sign-off.
 - Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
   is equivalent by design (runs/bench.rst). The seventh, mutant 110 in the decoder's
@@ -179,12 +157,15 @@ measured; `signoff/pending` lists every known miss with its figure.
   macroblocks, so a change to the case or to the decoder's timing can let
   it survive again.
 - The stricter copy of the kit's antenna deck that `signoff help closing`
-  gives, run by hand on the thirteenth run's GDS, finds two gates at 200.6
-  and 200.8 against the ratio of 200; sign-off's antenna group passed, and
-  they were not repaired (runs/thirteenth_route.rst).
+  gives, run by hand on the sixteenth run's GDS (54 minutes), finds two
+  gates at 200.6 and 200.8 against the ratio of 200, near (643.3, 920.7)
+  and (1665.6, 1002.3) um, as on the thirteenth and fourteenth runs;
+  sign-off's antenna group passed, and they were not repaired
+  (runs/sixteenth_route.rst).
 - Sign-off's routing check counts the ports' pins on the bond pads, which
   are TopMetal2, against the top signal layer Metal5; that item is a tool row
-  in `signoff/pending`.
+  in `signoff/pending`. It was tried again on the sixteenth run (signoff
+  1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
 
 ## Layout of the repository
 
@@ -243,6 +224,9 @@ targets, and `signoff run --early` on the placed database).
 The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
 the Makefile) until the design routes clean, so that a run always reaches the
 GDS. From an empty build folder at 12 threads (`make signoff NUM_CORES=12`)
-the ninth run reached its GDS in about 1 hour 45 minutes, and the whole
-sign-off then took about 1 hour 40 minutes more, most of it in one DRC deck
-that runs on one core (runs/ninth_route.rst).
+the sixteenth run reached its GDS in about 2 hours 6 minutes (detailed route
+35 minutes, ECO 38), and sign-off with the project's checks then took 2
+hours more, most of it in one DRC deck that runs on one core
+(runs/sixteenth_route.rst). Sign-off's own process held 14 GB during DRC on the fourteenth run; with other
+large jobs beside it, the fourteenth run's sign-off was killed for want of
+memory.
