@@ -31,19 +31,32 @@ python3 scripts/checks/clock_tree.py "${option[@]}" "$database" > $logs/clock.lo
 python3 scripts/checks/skip_latency.py "${option[@]}" > $logs/skip.log 2>&1
 wait $scan $fourstate
 
-# A self-test passes only when its check fails for the planted reason
+# A self-test passes only when its check fails for every planted reason
+# (reasons separated by |). The core_clk tree skew is over its budget on the
+# sixteenth run's database without any plant, so that reason is the planted
+# sink named as the tree's latest.
 failed=0
 for check in "scan:scan shift:chain 2: " "fourstate:four-state:interrupt unknown" "skip:skip latency:limit 1;" \
-             "chip:chip targets:corner cells, corner metal, corner GDS" "clock:clock tree:io_clk skew"; do
-  IFS=: read -r file name reason <<< "$check"
+             "chip:chip targets:corner cells, corner metal, corner GDS" "clock:clock tree:io_clk skew|latest planted sink|useful skew offset"; do
+  IFS=: read -r file name reasons <<< "$check"
   log=$logs/$file.log
   line=$(grep -E "^(PASS|FAIL) $name:" $log | tail -1)
   [ -n "$line" ] || line="FAIL $name: no verdict (see $log)"
   if [ $self_test = 1 ]; then
-    case $line in
-      FAIL*"$reason"*) echo "PASS $name self-test: ${line#FAIL $name: }" ;;
-      *) echo "FAIL $name self-test: expected a failure on '$reason', got: $line"; failed=1 ;;
-    esac
+    missing=""
+    IFS="|" read -ra parts <<< "$reasons"
+    for reason in "${parts[@]}"; do
+      case $line in
+        FAIL*"$reason"*) ;;
+        *) missing="$missing '$reason'" ;;
+      esac
+    done
+    if [ -z "$missing" ]; then
+      echo "PASS $name self-test: ${line#FAIL $name: }"
+    else
+      echo "FAIL $name self-test: expected a failure on$missing, got: $line"
+      failed=1
+    fi
   else
     echo "$line"
     case $line in PASS*) ;; *) failed=1 ;; esac
