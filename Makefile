@@ -21,7 +21,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk flow/coot_trx_func.sdc flow/synth
 FLOORPLAN_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v flow/config.mk flow/coot_trx_func.sdc \
   flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk flow/coot_trx_func.sdc flow/place.tcl flow/scan_chains.tcl \
-  flow/wire_rc.tcl
+  flow/wire_rc.tcl flow/select_cells.tcl
 
 .PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE \
   cts global-route route eco final gds signoff picture unit-size
@@ -96,7 +96,7 @@ groute: place
 # left, while the floorplan still overflows at global route.
 export DROUTE_END_ITERATION ?= 3
 STAGE_COMMON = flow/config.mk flow/coot_trx_func.sdc flow/stages.tcl flow/wire_rc.tcl
-INPUTS_cts = $(BUILD)/3_place.odb $(STAGE_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/cts_shift.tcl flow/coot_trx_shift.sdc
+INPUTS_cts = $(BUILD)/3_place.odb $(STAGE_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_shift.tcl flow/coot_trx_shift.sdc
 INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl
 INPUTS_route = $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl
 SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)

@@ -32,26 +32,36 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off their nets: [expr {[llength $sram_clocks] / 2}]"
 
-# Clock trees
+# core_clk trunk and H-tree
+source $flow_dir/clock_trunk.tcl
+
+# Trees below the taps
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters take at
-# most 8 sinks. The trunk gets a buffer every 300 um: at 100 um the register
-# tree was 17 to 18 buffers deep and reached its registers 2.3 to 4.3 ns
-# after the pad, and at 300 um it is 8 to 9 deep and spreads 2.2 to 3.5 ns.
-# No non-default rule, because repair_timing after the tree can stop on one
-# (ODB-0445), and no dummy loads, because the builder stops on the kit's
-# inverter for them (CTS-0118).
-# Leaf buffers are sg13g2_buf_4: left to itself the builder takes
-# sg13g2_buf_16 for every leaf (CTS-0051), 1,678 of them on the eleventh
-# run's final database, each driving at most 8 clock pins within 60 um, where
-# a buf_4 keeps the pins' slew within limits. In a trial on the eleventh
-# run's placement the tree stage ended 54,000 um2 smaller, at setup +0.075 ns
-# (+0.048 ns with buf_16 leaves), with core_clk arrivals of 3.29 to 4.14 ns
-# at slow after balancing (3.25 to 4.17 ns) and the same three clock pins
-# over 150 ps at typical on the placement's wire estimate (0.190 ns at most,
-# 0.262 ns with buf_16 leaves).
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
+# most 8 sinks. Only the taps, the gated nets and the other two clocks' pad
+# nets are handed to the builder, which would otherwise buffer the trunk
+# again. The names go as one string: a Tcl list braces the gated nets'
+# escaped brackets, and the builder then finds none of them (CTS-0056). No
+# non-default rule, because repair_timing after the tree can stop
+# on one (ODB-0445), and no dummy loads, because the builder stops on the
+# kit's inverter for them (CTS-0118). Leaf buffers are sg13g2_buf_4, since
+# a leaf drives at most 8 clock pins within 60 um.
+set builder_nets $clock_tap_nets
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend builder_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+foreach port {io_clk ring_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      lappend builder_nets [[[[$iterm getInst] findITerm p2c] getNet] getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [join $builder_nets " "] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_4
 
 # SRAM clock pins onto the register tree
 # Each pin joins the nearest net below its own clock net that already

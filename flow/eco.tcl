@@ -49,16 +49,16 @@ global_route -start_incremental
 
 # Useful skew: up to eight steps of about 0.15 ns at slow (0.07 ns at
 # fast) in front of registers whose capture clock comes early, keeping
-# 0.05 ns of hold into them at fast, the hold pass's own margin, so that the
+# 0.1 ns of hold into them at fast, the hold pass's own margin, so that the
 # hold pass puts no delay cell in front of them. No delay cells go on short
 # paths to free a step (pad limit 0): on the eleventh run, twelve steps with
 # such cells took setup to -0.371 ns but, once the skew buffers' wires were
 # extracted, missed hold by 0.27 ns at slow and left setup 40 ns in all
 # (runs/eleventh_route.rst)
-useful_skew 8 0.15 0.07 0.05 0
+useful_skew 8 0.15 0.07 0.1 0
 report_stage "useful skew" $report
 
-repair_timing -setup -setup_margin 0.0 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \
+repair_timing -setup -setup_margin 0.05 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_stage "sized" $report
 
@@ -89,12 +89,13 @@ fast_hold_cells 0.1 0.1 sg13g2_buf_2 $work/5_3_eco_shift_hold_cells.txt
 report_stage "hold cells made fast" $report
 
 # Hold repair by delay cells
-# Each endpoint under 0.05 ns of hold at fast on the extracted wires gets a
+# Each endpoint under 0.1 ns of hold at fast on the extracted wires gets a
 # delay cell, in the functional paths and, with scan_en free, the shift
 # paths. The new nets have no extracted wires until the final stage, so a
-# second round sees only the cells' own delay.
+# second round sees only the cells' own delay. On the sixteenth run a
+# margin of 0.05 ns here left 0.030 ns once the new nets were extracted.
 unset_case_analysis [get_ports scan_en]
-hold_delays 2 0.05 none
+hold_delays 2 0.1 none
 set_case_analysis 0 [get_ports scan_en]
 report_stage "hold repaired" $report
 
