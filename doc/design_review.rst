@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before any design work, and a
 second time after it changed. Each row is a fault shown with a concrete
 failing case, with the fix that the plan took and the test or run that covers
 it. R1 to R11 come from the first review and R12 to R14 from the second.
-R15 is the project's own finding from the third placement run. Bench runs are
+R15 is the project's own finding from the third placement run, and R16 from
+the routed runs up to the sixteenth. Bench runs are
 named by their case, and runs/ holds the placement and timing records.
 
 .. list-table::
@@ -175,3 +176,22 @@ named by their case, and runs/ holds the placement and timing records.
        comes from the units themselves.
      - the decoder and encoder unit benches, and workload (0.8819 bins per
        cycle on the merged RTL of commit 632b7f5, scripts/bench_rtl.sh)
+   * - R16
+     - The stock tree builder put the core_clk registers 12 to 14 buffers
+       deep and the 120 clock gates on a tree of their own four buffers
+       deep. Balanced by chains of about 1,400 buffers on the placement's
+       wire estimate, the sinks still spread by 1.25 ns at slow on the
+       global route's wires, and the final database of the sixteenth run
+       read 1.079 ns of skew at slow over the sinks that the ECO leaves
+       alone, against the budget of 0.35 ns.
+     - serious
+     - A tree of our own above the builder: a trunk of five
+       ``sg13g2_buf_16`` from the pad to the core's centre and an H-tree of
+       four levels to 16 nodes, along branches that cross no SRAM upright,
+       with register and gate taps at the centres of their sinks. The
+       builder builds only below the taps and the gated nets. The clock
+       check judges skew over the sinks that the ECO leaves alone and
+       bounds each delayed sink's offset.
+     - the tree and global route trials (runs/clock_tree_design.rst) and the
+       seventeenth run (runs/seventeenth_route.rst) with
+       ``scripts/checks/clock_tree.py``

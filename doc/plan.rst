@@ -566,39 +566,89 @@ until the clock tree run).
 Clock trees
 ~~~~~~~~~~~
 
-Each clock pad drives its own tree. The tree builder clusters the sinks in
-eights, because the kit's fanout limit of 8 binds clock nets too, and puts a
-buffer every 300 um on the trunk. The SRAM clock pins are taken off before it
-runs and hung on the nearest leaf that drives fewer than eight pins, so that
-an SRAM is clocked at the depth of its registers. The leaf buffers are
-``sg13g2_buf_4``: left to choose, the builder took ``sg13g2_buf_16`` for
-every leaf (1,678 of them, 45 um2 each, on the eleventh run), though a leaf
-drives at most eight clock pins within 60 um. On the eleventh run's
-placement the smaller leaves made the tree stage 54,000 um2 smaller and left
-its setup slack and arrival spread as they were or better (``flow/cts.tcl``).
+core_clk has a tree of our own above the tree builder's (``flow/clock_trunk.tcl``).
+A trunk of ``sg13g2_buf_16`` runs from the core_clk pad to the core's centre.
+The pad stands above ``u_ctx_init``, so the trunk starts below that SRAM,
+runs south along x = 531 um and then east along the core's middle row, with
+five buffers over 1,854 um. From the centre an H-tree of four levels reaches
+16 nodes, one at the centre of each cell of a 4 x 4 grid over the core. Every
+branch of a level has the same length and the same buffer:
 
-The builder balances its branches by level. On the eighth run the gated
-branches, which sit behind 120 clock gates, reached their registers up to
-1.5 ns before the free ones, and long top-level wires made whole regions
-late, so the core_clk sinks spread from 2.15 to 3.97 ns at slow after
-routing. We balance the trees by delay in the flow's own step
-(``flow/clock_balance.tcl``). It reads every sink's arrival, finds for each
-branch how much earlier than the latest sink its earliest sink is clocked,
-and puts that lead in front of the branch as a chain of ``sg13g2_buf_2``, as
-high in the tree as it can go. Each pass fills a growing share of the lead,
-because a chain's delay depends on its load and an overshoot can't be taken
-back. The tree stage runs four passes on the placement's wire estimate.
-That estimate of the clock wires scatters by 0.26 ns from sink to sink
-against the extraction, so the balance does not survive routing, and passes
-on the global route's own wires diverged in trials
-(runs/clock_balance_trials.rst). Buffers of the tree's own family keep the
-balance at the fast corner close to that at slow.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Branches
+     - Length of each branch
+     - Driver
+   * - trunk
+     - pad to the centre
+     - 1,854 um in four steps
+     - five ``sg13g2_buf_16``
+   * - 1
+     - north and south along x = 1,477 um
+     - 558 um
+     - the trunk's last buffer
+   * - 2
+     - east and west
+     - 558 um
+     - ``sg13g2_buf_16`` at each level-1 node
+   * - 3
+     - north and south
+     - 279 um
+     - ``sg13g2_buf_16`` at each level-2 node
+   * - 4
+     - east and west
+     - 279 um
+     - ``sg13g2_buf_16`` at each level-3 node
+   * - taps
+     - up to four register taps and four gate taps a node
+     - 0 to about 300 um
+     - ``sg13g2_buf_16`` at each level-4 node
+
+The first level runs north and south because the column at x = 1,477 um
+crosses no SRAM. An SRAM blocks Metal2 to Metal4 (its pins and obstructions),
+so a vertical branch over one is taken round it by the router, and a first
+design of six levels, whose first branch went east and west and whose
+vertical branches crossed rows B and B', came out 0.2 to 0.3 ns late in a
+whole quadrant on the global route's wires (runs/clock_tree_design.rst). A
+node that falls in the reserved corner moves west out of it.
+
+Each node splits its cell into quarters and gives each quarter a register
+tap, which clocks the quarter's registers and latches, and a gate tap, which
+clocks its clock gates. A tap stands at the centre of its sinks, so it lands
+on rows, clear of the SRAMs. The tree builder then builds only below the
+taps and below the 120 gated nets (``clock_tree_synthesis -clk_nets``), with
+clusters of at most eight sinks (the kit's fanout limit of 8 binds clock nets
+too), ``sg13g2_buf_4`` leaves and a buffer every 100 um. Because a gate has
+a tree of its own below its tap, its registers sit about as deep as the free
+ones. The SRAM clock pins are taken off before the builder runs and hung on
+the nearest leaf that drives fewer than eight pins, so that an SRAM is
+clocked at the depth of its registers. io_clk and ring_clk are left to the
+builder.
+
+The local trees differ in depth with their number of sinks (4 to about 540
+a tap), so the taps' sinks spread by about 1.2 ns at slow as built. We
+balance by delay in the flow's own step (``flow/clock_balance.tcl``). It
+reads every sink's arrival, finds for each branch how much earlier than the
+latest sink its earliest sink is clocked, and puts that lead in front of the
+branch as a chain of ``sg13g2_buf_2``, as high in the tree as it can go. Each
+pass fills a growing share of the lead (60, 70, 80 and 90%), because a
+chain's delay depends on its load and an overshoot can't be taken back. The
+passes run on the placement's wire estimate, which over the designed tree
+differs from the global route by a nearly even offset, since its branches
+are straight and of equal length. The stock tree, which the first sixteen
+runs used, was 12 to 14 buffers deep, put the gates on a tree of their own
+four buffers deep, and needed about 1,400 balancing buffers; its estimate
+scattered by 0.18 ns from sink to sink against the global route, and its
+balance did not survive routing (runs/clock_balance_trials.rst).
 
 What is left after routing is taken as useful skew in the ECO, on the
 extracted wires. A register whose setup fails within one clock gets a
 ``sg13g2_buf_2`` in front of its clock pin, one round at a time, as long as
 the paths it launches keep at least the slack it gains and hold into it at
-fast keeps 0.05 ns. Up to eight rounds run. This moves a few dozen capture
+fast keeps 0.1 ns. Up to eight rounds run. This moves a few dozen capture
 registers of the decoder's engine past the rest of the tree (4.49 ns on the
 tenth run), so the skew that the clock check reports grows while setup
 improves. The ECO reads each new buffer's delay from its pins' load alone,
@@ -686,9 +736,25 @@ The budget of the trees follows from the period and the hold margin.
      - Their periods are 37 and 100 ns, and sign-off's port-skew limit for
        io_clk is 1.11 ns.
 
-``scripts/checks/clock_tree.py`` measures skew and insertion delay per clock
-on the final database with the flow's extraction, and prints the latency
-histogram that the run records quote.
+The ECO's useful skew delays some capture registers on purpose, so their
+offset is bounded apart from the tree's skew. A delayed register's offset is
+its arrival less the tree's arrival at the input of its first useful-skew
+buffer. It is at most the ECO's eight steps, 8 x 0.15 = 1.2 ns at slow and
+8 x 0.07 = 0.56 ns at fast, and a longer one is delay that the ECO did not
+plan. Each step is taken only where the paths that the register launches
+keep the slack that it gains and hold into it keeps the hold pass's margin
+at fast, so the bound needs no further reason of its own.
+
+``scripts/checks/clock_tree.py`` traces every sink's clock path to its pad on
+the final database with the flow's extraction. It judges the core_clk skew
+over the sinks with no useful-skew buffer on that path against the budget,
+each delayed sink's offset against the bound, the insertion delay of every
+sink, and the io_clk and ring_clk skew, and prints the whole tree's skew
+beside them. With ``--parasitics placement`` or ``--parasitics
+global_routing`` it reads the tree stage's or the global route's database
+on estimated wires, as information, and
+``scripts/checks/clock_latency_picture.py`` draws the arrival histogram that
+the run records show.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -981,6 +1047,26 @@ interfaces that cross the barrier are the parser's slice stream, the syntax
 buffer's read port, the read data of ``u_ctx_init`` for the decoder's
 initialization, the decision queue to the encoder, the register fields,
 resets and scan chains.
+
+The decoder's ``ctx_select`` is split across the barrier by its job. Its
+initialization half (``u_init``) reads ``u_ctx_init`` in row C, and the rest
+reads ``u_nbr_orig`` and feeds the engine rows in the south channel. Left to
+itself, the placer put 72% of the rest north of the barrier, about 560 um
+from the engine rows, and the wires between them went round through the
+middle gap (on the sixteenth run one net of 412 um half-perimeter was routed
+1,310 um long, and setup read 1.57 ns worse at global route than on the
+placement's estimate on those paths). A fence holds its registers, and the
+logic that only they drive or that drives only them, under ``u_nbr_orig``
+during global placement (``flow/place.tcl``, cells chosen by
+``flow/select_cells.tcl``): x 560.16 to 1,329.60 um and y 1,009.26 to
+1,186.92 um of the die, 138,600 um2 for about 86,600 um2 of cells. It binds
+global placement alone, so repair buffers and legalisation are free of it.
+The placer counts every blockage against a fence, so the reserved corner's
+blockage is lifted while global placement runs, and the corner's missing rows
+keep cells out meanwhile. In a trial from the sixteenth run's floorplan,
+setup at global route went from -1.221 ns (TNS -174.8 ns) to -0.605 ns
+(TNS -12.8 ns), at the cost of +0.012 ns placed against +0.162 ns
+(runs/clock_tree_design.rst).
 
 The reserved corner is the northeast 300 x 300 um of the core (x 1,999 to
 2,299 and y 1,998 to 2,298 on the 2,299 um core).
