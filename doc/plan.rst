@@ -628,6 +628,13 @@ the nearest leaf that drives fewer than eight pins, so that an SRAM is
 clocked at the depth of its registers. io_clk and ring_clk are left to the
 builder.
 
+The builder's trees below the taps cost power. With a buffer every 100 um
+they held 1,867 ``sg13g2_buf_16`` on the seventeenth run, and the clock
+trees' buffers drew 46.2 mW of the chip's 110.4 mW in sign-off, against
+32.2 mW of 96.5 mW with the stock tree (runs/seventeenth_route.rst). A
+longer distance between buffers, or smaller buffers for the inner levels, is
+the next step.
+
 The local trees differ in depth with their number of sinks (4 to about 540
 a tap), so the taps' sinks spread by about 1.2 ns at slow as built. We
 balance by delay in the flow's own step (``flow/clock_balance.tcl``). It

@@ -131,5 +131,66 @@ A placement fence for the decoder's ctx_select beside the engine rows
      - -0.043 ns
      - +0.098 ns
 
+``ctx_select_sixteenth.png`` shows the decoder's ctx_select (magenta) and
+its engine rows (green) on the sixteenth run's placement, 72% of it north of
+rows B and B', and ``ctx_select_seventeenth.png`` the same on the fenced
+placement of the seventeenth run (``flow/select_picture.tcl`` and
+``scripts/select_picture.py``). On the sixteenth run the worst paths' gap
+from the placement's estimate to the global route was 1.57 ns on average,
+0.84 ns of it from one net of 412 um half-perimeter routed 1,310 um long
+round the barrier; with the fence that gap was 0.69 ns and no detoured net
+was left.
+
 The second design with the fence beat the sixteenth run's global route, so
 both went into the flow and into a full run.
+
+Balancing the taps after routing
+--------------------------------
+
+On the seventeenth run's final database the sinks that the ECO leaves alone
+still spread 0.605 ns at slow and 0.298 ns at fast, and the detailed route
+had moved the southwest quarter about 0.15 ns later than the north
+(runs/seventeenth_route.rst). Two trials balanced the taps themselves, each
+putting chains of ``sg13g2_buf_2`` in front of the taps whose sinks' median
+came early, for 80% of the lead at 0.15 ns a buffer.
+
+On the global route's wires (a probe session at 3 threads on the second
+design's global route) the trial did not run to a result. ``insert_buffer``
+crashed in the detailed placer's macro check when no legalisation had run in
+the session, stopped on EST-0104 after one had, and then on DPL-0036 with the
+fillers in place. A fresh global route in that session also read other wires
+than the stage had (sinks 3.61 to 4.40 ns against 3.60 to 4.20 ns), so its
+figures would not have been the stage's.
+
+On the extracted wires, as a step of the ECO ahead of the useful skew (a
+trial of the seventeenth run's routed database at 8 threads, with the flow's
+final stage and ``scripts/checks/clock_tree.py`` after it), 107 buffers went
+in front of the taps, to a target of 3.867 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database, the flow's extraction
+     - Seventeenth run
+     - Taps balanced in the ECO
+   * - core_clk skew, slow, sinks that the ECO leaves alone
+     - 0.605 ns
+     - 0.479 ns
+   * - the same at fast
+     - 0.298 ns
+     - 0.195 ns
+   * - insertion, latest sink at slow
+     - 4.231 ns
+     - 4.192 ns
+   * - setup at slow
+     - +0.049 ns
+     - -0.073 ns (TNS -0.2 ns)
+   * - hold at fast
+     - +0.100 ns
+     - +0.061 ns
+
+The fast corner came within its budget and the slow corner did not. Setup
+was lost because the ECO's own steps, which read a new buffer's delay from
+its pins' load alone, ran against taps whose extracted wires had just
+changed. Sign-off was not run on this trial, and the step is not in the
+flow.
