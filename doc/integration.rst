@@ -35,9 +35,10 @@ Supplies
 Core pairs sit 1, 1, 2 and 2 on the west, east, north and south sides, and
 I/O pairs 1, 1, 3 and 1. Every supply pad must be bonded. The core grid has
 no other source than the bond pads of its six VDD and six VSS pads, and the
-static IR drop was 0.65% (7.85 mV) on VDD and 0.54% (6.51 mV) on VSS against the
-specification's 3% per rail (sixteenth run, sign-off). The power at the typical
-corner was 96.5 mW on the bench's workload (sixteenth run, sign-off).
+static IR drop was 0.73% (8.82 mV) on VDD and 0.60% (7.25 mV) on VSS against the
+specification's 3% per rail (seventeenth run, sign-off). The power at the typical
+corner was 110.4 mW on the bench's workload (seventeenth run, sign-off), of
+which the clock trees' buffers draw 46.2 mW.
 
 Signal pads drive and receive at IOVDD levels, so the FPGA banks and the
 ring devices wired to them must use 3.3 V I/O. The chip is timed at three
@@ -299,10 +300,10 @@ corner sessions read the worst slacks of that run's sign-off to within
 Deviations from the specification
 ---------------------------------
 
-The chip is not signed off: sign-off gave SIGNOFF OPEN on the sixteenth run, with the routing tool row (the bond pads on TopMetal2) the one open item. Each row gives the present state of an item that
+The chip is not signed off: sign-off gave SIGNOFF OPEN, 28 groups passed and none failed, with only the routing tool row open on the seventeenth run. Each row gives the present state of an item that
 misses the specification, has not been checked or missed in release 1.0,
-with the run that gave the figure. Setup at the slow corner (+0.0075 ns)
-and every slew and load limit are met in sign-off on the sixteenth run;
+with the run that gave the figure. Setup at the slow corner (+0.049 ns)
+and every slew and load limit are met in sign-off on the seventeenth run;
 release 1.0 missed both (setup -0.732 ns on 45 endpoints; 5 pins at
 2.625 ns against 2.507, one driver at 301.8 fF against 300).
 
@@ -316,20 +317,22 @@ release 1.0 missed both (setup -0.732 ns on 45 endpoints; 5 pins at
      - Run
    * - hold
      - no violation
-     - Both modes meet hold at every corner (worst +0.030 ns at fast).
+     - Both modes meet hold at every corner (worst +0.100 ns at fast).
        Release 1.0 missed by 0.186 ns in shift mode into ``u_in_fifo``'s
        write-pointer synchronizer.
-     - sixteenth, sign-off
+     - seventeenth, sign-off
    * - clock tree skew
      - the plan's budget of 0.35 ns at slow and 0.25 ns at fast
-     - ``core_clk`` 1.607 ns at slow and 0.641 ns at fast, with the ECO's
-       useful skew (release 1.0: 1.293 and 0.654 ns). Port skew and clock
-       pin slew pass in sign-off.
-     - sixteenth, project check
+     - ``core_clk`` 0.605 ns at slow and 0.298 ns at fast over the sinks
+       that the ECO's useful skew leaves alone, 0.955 and 0.382 ns over the
+       whole tree (release 1.0: 1.293 and 0.654 ns over the whole tree).
+       Insertion 4.231 ns at slow. Port skew and clock pin slew pass in
+       sign-off.
+     - seventeenth, project check
    * - DRC
      - clean
      - Every rule passed, density and the 5 nm grid included (release 1.0: 2,241,720 fill shapes off the grid)
-     - sixteenth, sign-off
+     - seventeenth, sign-off
    * - top routing layer
      - signals on Metal1 to Metal5
      - no signal wire above Metal5. Sign-off counts the ports' pins on the

@@ -196,8 +196,34 @@ trial global route before the clock tree.
      - 4
      - none after the ECO; sign-off DRC, LVS, antenna and electrical passed
      - core 2,235 x 2,234 um, 56.4% after routing and the ECO
+   * - seventeenth_route
+     - commit 72795e8 from an empty build folder, one uninterrupted make: designed core_clk trunk and H-tree, ctx_select placement fence, ECO hold margin 0.1 ns; SIGNOFF OPEN (routing tool row alone), no group failed; clock tree check failed
+     - +0.012 (placed), -0.063 (tree), -0.512 (global route), -0.393 (routed), -0.079 (ECO session), +0.049 (final, flow), +0.049 (sign-off)
+     - 0.0 (sign-off)
+     - +0.100 (fast), +0.177 (typical), +0.292 (slow), in both modes, sign-off
+     - 28 at the first global route
+     - none after the ECO; sign-off DRC, LVS, antenna and electrical passed
+     - core 2,235 x 2,234 um, 57.0% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``. ``route.png`` is the sixteenth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the seventeenth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.
+
+Since Release 1.0
+-----------------
+
+Release 1.0 (commit c0a2a92, the ninth run) ended SIGNOFF FAIL. The tenth
+run, after the release, closed the shift-mode hold, the DRC and every
+standard cell's slew and capacitance. The eleventh run closed the two SRAM
+pins' slew and missed hold again. The twelfth to fifteenth runs met hold and
+brought setup from -0.445 to -0.061 ns, and the sixteenth met setup by
++0.0075 ns with hold +0.030 ns, leaving only the routing tool row open in
+sign-off and the clock tree budget among the project's own checks. The
+sixteenth run's clone was moved forward once during its detailed route and
+its sign-off was started again once, so it was not one uninterrupted
+``make``. The seventeenth run, one uninterrupted ``make`` from an empty build
+folder, replaced the stock core_clk tree with a designed one and fenced the
+decoder's ctx_select, which brought the global route from -1.221 to
+-0.512 ns and the clock skew over the sinks that the ECO leaves alone from
+1.079 to 0.605 ns at slow.

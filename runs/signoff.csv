@@ -2,17 +2,17 @@ name,figure,value
 coot_trx,bench_alternate_bins_per_cycle,0.9449
 coot_trx,bench_bins_per_cycle,0.8861
 coot_trx,bench_cycles,69322
-coot_trx,cell_area_um2,1.78993e+06
+coot_trx,cell_area_um2,1.8227e+06
 coot_trx,core_area_um2,4.99268e+06
 coot_trx,die_area_um2,8.74644e+06
 coot_trx,die_aspect,0.99827
 coot_trx,excepted_endpoints,392
 coot_trx,exceptions,15
-coot_trx,hold_slack_ns,0.029989
+coot_trx,hold_slack_ns,0.10005
 coot_trx,max_delays_ns,8.5
 coot_trx,period_ns,8.5
-coot_trx,power_mw,96.5474
-coot_trx,setup_slack_ns,0.007532
+coot_trx,power_mw,110.369
+coot_trx,setup_slack_ns,0.04857
 coot_trx,synth_cells,190009
 coot_trx,timed_endpoints,64375
-coot_trx,wire_length_um,6.04197e+06
+coot_trx,wire_length_um,5.99631e+06

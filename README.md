@@ -11,30 +11,42 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
-**Status: not signed off; SIGNOFF OPEN, with only a tool row open.** The latest run is the sixteenth
-(runs/sixteenth_route.rst; figures in `runs/signoff.csv`): `make signoff
-NUM_CORES=12` in a clean clone, from an empty build folder, in one `make`
-from the synthesis to the GDS. The clone was moved forward from commit
-9c49b3c to 771c038 during the detailed route; the two differ only in the
-ECO's scripts and the plan, which no earlier stage reads, so every stage ran
-on the files of 771c038. Sign-off was then started again once, at commit
-61372e9, after the slack row was taken off the pending list (the first
-sign-off had failed the slack group only because that row had nothing left
-under it). It gave SIGNOFF OPEN: 28 groups passed and none failed; the one
-open item is routing, a tool row in `signoff/pending` (the bond pads' pins
-on TopMetal2 against the top signal layer Metal5, below). Slack, DRC, LVS,
-antenna, electrical, equivalence, crossings, gate-level simulation, power
-(96.5 mW), IR drop, coverage, mutants, clocks and the outline's goals
-passed. The project's own checks passed scan shift, four-state, skip
-latency and the chip targets (utilization 56.4%).
+**Status: not signed off.** The current release is Release 1.0 (commit
+c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The latest
+run is the seventeenth (runs/seventeenth_route.rst): `make signoff
+NUM_CORES=12` in a clean clone of commit 72795e8, from an empty build folder,
+in one uninterrupted `make`. Sign-off gave SIGNOFF OPEN, 28 groups passed and none failed, with only the routing tool row open. The project's clock
+tree check fails its skew budget, so this run is not Release 1.1. The chip is
+not signed off while any row of `signoff/pending` stays open.
 
-Setup is met at the slow corner by +0.0075 ns (the flow's own extraction:
-+0.008 ns) and hold at every corner in both modes (worst +0.030 ns at
-fast), with the ECO's new step that turns hold-repair delay cells on
-failing paths into buffers where hold keeps 0.1 ns. Every stage up to the
-detailed route repeats the twelfth and fourteenth runs exactly. The clock
-tree check still fails on skew (core_clk 1.607 ns at slow and 0.641 ns at fast against 0.35 and 0.25 ns), a project check outside sign-off.
-The earlier runs are in the table of runs (runs/README.rst).
+## Targets
+
+Each target of the specification against the seventeenth run, unless the
+source names another; `signoff/pending` lists every known miss with its
+figure. The story of the earlier runs is in runs/README.rst.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.049 ns in sign-off (the flow's extraction +0.049 ns); +0.012 ns placed, -0.063 ns after the tree, -0.512 ns at global route (TNS -10.8 ns), -0.393 ns routed and extracted before the ECO; sixteenth run +0.0075 ns from -1.221 ns at global route | runs/seventeenth_route.rst (72795e8), runs/sixteenth_route.rst |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
+| Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
+| Hold | no violation | met at every corner in both modes: worst +0.100 ns at fast, +0.177 ns at typical, +0.292 ns at slow (sixteenth run +0.030 ns at fast) | runs/seventeenth_route.rst |
+| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.605 ns at slow and 0.298 ns at fast (sixteenth run 1.079 and 0.562 ns); insertion 4.231 ns; the 48 sinks behind useful skew within their offset bound (0.475 of 1.2 ns); io_clk and ring_clk within budget | scripts/checks/clock_tree.py, runs/seventeenth_route.rst, runs/clock_tree_design.rst |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
+| Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 57.0% of the core less the corner after routing and the ECO, inside the band of 50 to 58% that `flow/check_floorplan.py` sets (sixteenth run 56.4%); sign-off's outline goals passed | runs/seventeenth_route.rst, scripts/checks/chip_targets.py |
+| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
+| Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; antenna passed in sign-off, with one round of repair in the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row, tried again on the seventeenth run with signoff 1.6d: the same 40 nets) | runs/seventeenth_route.rst |
+| Static IR drop | 3% per rail | 0.73% (8.82 mV worst) on VDD and 0.60% (7.25 mV) on VSS, fed at the core supply pads (sixteenth run 0.65% and 0.54%) | runs/seventeenth_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | DRC and LVS passed on the seventeenth run's GDS (DRC every rule, density and the 5 nm grid of the fill; 7,156 s), as on every run since the tenth | runs/seventeenth_route.rst, runs/tenth_route.rst |
+| Coverage | 90% of lines and branches | passed in sign-off (99.56% of lines and 98.38% of branches with the RTL of fbf4c17 without CTX_WINDOW) | runs/ninth_route.rst (c0a2a92) |
+| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
 
 ## Release 1.0
 
@@ -48,65 +60,39 @@ The earlier runs are in the table of runs (runs/README.rst).
 | Routing, top layer | 40 bond pads on TopMetal2 | tool row |
 | Context window | decoder 173 states in flops, encoder none, against 16 to 64 | both engines were restructured (doc/plan.rst, Context states in flops) |
 
-The tenth run, after the release, closed the shift-mode hold, the DRC and
-every standard cell's slew and capacitance. The eleventh run closed the two
-SRAM pins' slew and missed hold again; the twelfth to fifteenth runs met hold
-and brought setup from -0.445 to -0.061 ns, and the sixteenth met setup
-(above). The open items are in `signoff/pending`.
+The later runs closed every item of this table but the clock tree budget, the
+routing tool row and the context window (runs/README.rst).
 
-The hand-off: the pad list and bond table (doc/pad_list.rst) and the board
-timing sheet (doc/board_timing.rst, every port within the specification)
-were generated from the sixteenth run's final database, and the integration
-notes are in doc/integration.rst. `make views` built the GDS, LEF abstract,
-netlists, Liberty and SPEF at each corner and the SDCs from the same
-database, each Liberty view in a session of its own; the views are build
-products and are not committed.
+## Hand-off
 
-The table gives each target of the specification against what has been
-measured; `signoff/pending` lists every known miss with its figure.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.0075 ns on the sixteenth run (sign-off; the flow's extraction +0.008 ns), with hold-repair delay cells on failing paths turned into buffers; from +0.162 ns at placement, +0.068 ns after the tree, -1.221 ns at global route and -0.980 ns routed, the same stages as the twelfth run; the fifteenth run -0.061 ns (1 endpoint), the twelfth -0.445 ns (92 endpoints) | runs/sixteenth_route.rst (771c038), runs/fifteenth_route.rst, runs/twelfth_route.rst |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
-| Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | met at every corner in both modes on the sixteenth run (worst +0.030 ns at fast, +0.080 ns at typical, +0.164 ns at slow), as on the twelfth to fifteenth runs | runs/sixteenth_route.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
-| Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 53% placed, 56.4% of the core less the corner after routing and the ECO on the twelfth run (cells 1,789,746 um2), inside the band of 50 to 58% that `flow/check_floorplan.py` sets, with shared tie cells and `sg13g2_buf_4` clock leaves (eleventh run 58.1%); 56.4% on the thirteenth and sixteenth runs (1.79 mm2 of cells on the sixteenth); sign-off's outline goals passed | runs/sixteenth_route.rst, runs/twelfth_route.rst, scripts/checks/chip_targets.py |
-| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
-| Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; antenna passed in sign-off on the thirteenth to sixteenth runs, with up to three rounds of repair in the ECO (two on the sixteenth); no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row, tried again on the sixteenth run) | runs/sixteenth_route.rst, runs/thirteenth_route.rst |
-| Static IR drop | 3% per rail | 0.65% (7.85 mV worst) on VDD and 0.54% (6.51 mV) on VSS, fed at the core supply pads, on the sixteenth run, the same percentages as on the twelfth and thirteenth (ninth run 0.83%) | runs/sixteenth_route.rst, runs/ninth_route.rst (c0a2a92) |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | DRC and LVS passed on the sixteenth run's GDS, as on the twelfth, thirteenth and fifteenth; DRC passed every rule, density and the 5 nm grid of the corrected fill included, since the tenth run | runs/sixteenth_route.rst, runs/tenth_route.rst |
-| Coverage | 90% of lines and branches | passed in sign-off (99.56% of lines and 98.38% of branches with the RTL of fbf4c17 without CTX_WINDOW) | runs/ninth_route.rst (c0a2a92) |
-| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
+The pad list and bond table (doc/pad_list.rst) and the board timing sheet
+(doc/board_timing.rst, every port within the specification) were generated
+from the seventeenth run's final database, and the integration notes are in
+doc/integration.rst. `make views` built the GDS, LEF abstract, netlists,
+Liberty and SPEF at each corner and the SDCs from a copy of the same
+database's files, each Liberty view in a session of its own; the views are
+build products and are not committed.
 
 ## Known problems
 
-- Timing: setup is met by 0.0075 ns at the slow corner on the sixteenth
-  run, from `u_ctx_select.edge_left[19]` into the decoder's
-  `engine_rows[83]`, and three endpoints in the engine rows have under
-  0.04 ns (runs/sixteenth_route.rst). The margin rests on the ECO: the
-  routed database reads -0.980 ns before it, and a change upstream of the
-  route, a change of thread count included, can give another route. The long wires between the decoder's engine and
-  `ctx_select` and the core_clk tree's spread after routing (next item)
-  cost the rest.
-- The core_clk tree is balanced by delay at the tree stage, on the
-  placement's wire estimate, and after routing its sinks still spread: the
-  clock tree check fails its skew budget of 0.35 ns at slow and 0.25 ns at
-  fast with 1.61 and 0.64 ns on the sixteenth run (twelfth 1.63 and 0.65 ns, eleventh 2.43 and 0.91 ns
-  with twelve useful-skew steps, tenth 1.76 and 0.80 ns); insertion is
-  within its budget at 4.35 ns (sixteenth run). The ECO's useful skew moves some capture
-  registers later on purpose (77 registers on the twelfth to sixteenth runs). Balancing
-  again on the global route's wires did not converge in two trials, and the
-  Metal4 wire model at the tree stage spread the sinks wider
-  (runs/clock_balance_trials.rst).
+- Timing: setup is met by +0.049 ns at the slow corner on the
+  seventeenth run, and the routed database reads -0.393 ns before the ECO,
+  against the aim of 0.3 ns (runs/seventeenth_route.rst). The ECO's sizing
+  and useful skew (37 buffers on 48 registers) close the rest. A change
+  upstream of the route, a change of thread count included, can give
+  another route.
+- The core_clk tree misses its skew budget: 0.605 ns at slow and 0.298 ns
+  at fast over the sinks that the ECO leaves alone, against 0.35 and
+  0.25 ns (seventeenth run). The designed trunk and H-tree hold the balance
+  to the global route (0.504 ns, 0.365 ns from the 1st to the 99th
+  percentile), and the detailed route then makes the southwest quarter,
+  where the fence and the decoder crowd the tree's branches, about 0.15 ns
+  later than the north. Chains in front of the taps in the ECO took the
+  skew to 0.479 and 0.195 ns in a trial but cost setup (-0.073 ns), and
+  are not in the flow (runs/clock_tree_design.rst).
+- The clock trees draw 46.2 mW of the chip's 110.4 mW in sign-off (sixteenth
+  run 32.2 of 96.5 mW), because the builder's trees below the taps, with a
+  buffer every 100 um, hold 1,867 `sg13g2_buf_16` (runs/seventeenth_route.rst).
 - The context window target is missed: no accepted `CTX_WINDOW` met both the
   rate and the clock with an associative window (doc/design_review.rst, R15).
   The restructured decoder holds up to 173 context states in flops and the
@@ -143,7 +129,7 @@ measured; `signoff/pending` lists every known miss with its figure.
   two SRAM data pins 0.03 ns over their slew limit; the eleventh and twelfth
   runs met every electrical limit, the thirteenth left one register at
   305 fF against 300 (fixed in commit 1965731), and the fourteenth to
-  sixteenth runs met every electrical limit in sign-off.
+  seventeenth runs met every electrical limit in sign-off.
 - Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
   is equivalent by design (runs/bench.rst). The seventh, mutant 110 in the decoder's
@@ -161,10 +147,11 @@ measured; `signoff/pending` lists every known miss with its figure.
   gates at 200.6 and 200.8 against the ratio of 200, near (643.3, 920.7)
   and (1665.6, 1002.3) um, as on the thirteenth and fourteenth runs;
   sign-off's antenna group passed, and they were not repaired
-  (runs/sixteenth_route.rst).
+  (runs/sixteenth_route.rst). The deck was not run on the seventeenth
+  run's GDS.
 - Sign-off's routing check counts the ports' pins on the bond pads, which
   are TopMetal2, against the top signal layer Metal5; that item is a tool row
-  in `signoff/pending`. It was tried again on the sixteenth run (signoff
+  in `signoff/pending`. It was tried again on the seventeenth run (signoff
   1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
 
 ## Layout of the repository
@@ -212,8 +199,11 @@ targets, and `signoff run --early` on the placed database).
 | `tests/unit/ctx/run.sh` | `ctx_select` alone, every query kind on both ports in every cycle (catches mutant 110, runs/bench.rst) |
 | `scripts/bench_rtl.sh FOLDER [RUN ...]` | the twelve bench runs on the RTL outside sign-off, with the plusargs of `design.json` and the kit's SRAM and cell models |
 | `scripts/unit_timing.sh TOP FOLDER` | one unit synthesised and placed alone at the slow corner, as a quick estimate of its paths |
-| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side), and the clock trees' skew and insertion delay at the slow and fast corners against the budget in `scripts/checks/clock_tree.py` (the database's `_slow.spef` and `_fast.spef` must lie beside it) |
+| `scripts/checks/run_all.sh DATABASE` | the project's own checks: scan shift through every chain, four-state simulation from reset, skip-decision latency on the RTL, the chip targets that sign-off does not measure (utilization as the plan defines it, the reserved corner, pads and supply pads per side), and the clock trees' skew over the sinks that the ECO's useful skew leaves alone, each delayed sink's offset and the insertion delay at the slow and fast corners, against the budgets in `scripts/checks/clock_tree.py` (the database's `_slow.spef` and `_fast.spef` must lie beside it) |
 | `scripts/checks/run_all.sh --self-test DATABASE` | each of those checks on a bad input; passes only when every check reports FAIL for the planted reason |
+| `python3 scripts/checks/clock_tree.py --parasitics placement build/flow/4_cts.odb` | the clock check's arrivals on the tree stage's database (`global_routing` on `5_1_grt.odb`), as information |
+| `python3 scripts/checks/clock_latency_picture.py ARRIVALS PNG` | the core_clk arrival histogram from the clock check's arrivals file (needs ImageMagick's `convert`) |
+| `flow/clock_picture.tcl`, `flow/select_picture.tcl` with `scripts/select_picture.py` | pictures of the core_clk trunk, H-tree and taps, and of the decoder's ctx_select and engine rows, run in build/flow with the flow's environment |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, the ECO on the extracted wires (useful skew and cell sizing for setup, driver sizing for slew and capacitance, hold delay cells in both modes) with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
 | `make picture` | the layout picture of the final database (`runs/route.png` is a scaled copy) |
 | `make pad-list`, `make pad-list-self-test` | `doc/pad_list.rst` from the final database by `scripts/handoff/pad_list.py`, checked against the pad order of `flow/pads.tcl`, the supply pads per side and the bond pads; the self-test plants a swapped pair, a lost core pad and a moved bond pad |
@@ -224,9 +214,9 @@ targets, and `signoff run --early` on the placed database).
 The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
 the Makefile) until the design routes clean, so that a run always reaches the
 GDS. From an empty build folder at 12 threads (`make signoff NUM_CORES=12`)
-the sixteenth run reached its GDS in about 2 hours 6 minutes (detailed route
-35 minutes, ECO 38), and sign-off with the project's checks then took 2
-hours more, most of it in one DRC deck that runs on one core
-(runs/sixteenth_route.rst). Sign-off's own process held 14 GB during DRC on the fourteenth run; with other
+the seventeenth run reached its GDS in 1 hour 49 minutes (detailed route
+36 minutes, ECO 27), and sign-off with the project's checks then took
+2 hours 3 minutes more, most of it in one DRC deck that runs on one core
+(runs/seventeenth_route.rst). Sign-off's own process held 14 GB during DRC on the fourteenth run; with other
 large jobs beside it, the fourteenth run's sign-off was killed for want of
 memory.
