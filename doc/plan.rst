@@ -569,7 +569,7 @@ Clock trees
 core_clk has a tree of our own above the tree builder's (``flow/clock_trunk.tcl``).
 A trunk of ``sg13g2_buf_16`` runs from the core_clk pad to the core's centre.
 The pad stands above ``u_ctx_init``, so the trunk starts below that SRAM,
-runs south along x = 531 um and then east along the core's middle row, with
+runs south along the pad's column (x = 537 um) and then east along the core's middle row, with
 five buffers over 1,854 um. From the centre an H-tree of four levels reaches
 16 nodes, one at the centre of each cell of a 4 x 4 grid over the core. Every
 branch of a level has the same length and the same buffer:
