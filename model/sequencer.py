@@ -103,6 +103,7 @@ class Chip:
         program = header & 3
         nonref = (header >> 5) & 1
         dropped = bool(self.control & 1) and bool(nonref)
+        transrate = bool(self.status & STATUS_INIT_LOADED) and bool(self.control & 2)
         leading, units, trailing = split_annexb(payload)
 
         if dropped:
@@ -127,7 +128,7 @@ class Chip:
                 out += unit.body
             elif kind in (1, 5):
                 self.check_reference(unit, nonref)
-                out += self.slice(program, unit)
+                out += self.slice(program, unit, transrate)
             else:
                 out += unit.body
         out += trailing
@@ -156,9 +157,10 @@ class Chip:
             if identifier is not None:
                 table.pop(identifier, None)
 
-    def slice(self, program, unit):
-        """Bytes of the NAL unit body as they leave the chip."""
-        if not (self.status & STATUS_INIT_LOADED) or not (self.control & 2):
+    def slice(self, program, unit, transrate):
+        """Bytes of the NAL unit body as they leave the chip. transrate holds INIT_LOADED and
+        TRANSRATE as taken at the packet's header byte."""
+        if not transrate:
             return unit.body
         rbsp = remove_emulation_prevention(unit.body)
         peek = peek_slice_type(rbsp)

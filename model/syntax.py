@@ -57,7 +57,11 @@ def parse_sps(rbsp):
             if sps.chroma_format_idc == 3:
                 sps.separate_colour_plane_flag = reader.bit()
             sps.bit_depth_luma = 8 + reader.ue()
+            if sps.bit_depth_luma > 14:
+                raise ParseError("bit_depth_luma_minus8")
             sps.bit_depth_chroma = 8 + reader.ue()
+            if sps.bit_depth_chroma > 14:
+                raise ParseError("bit_depth_chroma_minus8")
             reader.bit()
             if reader.bit():
                 for index in range(8 if sps.chroma_format_idc != 3 else 12):
@@ -107,6 +111,8 @@ def parse_pps(rbsp):
         pps.entropy_coding_mode_flag = reader.bit()
         pps.bottom_field_pic_order_in_frame_present_flag = reader.bit()
         pps.num_slice_groups = reader.ue() + 1
+        if pps.num_slice_groups > 8:
+            raise ParseError("num_slice_groups_minus1")
         if pps.num_slice_groups > 1:
             # slice groups are never transrated, so the rest of the set is not needed
             pps.complete = False
@@ -116,6 +122,8 @@ def parse_pps(rbsp):
         pps.weighted_pred_flag = reader.bit()
         pps.weighted_bipred_idc = reader.bits(2)
         pps.pic_init_qp = 26 + reader.se()
+        if not 0 <= pps.pic_init_qp <= 51:
+            raise ParseError("pic_init_qp_minus26")
         reader.se()
         reader.se()
         pps.deblocking_filter_control_present_flag = reader.bit()

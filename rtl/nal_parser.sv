@@ -97,6 +97,7 @@ module nal_parser (
   // packet context
   logic [1:0]  packet_kind;
   logic        picture_kept;
+  logic        picture_transrate;
   logic        nonref;
   logic [1:0]  program_index;
   logic [7:0]  header_byte;
@@ -237,6 +238,11 @@ module nal_parser (
         push_slice_kind = SLICE_END;
         push_slice_word = '0;
       end
+
+      // A unit in the reader ends where a TOKEN_END would have ended it, once the reader asks for
+      // its next byte, so a cut header fails as one that ends early. A reader that finishes first
+      // keeps its result. Either comes within tens of cycles, far inside the shortest stream hold.
+      syntax_nal_end = (nal_mode == NAL_PARSE) & syntax_ready;
     end else if (resolve) begin
       // slice header read: marker and parameters together, or pass through
       if (parse_slice && syntax_transrate && !side_full && !slice_valid) begin
@@ -313,8 +319,7 @@ module nal_parser (
               default: begin
                 want_side = head_keep;
                 advance   = 1'b1;
-                if (unit_parameter_set ||
-                    (unit_slice && picture_kept && init_loaded && transrate_enable)) begin
+                if (unit_parameter_set || (unit_slice && picture_transrate)) begin
                   syntax_start = ~side_full | ~head_keep;
                 end
               end
@@ -398,6 +403,7 @@ module nal_parser (
       zero_unit             <= 1'b0;
       packet_kind           <= PACKET_NONE;
       picture_kept          <= 1'b0;
+      picture_transrate     <= 1'b0;
       nonref                <= 1'b0;
       program_index               <= 2'd0;
       header_byte           <= 8'h00;
@@ -475,11 +481,16 @@ module nal_parser (
 
       if (flush) begin
         // reset of the stream side: the packet in progress is abandoned
-        current_valid <= 1'b0;
-        fresh_pending <= 1'b1;
-        picture_kept  <= 1'b0;
-        head_phase    <= 2'd0;
-        if (nal_mode != NAL_DATA || push_slice) begin
+        current_valid     <= 1'b0;
+        fresh_pending     <= 1'b1;
+        picture_kept      <= 1'b0;
+        picture_transrate <= 1'b0;
+        head_phase        <= 2'd0;
+        if (nal_mode == NAL_DATA) begin
+          if (push_slice) begin
+            nal_mode <= NAL_OUTSIDE;
+          end
+        end else if (nal_mode != NAL_PARSE || syntax_nal_end || syntax_finished) begin
           nal_mode <= NAL_OUTSIDE;
         end
         if (packet_kind != PACKET_LOAD) begin
@@ -565,15 +576,17 @@ module nal_parser (
                   nonref                <= current_byte[5];
                   parameter_header_sent <= 1'b0;
                   picture_kept          <= 1'b0;
+                  picture_transrate     <= 1'b0;
                   packet_kind           <= PACKET_NONE;
                   if (push_side) begin
                     fresh_pending <= 1'b0;
                   end
                   case (current_byte[7:6])
                     2'b00: begin
-                      packet_kind      <= PACKET_PICTURE;
-                      picture_kept     <= ~(drop_nonref & current_byte[5]);
-                      picture_received <= 1'b1;
+                      packet_kind       <= PACKET_PICTURE;
+                      picture_kept      <= ~(drop_nonref & current_byte[5]);
+                      picture_transrate <= ~(drop_nonref & current_byte[5]) & transrate_enable & init_loaded;
+                      picture_received  <= 1'b1;
                     end
                     2'b01: begin
                       packet_kind  <= PACKET_LOAD;

@@ -134,7 +134,6 @@ module nal_parser_syntax (
   logic [4:0]  ref_default;
   logic        weighted;
   logic [5:0]  init_qp;
-  logic        init_qp_ok;
   logic        deblock;
   logic        redundant;
   logic        t8x8_candidate;
@@ -351,7 +350,7 @@ module nal_parser_syntax (
         bits_left <= bits_left - 1'b1;
       end
 
-      if (!field_active || field_done) begin
+      if (!field_active || field_done || start_held) begin
         accumulator   <= '0;
         big           <= 1'b0;
         leading_zeros <= '0;
@@ -416,7 +415,6 @@ module nal_parser_syntax (
       ref_default    <= '0;
       weighted       <= 1'b0;
       init_qp        <= '0;
-      init_qp_ok     <= 1'b0;
       deblock        <= 1'b0;
       redundant      <= 1'b0;
       t8x8_candidate <= 1'b0;
@@ -465,7 +463,7 @@ module nal_parser_syntax (
           pps_write  <= pps_slot_ok;
           pps_record <= {t8x8_candidate & tail_one, redundant, deblock, init_qp,
                          weighted, ref_default, bottom, pps_sps,
-                         entropy & groups_ok & pps_sps_ok & init_qp_ok, 1'b1};
+                         entropy & groups_ok & pps_sps_ok, 1'b1};
         end else begin
           parse_error <= (state != IDLE);
           sps_write   <= sps_slot_ok;
@@ -569,7 +567,7 @@ module nal_parser_syntax (
           end
           PPS_GROUPS: begin
             groups_ok <= (field_value == 17'd0) & ~field_big;
-            if (field_value != 17'd0 || field_big) begin
+            if (field_value[16:3] == 14'd0 && field_value[2:0] != 3'd0 && !field_big) begin
               // later fields depend on the slice group map, which we never need
               field_active <= 1'b0;
               pps_write    <= pps_slot_ok;
@@ -583,8 +581,7 @@ module nal_parser_syntax (
             weighted <= field_value[0];
           end
           PPS_QP: begin
-            init_qp    <= 6'(26 + field_signed);
-            init_qp_ok <= (field_signed >= -18'sd26) & (field_signed <= 18'sd25) & ~field_big;
+            init_qp <= 6'(26 + field_signed);
           end
           PPS_DEBLOCK: begin
             deblock <= field_value[0];
@@ -716,8 +713,14 @@ module nal_parser_syntax (
         else                              next_state = SPS_DEPTH_LUMA;
       end
       SPS_SEPARATE:      next_state = SPS_DEPTH_LUMA;
-      SPS_DEPTH_LUMA:    next_state = SPS_DEPTH_CHROMA;
-      SPS_DEPTH_CHROMA:  next_state = SPS_BYPASS;
+      SPS_DEPTH_LUMA: begin
+        if (field_big || field_value > 17'd6) next_state = FAIL;
+        else next_state = SPS_DEPTH_CHROMA;
+      end
+      SPS_DEPTH_CHROMA: begin
+        if (field_big || field_value > 17'd6) next_state = FAIL;
+        else next_state = SPS_BYPASS;
+      end
       SPS_BYPASS:        next_state = SPS_MATRIX;
       SPS_MATRIX: begin
         if (field_value[0]) next_state = SPS_LIST_FLAG;
@@ -781,8 +784,9 @@ module nal_parser_syntax (
       PPS_ENTROPY:       next_state = PPS_BOTTOM;
       PPS_BOTTOM:        next_state = PPS_GROUPS;
       PPS_GROUPS: begin
-        if (field_value == 17'd0 && !field_big) next_state = PPS_REF_L0;
-        else next_state = DONE;
+        if (field_big || field_value > 17'd7) next_state = FAIL;
+        else if (field_value == 17'd0)        next_state = PPS_REF_L0;
+        else                                  next_state = DONE;
       end
       PPS_REF_L0: begin
         if (field_big || field_value > 17'd31) next_state = FAIL;
@@ -794,7 +798,10 @@ module nal_parser_syntax (
       end
       PPS_WEIGHTED:      next_state = PPS_BIPRED;
       PPS_BIPRED:        next_state = PPS_QP;
-      PPS_QP:            next_state = PPS_QS;
+      PPS_QP: begin
+        if (field_big || field_signed < -18'sd26 || field_signed > 18'sd25) next_state = FAIL;
+        else next_state = PPS_QS;
+      end
       PPS_QS:            next_state = PPS_CHROMA_OFFSET;
       PPS_CHROMA_OFFSET: next_state = PPS_DEBLOCK;
       PPS_DEBLOCK:       next_state = PPS_CONSTRAINED;

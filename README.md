@@ -113,10 +113,9 @@ build products and are not committed.
   there. Conforming streams never reach it.
 - Model and RTL differ on a few malformed parameter sets that the
   specification does not settle: an SPS that ends right after
-  frame_mbs_only_flag, pic_init_qp_minus26 outside -26 to 25, and
-  num_ref_idx_l1_default_active_minus1 above 31. The model also accepts
-  num_ref_idx_l0_active_minus1 of 16 to 31 on frame slices, which the RTL
-  rejects. No bench run reaches these.
+  frame_mbs_only_flag, and num_ref_idx_l1_default_active_minus1 above 31.
+  The model also accepts num_ref_idx_l0_active_minus1 of 16 to 31 on frame
+  slices, which the RTL rejects. No bench run reaches these.
 - A skip decision can come up to 1,305 cycles after the last bin (pcm) while
   the decoder waits for `mb_rewrite` or for room in the syntax buffer. The
   requirement counts only cycles without contention, and without them no case
