@@ -100,7 +100,9 @@ handshake, so the board needs no phase or frequency relation between them.
      - west
      - The stream clock shared with the FPGA, which launches the west inputs
        and captures the east outputs on its rising edge. The pin timing is
-       referred to this clock at the chip's pad.
+       referred to this clock at the chip's pad. It must run for at least 16
+       cycles after the acknowledge of a write that sets a soft reset bit,
+       before the bit is cleared.
    * - ``ring_clk``
      - 10 MHz (100 ns)
      - north
@@ -143,7 +145,8 @@ registers, section Resets.
      - the ``io_clk`` stream ports
      - the core, registers, ring node, ``interrupt``
 
-Either soft reset empties both stream FIFOs, and the bytes in them are lost.
+Either soft reset empties both stream FIFOs, and the bytes in them are lost,
+provided that ``io_clk`` runs while the bit is set.
 After ``reset_n`` the initialization table must be loaded again before any
 slice is transrated. The soft resets have no effect while ``test_mode`` is
 high.
@@ -166,7 +169,10 @@ frames only while every frame in flight has valid 0 and a hop count below 8
 (Coot-TRX ports and registers, section Pauses).
 
 After ``reset_n`` the node holds ``ring_out`` low until the first
-``ring_sync`` after its release, and a frame in flight is lost.
+``ring_sync`` after its release, and a frame in flight is lost. A
+``ring_sync`` at one of the first three rising edges of ``ring_clk`` after
+``reset_n`` rises may be missed. The node forwards frames from the slot after
+the first ``ring_sync`` that it samples.
 
 
 Scan and test mode

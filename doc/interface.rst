@@ -278,7 +278,8 @@ The load fills the chip's table of CABAC initialization values (m, n) from the
 standard's Tables 9-12 to 9-33 (section 9.3.1.1). It holds four sets for each
 context index 0 to 459. Set 0 is for I slices and sets 1 to 3 are for
 cabac_init_idc 0 to 2. Bytes are in two's complement and arrive context by
-context.
+context. Any byte values are accepted, and each context starts at the state
+that the standard's section 9.3.1.1 gives for its pair.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +334,8 @@ Any bytes between the header byte and the first start code are copied too.
 
 For the rules below, the start code of a NAL unit is its three bytes 0x000001
 together with the zero bytes directly before them. Zero bytes after the last
-NAL unit of a packet are the packet's trailing zero bytes.
+NAL unit of a packet are the packet's trailing zero bytes. In a packet
+without a start code, the zero bytes at its end are its trailing zero bytes.
 
 Transrated slices
 ~~~~~~~~~~~~~~~~~
@@ -358,6 +360,11 @@ The trailing zero bytes of a kept picture are held until the next header byte
 arrives, and are then sent ahead of anything from the next packet. The
 end-of-stream packet therefore flushes them. Trailing zero bytes of a dropped
 picture are dropped.
+
+The last NAL unit of a packet ends only at the next header byte, so the end
+of a transrated slice that ends a packet can be held until then, like the
+trailing zero bytes. The FPGA must send the next header, at the end of a
+stream an end-of-stream packet, rather than wait for the output.
 
 Dropped pictures
 ~~~~~~~~~~~~~~~~
@@ -402,12 +409,42 @@ slice uses the sets held when its header is parsed. ``CORE_RESET`` and
 
 ``STATUS.PARSE_ERROR`` is set when an SPS, a PPS or a slice header cannot be
 parsed. That is an Exp-Golomb code with more than 31 leading zero bits, a
-value outside the standard's range for a field that the parser uses, or a NAL
-unit that ends inside the header. The NAL unit passes through, and a failed
-SPS or PPS leaves its id empty.
+value outside the standard's range in one of the checked fields below, or a
+NAL unit that ends inside the header. The NAL unit passes through, and a
+failed SPS or PPS leaves its id empty.
 
-``STATUS.REF_MISMATCH`` is set when the nal_ref_idc of a slice NAL unit
-(type 1 or 5) disagrees with the header's non-reference flag (nal_ref_idc
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - NAL unit
+     - Fields checked against the standard's range
+   * - SPS
+     - seq_parameter_set_id, chroma_format_idc, bit_depth_luma_minus8,
+       bit_depth_chroma_minus8, delta_scale, log2_max_frame_num_minus4,
+       pic_order_cnt_type, log2_max_pic_order_cnt_lsb_minus4,
+       num_ref_frames_in_pic_order_cnt_cycle
+   * - PPS
+     - pic_parameter_set_id, seq_parameter_set_id, num_slice_groups_minus1,
+       num_ref_idx_l0_default_active_minus1,
+       num_ref_idx_l1_default_active_minus1, pic_init_qp_minus26
+   * - slice header
+     - first_mb_in_slice, slice_type, pic_parameter_set_id,
+       num_ref_idx_l0_active_minus1, modification_of_pic_nums_idc,
+       memory_management_control_operation, cabac_init_idc, the slice QP,
+       disable_deblocking_filter_idc
+
+Other fields are read without a range check.
+
+The header of a slice is read only when the packet can transrate it (a kept
+picture, ``INIT_LOADED`` and ``TRANSRATE`` set, nal_unit_type 1 or 5).
+Reading stops without an error at the first field that shows that the slice
+passes through: a slice_type other than P, a PPS id above 3, or a PPS or SPS
+that is not held or not eligible. The fields before that point are checked
+as usual.
+
+``STATUS.REF_MISMATCH`` is set when the nal_ref_idc of a slice or slice data
+partition NAL unit (type 1 to 5) disagrees with the header's non-reference flag (nal_ref_idc
 not 0 with the flag set, or 0 with the flag clear). It is checked in kept and
 dropped pictures alike and changes nothing in the output.
 
@@ -546,6 +583,10 @@ request is served when the core has made the access before the node launches
 the acknowledge bit. With ``core_clk`` running and ``reset_n`` high this always
 holds, also during ``CORE_RESET`` and ``STREAM_RESET``. A write made in one
 frame is seen by a read in the next.
+
+The node issues a read at the ``ring_clk`` edge that takes bit 32 of the
+frame and a write at the edge that takes bit 0. The register file makes the
+access two or three ``core_clk`` cycles later.
 
 For example, a read of ``STATUS`` is sent as 0x080C_0000_0000 and comes back
 as 0xFA0C_0000_0001 when only ``INIT_LOADED`` is set. A write of 0x0000_0003 to
@@ -726,6 +767,10 @@ Entry and release are seen at the pads as follows.
 * After a soft reset bit is written to 1, ``in_ready`` and ``out_valid`` are
   low no later than 16 ``io_clk`` cycles after the acknowledge bit of the
   writing frame has left ``ring_out``.
+* ``io_clk`` must run for at least 16 cycles after the acknowledge of a write
+  that sets a soft reset bit, before the bit is cleared. Otherwise only the
+  core side of each stream FIFO is reset, and bytes already delivered can
+  leave again.
 * After ``reset_n`` rises, or after the acknowledge of a write that clears the
   last soft reset bit has left ``ring_out``, ``in_ready`` rises within 16
   ``io_clk`` cycles. The byte offered in the first cycle in which it is high
@@ -736,7 +781,11 @@ Entry and release are seen at the pads as follows.
   the first packet accepted after the release.
 * After ``reset_n`` the ring node waits for the first ``ring_sync`` after its
   release and forwards frames from the next slot on. Until then ``ring_out``
-  stays low, and a frame in flight is lost.
+  stays low, and a frame in flight is lost. The node leaves reset on the
+  second or third rising edge of ``ring_clk`` after ``reset_n`` rises, so a
+  ``ring_sync`` at one of the first three edges may be missed. The node
+  forwards frames from the slot after the first ``ring_sync`` that it
+  samples.
 
 A ``CORE_RESET`` stops the core where it stands. A slice or load that it cuts
 is abandoned, not damaged, and sets no ``STATUS`` bit.

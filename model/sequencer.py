@@ -111,7 +111,7 @@ class Chip:
                 if unit.nal_unit_type in (7, 8):
                     self.parameter_set(program, unit)
                     kept.append(unit.prefix + unit.body)
-                elif unit.nal_unit_type in (1, 5):
+                elif 1 <= unit.nal_unit_type <= 5:
                     self.check_reference(unit, nonref)
             if not kept:
                 return []
@@ -129,6 +129,8 @@ class Chip:
                 self.check_reference(unit, nonref)
                 out += self.slice(program, unit)
             else:
+                if 2 <= kind <= 4:
+                    self.check_reference(unit, nonref)
                 out += unit.body
         out += trailing
         return [bytes(out)]
