@@ -141,9 +141,11 @@ def p_slices(stream, sets=INIT_MN):
             pps_table[pps.pps_id] = pps
         elif kind in (1, 5):
             first, slice_type, pps_id = peek_slice_type(rbsp)
+            if slice_type % 5 != 0:
+                continue
             pps = pps_table[pps_id]
             sps = sps_table[pps.sps_id]
-            if slice_type % 5 != 0 or not transratable(sps, pps):
+            if not transratable(sps, pps):
                 continue
             header = parse_slice_header(rbsp, kind, unit.nal_ref_idc, sps, pps)
             found.append((header, decode_slice(rbsp, header, sets)))

@@ -136,6 +136,8 @@ def parse_pps(rbsp):
         raise ParseError(str(error))
     if pps.num_ref_idx_l0_default_active > 32:
         raise ParseError("num_ref_idx_l0_default_active_minus1")
+    if pps.num_ref_idx_l1_default_active > 32:
+        raise ParseError("num_ref_idx_l1_default_active_minus1")
     pps.complete = True
     return pps
 
@@ -173,7 +175,8 @@ def parse_slice_header(rbsp, nal_unit_type, nal_ref_idc, sps, pps, reader=None):
         header.num_ref_idx_l0_active = pps.num_ref_idx_l0_default_active
         if reader.bit():
             header.num_ref_idx_l0_active = reader.ue() + 1
-        if header.num_ref_idx_l0_active > 32:
+        # frame slices only, so 0 to 15
+        if header.num_ref_idx_l0_active > 16:
             raise ParseError("num_ref_idx_l0_active_minus1")
 
         # ref_pic_list_modification
@@ -254,10 +257,20 @@ def parse_slice_header(rbsp, nal_unit_type, nal_ref_idc, sps, pps, reader=None):
 
 
 def peek_slice_type(rbsp):
-    """first_mb_in_slice, slice_type and pic_parameter_set_id, or None when unreadable."""
+    """first_mb_in_slice, slice_type and pic_parameter_set_id, or None when unreadable or out of
+    range. Reading stops after a slice_type other than P, with pic_parameter_set_id None."""
     reader = BitReader(rbsp, 8)
     try:
-        return reader.ue(), reader.ue(), reader.ue()
+        first_mb = reader.ue()
+        slice_type = reader.ue()
+        if slice_type > 9:
+            return None
+        if slice_type not in (0, 5):
+            return first_mb, slice_type, None
+        pps_id = reader.ue()
+        if pps_id > 255:
+            return None
+        return first_mb, slice_type, pps_id
     except (ReadPastEnd, ValueError):
         return None
 

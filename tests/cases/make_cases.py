@@ -74,9 +74,11 @@ class Stream:
                 self.pps[pps.pps_id] = pps
             elif kind in (1, 5):
                 first, slice_type, pps_id = peek_slice_type(rbsp)
+                if slice_type % 5 != 0:
+                    continue
                 pps = self.pps[pps_id]
                 sps = self.sps[pps.sps_id]
-                if slice_type % 5 != 0 or not sps.frame_mbs_only_flag or sps.bit_depth_luma != 8:
+                if not sps.frame_mbs_only_flag or sps.bit_depth_luma != 8:
                     continue
                 yield index, rbsp, parse_slice_header(rbsp, kind, unit.nal_ref_idc, sps, pps)
 

@@ -44,9 +44,11 @@ def main():
             pps_table[pps.pps_id] = pps
         elif kind in (1, 5):
             first, slice_type, pps_id = peek_slice_type(rbsp)
+            if slice_type % 5 != 0:
+                continue
             pps = pps_table[pps_id]
             sps = sps_table[pps.sps_id]
-            if slice_type % 5 != 0 or not transratable(sps, pps):
+            if not transratable(sps, pps):
                 continue
             if args.cut:
                 rbsp = rbsp[:-args.cut]

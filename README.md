@@ -111,11 +111,9 @@ build products and are not committed.
   16-ones prefix limit but exceeds its syntax-buffer field (15-bit mvd, 17-bit
   level) is not covered by the damaged-slice rules, so model and RTL may differ
   there. Conforming streams never reach it.
-- Model and RTL differ on a few malformed parameter sets that the
-  specification does not settle: an SPS that ends right after
-  frame_mbs_only_flag, and num_ref_idx_l1_default_active_minus1 above 31.
-  The model also accepts num_ref_idx_l0_active_minus1 of 16 to 31 on frame
-  slices, which the RTL rejects. No bench run reaches these.
+- Model and RTL differ on an SPS that ends right after
+  frame_mbs_only_flag, which the specification does not settle. No bench
+  run reaches it.
 - A skip decision can come up to 1,305 cycles after the last bin (pcm) while
   the decoder waits for `mb_rewrite` or for room in the syntax buffer. The
   requirement counts only cycles without contention, and without them no case
