@@ -595,6 +595,7 @@ module cabac_dec_step
       end
 
       // mb_qp_delta, unary of the mapped value
+      // The mapped value 51 is +26, the one gap in the legal values 0 to 52, so it is damage at its closing zero.
       syntax.elem_hot[ELEM_QP]: begin
         write_value = {7'd0, bin || (syntax.bin_index != 6'd0)};
         if (bin) begin
@@ -603,6 +604,7 @@ module cabac_dec_step
             damage = 1'b1;
           end
         end else begin
+          damage = syntax.bin_index == 6'd51;
           mapped = {1'b0, syntax.bin_index};
           delta = mapped[0] ? 7'((mapped + 7'd1) >> 1) : 7'(-(mapped >> 1));
           push_0 = 1'b1;

@@ -12,9 +12,8 @@
 //   ctx_select_pkg (a spare half of a memory word has an index of 460 or more). init_done pulses after
 //   the last one.
 // - mb_start opens a macroblock, which must be the slice's first or the one after the last (positions are counted
-//   from first_mb, so mb_addr is not used, and the picture must be at least three macroblocks wide because word 0
-//   is read two macroblocks ahead). mb_end closes it and stores it as the next left neighbour and in the above
-//   row. mb_ready is high when the neighbour data are in place, including the above word that QUERY_SKIP needs.
+//   from first_mb, so mb_addr is not used). mb_end closes it and stores it as the next left neighbour and in the
+//   above row. mb_ready is high when the neighbour data are in place, including the above word that QUERY_SKIP needs.
 //   Queries are valid only while mb_ready is high, and between mb_end and the next mb_start only QUERY_SKIP may be
 //   asked. For QUERY_MVD_* it stays low in the cycle after the edge words or their availability change.
 // - write_valid with write_kind, write_index, write_value records a decoded element of the open macroblock at the
@@ -104,6 +103,7 @@ module ctx_select
   localparam logic [WORD1_BITS-1:0] SKIP_WORD_1 = 17'h00003;
 
   logic [6:0]  width;
+  logic        narrow;
 
   // initial states
   ctx_select_init u_init (
@@ -254,11 +254,16 @@ module ctx_select
   // neighbour memory port: the above word 0 two macroblocks ahead is read in every mb_start cycle and the
   // closed macroblock's word 0 is written in every mb_end cycle, so that a run of skipped macroblocks keeps
   // the port busy without a stall; word 1 traffic takes the cycles in between.
+  // In a picture one or two macroblocks wide the word two macroblocks ahead is not written yet at mb_start, so
+  // there no word is read ahead. Instead the word that mb_end writes is read back in the next cycle, for the
+  // macroblock below (slot 1 or 2 at mb_end). mb_end itself then only reaches the read_back flop, which keeps
+  // it off the slot registers.
   logic [2:0]            read_pending;
   logic [1:0]            read_slot [3];
   logic [2:0]            read_word;
   logic                  shift;
   logic                  read_ahead;
+  logic                  read_back;
   logic                  write_word1_pending;
   logic [WORD1_BITS-1:0] write_word1_data;
   logic [6:0]            write_word1_col;
@@ -270,8 +275,8 @@ module ctx_select
 
   assign shift = mb_start && started;
   assign ahead_avail = (count_in_slice + (started ? 13'd3 : 13'd2)) >= {6'd0, width};
-  assign read_ahead = mb_start && ahead_avail;
-  assign free_cycle = !mb_start && !mb_end;
+  assign read_ahead = mb_start && ahead_avail && !narrow;
+  assign free_cycle = !mb_start && !mb_end && !read_back;
   assign write_word1 = free_cycle && write_word1_pending;
   assign read_word1 = free_cycle && !write_word1_pending && open && avail_above[0] && above_valid[0]
                       && !above_word0[0][0] && !above_word1_valid && !above_word1_reading && (read_word == 3'd0);
@@ -291,6 +296,8 @@ module ctx_select
     end else if (read_ahead) begin
       nbr_enable = 1'b1;
       nbr_address = {read_col, 1'b0};
+    end else if (read_back) begin
+      nbr_enable = 1'b1;
     end else if (write_word1) begin
       nbr_enable = 1'b1;
       nbr_write = 1'b1;
@@ -334,6 +341,8 @@ module ctx_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width <= 7'd1;
+      narrow <= 1'b1;
+      read_back <= 1'b0;
       started <= 1'b0;
       open <= 1'b0;
       dividing <= 1'b0;
@@ -363,6 +372,7 @@ module ctx_select
       end
     end else if (slice_start) begin
       width <= slice_params[PARAM_WIDTH_LSB +: 7];
+      narrow <= slice_params[PARAM_WIDTH_LSB +: 7] <= 7'd2;
       dividend <= {1'b0, slice_params[PARAM_FIRST_MB_LSB +: 13]};
       remainder <= 8'd0;
       division_step <= 4'd7;
@@ -373,12 +383,13 @@ module ctx_select
       avail_left <= 1'b0;
       for (int s = 0; s < 3; s++) begin
         avail_above[s] <= 13'(s) >= {6'd0, slice_params[PARAM_WIDTH_LSB +: 7]};
+        above_valid[s] <= 13'(s) < {6'd0, slice_params[PARAM_WIDTH_LSB +: 7]};
       end
       prev_qp_nz <= 1'b0;
-      above_valid <= 3'd7;
       above_word1_valid <= 1'b0;
       above_word1_reading <= 1'b0;
       write_word1_pending <= 1'b0;
+      read_back <= 1'b0;
       read_pending <= 3'd0;
     end else begin
       // first column by long division, two bits of first_mb a cycle
@@ -435,9 +446,10 @@ module ctx_select
       end
 
       // reads in flight
-      read_pending <= {read_pending[1:0], read_ahead || read_word1};
+      read_back <= mb_end && narrow;
+      read_pending <= {read_pending[1:0], read_ahead || read_back || read_word1};
       read_word <= {read_word[1:0], read_word1};
-      read_slot[0] <= read_word1 ? 2'd0 : 2'd2;
+      read_slot[0] <= read_word1 ? 2'd0 : (read_back ? {width[1], !width[1]} - {1'b0, shift} : 2'd2);
       read_slot[1] <= (shift && read_slot[0] != 2'd0) ? read_slot[0] - 2'd1 : read_slot[0];
       read_slot[2] <= slot_next;
       if (read_word1) begin

@@ -98,13 +98,6 @@ build products and are not committed.
   The restructured decoder holds up to 173 context states in flops and the
   encoder none. The parameter has been removed from the RTL, with no change
   to the synthesised netlist.
-- Pictures one or two macroblocks wide are transrated wrongly. `ctx_select`
-  reads the above macroblock's word two macroblocks ahead, which needs a width
-  of at least three, while the slice rules (doc/interface.rst, Which slices are transrated) accept any
-  width up to 120. Streams of 16x160 and 32x96 pixels raise SLICE_ERROR or
-  differ from the model (runs/bench.rst, Pictures narrower than three
-  macroblocks). No bench run holds such a picture, and the RTL is frozen, so
-  the fault stands in this release.
 - When ring_sync pauses, a frame that crosses the pause reaches the next
   device with bit 47 read as 0 (doc/interface.rst, Pauses).
 - A non-conforming stream whose mvd or coefficient level stays within the
