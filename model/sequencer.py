@@ -20,6 +20,18 @@ STATUS_PARSE_ERROR = 1 << 4
 
 LOAD_BYTES = CONTEXTS * 8
 
+# cabac_zero_word with its emulation prevention byte
+CABAC_ZERO_WORD = b"\x00\x00\x03"
+
+
+def zero_words(bins_in, bytes_in, bins_out, bytes_out):
+    """cabac_zero_words that keep 3 x bins - 32 x bytes of the output slice at or below the input's.
+
+    Bytes are those of the whole NAL unit, NAL header byte and emulation prevention bytes
+    included, as the standard counts NumBytesInVclNALunits. Each word adds 3 bytes."""
+    excess = (3 * bins_out - 32 * bytes_out) - (3 * bins_in - 32 * bytes_in)
+    return max(0, -(-excess // 96))
+
 
 class SliceReport:
     def __init__(self, program, nal_unit_type, header, decoded, output_macroblocks, data, encoder_bins):
@@ -198,7 +210,8 @@ class Chip:
             self.slice_reports.append(report)
         self.slice_count += 1
         inserter = EmulationInserter()
-        return inserter.push(rbsp[:header.data_offset]) + inserter.push(data)
+        body = inserter.push(rbsp[:header.data_offset]) + inserter.push(data)
+        return body + CABAC_ZERO_WORD * zero_words(decoded.bins, len(unit.body), encoder_bins, len(body))
 
     def dump(self, header, decoded, output, encoder_trace):
         os.makedirs(self.dump_dir, exist_ok=True)
