@@ -341,15 +341,30 @@ Transrated slices
 A transrated slice NAL unit leaves with the same start code, the same NAL
 header byte and the same slice header bits, up to and including
 cabac_alignment_one_bit. The re-encoded slice data follows, then
-rbsp_stop_one_bit and alignment zero bits. Emulation prevention is inserted
-over the whole NAL unit by the rules of the standard (section 7.4.1). The
-cabac_zero_word elements of the input (section 7.3.2.10) are not repeated.
+rbsp_stop_one_bit, alignment zero bits and any cabac_zero_words (section
+7.3.2.10) that the rule below asks for. Emulation prevention is inserted
+over the whole NAL unit by the rules of the standard (section 7.4.1), so each
+cabac_zero_word leaves as the bytes 0x00 0x00 0x03.
+
+The cabac_zero_words of the input are not copied. Instead the chip keeps the
+standard's limit on bins per byte (section 7.4.2.10) slice by slice. For the
+input NAL unit and for the output NAL unit it forms 3 x bins - 32 x bytes.
+Here bins counts every bin that the decoder decodes, or the encoder codes, in
+the slice data, terminate bins included. Bytes counts the NAL unit from its
+NAL header byte to its last byte, with emulation prevention bytes and
+cabac_zero_words, but without the start code or any zero bytes after the
+unit. The output slice takes the fewest cabac_zero_words that bring its figure
+to at most the input's, and each word lowers the figure by 96. Summed over a
+picture, the output then keeps to the limit whenever the input did. In a
+damaged slice the input's bins are those decoded before it stopped, and a bin
+that would read past the end of the NAL unit is not counted.
 
 The output slice holds the same macroblocks as the input slice, at the same
 addresses, and the arithmetic coder is initialized from the same slice QP and
-cabac_init_idc. With ``SKIP_THRESHOLD`` at 0 no macroblock changes, and a
-transrated slice leaves bit for bit as it came, except that cabac_zero_words
-are removed.
+cabac_init_idc. With ``SKIP_THRESHOLD`` at 0 no macroblock changes, so the
+two figures differ by 96 for each cabac_zero_word of the input, and a
+conforming transrated slice leaves byte for byte as it came, with its
+cabac_zero_words.
 
 Trailing zero bytes
 ~~~~~~~~~~~~~~~~~~~

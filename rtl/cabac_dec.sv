@@ -90,7 +90,11 @@ module cabac_dec
   input  logic        ready_for_mb,
 
   // status
-  output logic        slice_error
+  output logic        slice_error,
+
+  // bins of the slice, for the output's cabac_zero_words
+  output logic [23:0] slice_bins,
+  output logic        bins_final
 );
 
   function automatic logic [SET_WORDS-1:0] word_select(input logic [4:0] word);
@@ -906,6 +910,27 @@ module cabac_dec
     end else if (stepping && !damage_now) begin
       push_0 = bin ? step_push[1][0] : step_push[0][0];
       push_1 = bin ? step_push[1][1] : step_push[0][1];
+    end
+  end
+
+  // Bins of the slice. The count is taken a cycle after the step, off the step's own paths, and bins_final
+  // follows the idle phase a cycle late for the same reason. A bin that overruns the data is not counted,
+  // because it is never decoded, and the count holds at its top value.
+  logic bin_counted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_counted <= 1'b0;
+      slice_bins  <= '0;
+      bins_final  <= 1'b0;
+    end else begin
+      bin_counted <= stepping && !overrun;
+      bins_final  <= (phase == PHASE_IDLE);
+      if (take_params) begin
+        slice_bins <= '0;
+      end else if (bin_counted && slice_bins != '1) begin
+        slice_bins <= slice_bins + 1'b1;
+      end
     end
   end
 

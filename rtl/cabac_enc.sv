@@ -6,6 +6,7 @@
 // increments and the initial states come from the ctx_select instance of the rewritten view.
 module cabac_enc
   import trx_pkg::*;
+  import cabac_enc_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 16
 ) (
@@ -75,7 +76,8 @@ module cabac_enc
   output logic        enc_valid,
   input  logic        enc_ready,
   output logic [7:0]  enc_byte,
-  output logic        enc_last
+  output logic        enc_last,
+  output logic [23:0] enc_bins
 );
 
   // reader
@@ -86,6 +88,7 @@ module cabac_enc
   logic                  syntax_take;
   logic                  block_take;
   logic                  drained;
+  logic                  slice_tail;
 
   // block loader
   logic                  block_enable;
@@ -209,6 +212,7 @@ module cabac_enc
     .head_kinds,
     .head_take     (syntax_take),
     .drained,
+    .slice_tail,
     .block_enable,
     .block_full,
     .block_empty,
@@ -355,6 +359,26 @@ module cabac_enc
     .query_cat_1      (query_cat),
     .query_inc_1
   );
+
+  // Bins of the slice for the sequencer's cabac_zero_words, held until the last byte is taken. The next slice
+  // does not start its engine before that, so that none of its bins reach the count early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enc_bins   <= '0;
+      slice_tail <= 1'b0;
+    end else if (enc_valid && enc_ready && enc_last) begin
+      enc_bins   <= '0;
+      slice_tail <= 1'b0;
+    end else begin
+      if (issue_valid && (issue_op == OP_DECISION || issue_op == OP_BYPASS || issue_op == OP_TERM) &&
+          enc_bins != '1) begin
+        enc_bins <= enc_bins + 1'b1;
+      end
+      if (issue_valid && issue_op == OP_FINISH && issue_bin) begin
+        slice_tail <= 1'b1;
+      end
+    end
+  end
 
   cabac_enc_range u_range (
     .clk,

@@ -19,6 +19,7 @@ module cabac_enc_syntax
   input  logic [15:0]           head_kinds,
   output logic                  head_take,
   input  logic                  drained,
+  input  logic                  slice_tail,
 
   // residual block loader
   output logic                  block_enable,
@@ -524,7 +525,7 @@ module cabac_enc_syntax
     s_ctx            = '0;
     case (state_q)
       S_SLICE_INIT: begin
-        want = queue_empty && notices_idle;
+        want = queue_empty && notices_idle && !slice_tail;
         op   = OP_INIT;
       end
       // the end_of_slice_flag of the macroblock before goes ahead of mb_skip_flag

@@ -9,7 +9,10 @@
 // every routing decision, and it is kept twice: flush clears the state, and its
 // inverse stream_open, which synthesis cannot merge with it, goes to the routing
 // alone. The sequencer drops whatever the parser sends in that one late cycle,
-// as it drops everything up to the next fresh header.
+// as it drops everything up to the next fresh header. After the END of a
+// transrated slice the parser waits for the decoder's bin count and sends the
+// slice's figure, 3 x bins - 32 x bytes of its slice data, to the side queue
+// as four FIGURE items, from which the sequencer adds cabac_zero_words.
 module nal_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,6 +44,9 @@ module nal_parser (
   output logic [63:0] load_write_data,
 
   input  logic        slice_left,
+
+  input  logic [23:0] decoder_bins,
+  input  logic        decoder_bins_final,
 
   input  logic        init_loaded,
   output logic        load_begin,
@@ -75,6 +81,7 @@ module nal_parser (
   localparam logic [2:0] NAL_DROP    = 3'd3;
   localparam logic [2:0] NAL_PARSE   = 3'd4;
   localparam logic [2:0] NAL_DATA    = 3'd5;
+  localparam logic [2:0] NAL_FIGURE  = 3'd6;
 
   localparam int LOAD_BYTES = 8 * CONTEXTS;
 
@@ -110,6 +117,10 @@ module nal_parser (
   logic [15:0] start_zeros;
   logic        start_zero_left;
   logic [1:0]  head_phase;
+  logic [23:0] data_bytes;
+  logic        data_byte_step;
+  logic [2:0]  figure_step;
+  logic [31:0] figure;
   logic        head_keep;
   logic [4:0]  unit_type;
   logic        unit_slice;
@@ -246,6 +257,11 @@ module nal_parser (
         push_slice_kind = SLICE_PARAMS;
         push_slice_word = syntax_params;
       end
+    end else if (nal_mode == NAL_FIGURE) begin
+      // the input figure of a transrated slice, most significant byte first
+      want_side = figure_step[2];
+      push_kind = SIDE_FIGURE;
+      push_byte = figure[31:24];
     end else if (current_valid) begin
       case (current_kind)
         TOKEN_HEADER, TOKEN_OUTSIDE: begin
@@ -379,6 +395,12 @@ module nal_parser (
   end
 
   assign side_push = push_side;
+
+  // Every byte of the slice data, emulation prevention and cabac_zero_words included. The step is told from
+  // flops, as slice_step is, so that the count stays off the routing.
+  assign data_byte_step = stream_open & current_valid & (nal_mode == NAL_DATA) &
+                          (zero_unit | (current_kind == TOKEN_BYTE) | (current_kind == TOKEN_EP)) &
+                          ~(slice_valid & (zero_unit | (current_kind == TOKEN_BYTE)));
   assign side_data = {fresh_pending & (push_kind == SIDE_HEADER), push_kind, push_byte};
 
   // A load byte never waits for the side queue or the decoder, so it is taken apart from the routing.
@@ -401,6 +423,9 @@ module nal_parser (
       nonref                <= 1'b0;
       program_index               <= 2'd0;
       header_byte           <= 8'h00;
+      data_bytes            <= '0;
+      figure_step           <= 3'd0;
+      figure                <= '0;
       parameter_header_sent <= 1'b0;
       fresh_pending         <= 1'b0;
       nal_mode              <= NAL_OUTSIDE;
@@ -457,6 +482,10 @@ module nal_parser (
       flush        <= stream_flush;
       stream_open  <= ~stream_flush;
 
+      if (data_byte_step && data_bytes != '1) begin
+        data_bytes <= data_bytes + 1'b1;
+      end
+
       // initialization memory writes
       if (load_take && load_count != 12'(LOAD_BYTES)) begin
         load_word  <= {load_word[55:0], current_byte};
@@ -479,6 +508,7 @@ module nal_parser (
         fresh_pending <= 1'b1;
         picture_kept  <= 1'b0;
         head_phase    <= 2'd0;
+        figure_step   <= 3'd0;
         if (nal_mode != NAL_DATA || push_slice) begin
           nal_mode <= NAL_OUTSIDE;
         end
@@ -512,7 +542,32 @@ module nal_parser (
           end else if (push_slice) begin
             nal_mode         <= NAL_DATA;
             slice_transrated <= 1'b1;
+            data_bytes       <= '0;
           end
+        end else if (nal_mode == NAL_FIGURE) begin
+          // Once the decoder has taken the END and finished the slice, its bin count is final and the figure
+          // 3 x bins - 32 x bytes is formed in two steps, then sent to the side queue in four.
+          case (figure_step)
+            3'd0: begin
+              if (!slice_valid && decoder_bins_final) begin
+                figure      <= {7'd0, decoder_bins, 1'b0} + {8'd0, decoder_bins};
+                figure_step <= 3'd1;
+              end
+            end
+            3'd1: begin
+              figure      <= figure - {3'd0, data_bytes, 5'd0};
+              figure_step <= 3'd4;
+            end
+            default: begin
+              if (push_side) begin
+                figure      <= {figure[23:0], 8'd0};
+                figure_step <= figure_step + 1'b1;
+                if (figure_step == 3'd7) begin
+                  nal_mode <= NAL_OUTSIDE;
+                end
+              end
+            end
+          endcase
         end else if (current_valid) begin
           // packet header: close a load packet first
           if (current_kind == TOKEN_HEADER && !zero_unit && packet_kind == PACKET_LOAD &&
@@ -594,7 +649,7 @@ module nal_parser (
               end
 
               TOKEN_END: begin
-                nal_mode   <= NAL_OUTSIDE;
+                nal_mode   <= (nal_mode == NAL_DATA) ? NAL_FIGURE : NAL_OUTSIDE;
                 head_phase <= 2'd0;
               end
 

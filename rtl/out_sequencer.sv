@@ -1,6 +1,9 @@
 // Output sequencer: merges side-queue items with the encoder's slice bytes in
 // stream order and inserts an emulation prevention byte (0x03) before any
-// encoder byte of 0x00 to 0x03 that follows two output zeros. While the
+// encoder byte of 0x00 to 0x03 that follows two output zeros. After the last
+// byte of a transrated slice it appends cabac_zero_words (00 00 03) until
+// 3 x bins - 32 x bytes of the output slice data is no more than the input's
+// figure, which follows the slice marker in the side queue. While the
 // stream is held for a reset, and then until a header that the parser marked
 // fresh, every byte is taken and dropped, so output resumes at a packet start.
 module out_sequencer (
@@ -17,6 +20,7 @@ module out_sequencer (
   input  logic       enc_valid,
   input  logic [7:0] enc_byte,
   input  logic       enc_last,
+  input  logic [23:0] enc_bins,
   output logic       enc_ready,
 
   output logic       fifo_push,
@@ -47,9 +51,37 @@ module out_sequencer (
   logic       item_raw;
   logic       item_slice;
 
+  // cabac_zero_words
+  logic        closing;
+  logic [1:0]  close_step;
+  logic [23:0] bytes_out;
+  logic [23:0] bins_out;
+  logic [31:0] figure;
+  logic [2:0]  figure_count;
+  logic        figure_item;
+  logic        take_figure;
+  logic        item_stray;
+  logic [31:0] excess;
+  logic        excess_positive;
+  logic        padding;
+  logic [1:0]  pad_byte;
+
+  localparam logic [1:0] CLOSE_FIGURE = 2'd0;
+  localparam logic [1:0] CLOSE_BINS   = 2'd1;
+  localparam logic [1:0] CLOSE_EXCESS = 2'd2;
+  localparam logic [1:0] CLOSE_PAD    = 2'd3;
+
   assign item_header = side_valid & ~in_slice & (side_kind == SIDE_HEADER);
   assign item_raw    = side_valid & ~in_slice & (side_kind == SIDE_RAW);
   assign item_slice  = side_valid & ~in_slice & (side_kind == SIDE_SLICE);
+
+  // The figure follows the slice marker. A slice cut by a stream reset may
+  // lack it, or leave a part of it behind the slice, and that part is dropped.
+  assign figure_item     = side_valid & (side_kind == SIDE_FIGURE);
+  assign take_figure     = figure_item & in_slice & (figure_count != 3'd4);
+  assign item_stray      = figure_item & ~in_slice;
+  assign excess_positive = ~excess[31] & (excess != 32'd0);
+  assign padding         = closing & (close_step == CLOSE_PAD) & excess_positive;
 
   // dropped bytes need no room in the FIFO
   assign dropping   = stream_hold | (discard & ~(item_header & side_fresh));
@@ -64,7 +96,10 @@ module out_sequencer (
     take_item       = 1'b0;
     take_held       = 1'b0;
     if (in_slice) begin
-      if (held_valid) begin
+      if (padding) begin
+        emit      = 1'b1;
+        emit_byte = (pad_byte == 2'd2) ? 8'h03 : 8'h00;
+      end else if (held_valid) begin
         emit = 1'b1;
         if (zero_run == 2'd2 && held_byte <= 8'h03) begin
           emit_prevention = 1'b1;
@@ -86,8 +121,8 @@ module out_sequencer (
     end
   end
 
-  assign side_pop   = take_item;
-  assign enc_ready  = in_slice & ~held_valid;
+  assign side_pop   = take_item | take_figure | item_stray;
+  assign enc_ready  = in_slice & ~held_valid & ~closing;
   assign fifo_push  = emit & ~dropping & ~fifo_full;
   assign fifo_data  = emit_byte;
   assign fifo_start = emit_start;
@@ -101,6 +136,14 @@ module out_sequencer (
       held_valid <= 1'b0;
       held_byte  <= 8'h00;
       held_last  <= 1'b0;
+      closing      <= 1'b0;
+      close_step   <= CLOSE_FIGURE;
+      bytes_out    <= '0;
+      bins_out     <= '0;
+      figure       <= '0;
+      figure_count <= 3'd0;
+      excess       <= '0;
+      pad_byte     <= 2'd0;
     end else begin
       // discard until a fresh header
       if (stream_hold) begin
@@ -118,11 +161,61 @@ module out_sequencer (
         held_valid <= 1'b0;
       end
 
-      // slice marker
+      // slice marker, slice data, then the zero words
       if (item_slice) begin
-        in_slice <= 1'b1;
+        in_slice     <= 1'b1;
+        bytes_out    <= '0;
+        figure_count <= 3'd0;
       end else if (take_held & held_last) begin
-        in_slice <= 1'b0;
+        closing    <= 1'b1;
+        close_step <= CLOSE_FIGURE;
+        pad_byte   <= 2'd0;
+      end
+
+      // output bytes and bins of the slice data
+      if (in_slice & ~closing & emit & sink_ready & (bytes_out != '1)) begin
+        bytes_out <= bytes_out + 1'b1;
+      end
+      if (enc_valid & enc_ready & enc_last) begin
+        bins_out <= enc_bins;
+      end
+      if (take_figure) begin
+        figure       <= {figure[23:0], side_byte};
+        figure_count <= figure_count + 1'b1;
+      end
+
+      // excess = 3 x bins_out - 32 x bytes_out - figure, in registered steps
+      if (closing) begin
+        case (close_step)
+          CLOSE_FIGURE: begin
+            if (figure_count == 3'd4) begin
+              close_step <= CLOSE_BINS;
+            end else if (dropping | (side_valid & ~figure_item)) begin
+              closing  <= 1'b0;
+              in_slice <= 1'b0;
+            end
+          end
+          CLOSE_BINS: begin
+            excess     <= {7'd0, bins_out, 1'b0} + {8'd0, bins_out};
+            figure     <= figure + {3'd0, bytes_out, 5'd0};
+            close_step <= CLOSE_EXCESS;
+          end
+          CLOSE_EXCESS: begin
+            excess     <= excess - figure;
+            close_step <= CLOSE_PAD;
+          end
+          default: begin
+            if (!padding) begin
+              closing  <= 1'b0;
+              in_slice <= 1'b0;
+            end else if (sink_ready) begin
+              pad_byte <= (pad_byte == 2'd2) ? 2'd0 : pad_byte + 1'b1;
+              if (pad_byte == 2'd2) begin
+                excess <= excess - 32'd96;
+              end
+            end
+          end
+        endcase
       end
 
       // zero run of the bytes sent

@@ -71,6 +71,8 @@ module trx_core (
   logic        out_fifo_start;
   logic        out_fifo_pop;
   logic        slice_left;
+  logic [23:0] decoder_bins;
+  logic        decoder_bins_final;
 
   // parser to decoder
   logic        slice_valid;
@@ -247,6 +249,7 @@ module trx_core (
   logic        enc_ready;
   logic [7:0]  enc_byte;
   logic        enc_last;
+  logic [23:0] enc_bins;
 
   // scan chains are stitched after placement
   assign scan_out = 4'b0000;
@@ -398,6 +401,8 @@ module trx_core (
     .load_address     (init_loader_address),
     .load_write_data  (init_loader_write_data),
     .slice_left       (slice_left),
+    .decoder_bins     (decoder_bins),
+    .decoder_bins_final (decoder_bins_final),
     .init_loaded      (init_loaded),
     .load_begin       (load_begin),
     .load_complete    (load_complete),
@@ -522,7 +527,9 @@ module trx_core (
     .mv_y              (dec_mv_y),
     .mv_pending        (dec_mv_pending),
     .ready_for_mb      (dec_ready_for_mb),
-    .slice_error       (slice_error)
+    .slice_error       (slice_error),
+    .slice_bins        (decoder_bins),
+    .bins_final        (decoder_bins_final)
   );
 
   sram_2p #(.WORDS(512), .BITS(16)) u_ctx_dec (
@@ -747,7 +754,8 @@ module trx_core (
     .enc_valid           (enc_valid),
     .enc_ready           (enc_ready),
     .enc_byte            (enc_byte),
-    .enc_last            (enc_last)
+    .enc_last            (enc_last),
+    .enc_bins            (enc_bins)
   );
 
   sram_2p #(.WORDS(512), .BITS(16)) u_ctx_enc (
@@ -786,6 +794,7 @@ module trx_core (
     .enc_valid   (enc_valid),
     .enc_byte    (enc_byte),
     .enc_last    (enc_last),
+    .enc_bins    (enc_bins),
     .enc_ready   (enc_ready),
     .fifo_push   (out_push),
     .fifo_data   (out_push_data),

@@ -16,6 +16,7 @@ package trx_pkg;
 
   // side queue item kinds
   localparam logic [1:0] SIDE_RAW    = 2'd0;
+  localparam logic [1:0] SIDE_FIGURE = 2'd1;
   localparam logic [1:0] SIDE_HEADER = 2'd2;
   localparam logic [1:0] SIDE_SLICE  = 2'd3;
 
