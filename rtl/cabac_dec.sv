@@ -92,8 +92,8 @@ module cabac_dec
   // status
   output logic        slice_error,
 
-  // bins of the slice, for the output's cabac_zero_words
-  output logic [23:0] slice_bins,
+  // three times the bins of the slice, for the output's cabac_zero_words
+  output logic [25:0] bins_times_three,
   output logic        bins_final
 );
 
@@ -913,23 +913,23 @@ module cabac_dec
     end
   end
 
-  // Bins of the slice. The count is taken a cycle after the step, off the step's own paths, and bins_final
-  // follows the idle phase a cycle late for the same reason. A bin that overruns the data is not counted,
-  // because it is never decoded, and the count holds at its top value.
+  // Bins of the slice, counted in threes. The count is taken a cycle after the step, off the step's own paths,
+  // and bins_final follows the idle phase a cycle late for the same reason. A bin that overruns the data is not
+  // counted, because it is never decoded, and the count holds near its top value.
   logic bin_counted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_counted <= 1'b0;
-      slice_bins  <= '0;
+      bins_times_three <= '0;
       bins_final  <= 1'b0;
     end else begin
       bin_counted <= stepping && !overrun;
       bins_final  <= (phase == PHASE_IDLE);
       if (take_params) begin
-        slice_bins <= '0;
-      end else if (bin_counted && slice_bins != '1) begin
-        slice_bins <= slice_bins + 1'b1;
+        bins_times_three <= '0;
+      end else if (bin_counted && bins_times_three[25:2] != '1) begin
+        bins_times_three <= bins_times_three + 26'd3;
       end
     end
   end

@@ -77,7 +77,7 @@ module cabac_enc
   input  logic        enc_ready,
   output logic [7:0]  enc_byte,
   output logic        enc_last,
-  output logic [23:0] enc_bins
+  output logic [25:0] enc_bins_times_three
 );
 
   // reader
@@ -360,19 +360,19 @@ module cabac_enc
     .query_inc_1
   );
 
-  // Bins of the slice for the sequencer's cabac_zero_words, held until the last byte is taken. The next slice
-  // does not start its engine before that, so that none of its bins reach the count early.
+  // Bins of the slice in threes, for the sequencer's cabac_zero_words, held until the last byte is taken. The
+  // next slice does not start its engine before that, so that none of its bins reach the count early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enc_bins   <= '0;
-      slice_tail <= 1'b0;
+      enc_bins_times_three <= '0;
+      slice_tail           <= 1'b0;
     end else if (enc_valid && enc_ready && enc_last) begin
-      enc_bins   <= '0;
-      slice_tail <= 1'b0;
+      enc_bins_times_three <= '0;
+      slice_tail           <= 1'b0;
     end else begin
       if (issue_valid && (issue_op == OP_DECISION || issue_op == OP_BYPASS || issue_op == OP_TERM) &&
-          enc_bins != '1) begin
-        enc_bins <= enc_bins + 1'b1;
+          enc_bins_times_three[25:2] != '1) begin
+        enc_bins_times_three <= enc_bins_times_three + 26'd3;
       end
       if (issue_valid && issue_op == OP_FINISH && issue_bin) begin
         slice_tail <= 1'b1;

@@ -45,7 +45,7 @@ module nal_parser (
 
   input  logic        slice_left,
 
-  input  logic [23:0] decoder_bins,
+  input  logic [25:0] decoder_bins_times_three,
   input  logic        decoder_bins_final,
 
   input  logic        init_loaded,
@@ -545,18 +545,14 @@ module nal_parser (
             data_bytes       <= '0;
           end
         end else if (nal_mode == NAL_FIGURE) begin
-          // Once the decoder has taken the END and finished the slice, its bin count is final and the figure
-          // 3 x bins - 32 x bytes is formed in two steps, then sent to the side queue in four.
+          // Once the decoder has taken the END and finished the slice, its bin count is final, and the figure
+          // 3 x bins - 32 x bytes is formed and sent to the side queue in four steps.
           case (figure_step)
             3'd0: begin
               if (!slice_valid && decoder_bins_final) begin
-                figure      <= {7'd0, decoder_bins, 1'b0} + {8'd0, decoder_bins};
-                figure_step <= 3'd1;
+                figure      <= {6'd0, decoder_bins_times_three} - {3'd0, data_bytes, 5'd0};
+                figure_step <= 3'd4;
               end
-            end
-            3'd1: begin
-              figure      <= figure - {3'd0, data_bytes, 5'd0};
-              figure_step <= 3'd4;
             end
             default: begin
               if (push_side) begin

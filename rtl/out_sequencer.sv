@@ -1,9 +1,10 @@
 // Output sequencer: merges side-queue items with the encoder's slice bytes in
 // stream order and inserts an emulation prevention byte (0x03) before any
-// encoder byte of 0x00 to 0x03 that follows two output zeros. After the last
-// byte of a transrated slice it appends cabac_zero_words (00 00 03) until
-// 3 x bins - 32 x bytes of the output slice data is no more than the input's
-// figure, which follows the slice marker in the side queue. While the
+// encoder byte of 0x00 to 0x03 that follows two output zeros. During a
+// transrated slice it keeps 3 x bins - 32 x bytes of the slice data that it
+// sends, and after the last byte it subtracts the input's figure, which
+// follows the slice marker in the side queue, and appends cabac_zero_words
+// (00 00 03) until the difference is no longer positive. While the
 // stream is held for a reset, and then until a header that the parser marked
 // fresh, every byte is taken and dropped, so output resumes at a packet start.
 module out_sequencer (
@@ -20,7 +21,7 @@ module out_sequencer (
   input  logic       enc_valid,
   input  logic [7:0] enc_byte,
   input  logic       enc_last,
-  input  logic [23:0] enc_bins,
+  input  logic [25:0] enc_bins_times_three,
   output logic       enc_ready,
 
   output logic       fifo_push,
@@ -54,22 +55,20 @@ module out_sequencer (
   // cabac_zero_words
   logic        closing;
   logic [1:0]  close_step;
-  logic [23:0] bytes_out;
-  logic [23:0] bins_out;
   logic [31:0] figure;
   logic [2:0]  figure_count;
   logic        figure_item;
   logic        take_figure;
   logic        item_stray;
   logic [31:0] excess;
-  logic        excess_positive;
+  logic [31:0] excess_operand;
+  logic        excess_change;
   logic        padding;
   logic [1:0]  pad_byte;
 
   localparam logic [1:0] CLOSE_FIGURE = 2'd0;
-  localparam logic [1:0] CLOSE_BINS   = 2'd1;
-  localparam logic [1:0] CLOSE_EXCESS = 2'd2;
-  localparam logic [1:0] CLOSE_PAD    = 2'd3;
+  localparam logic [1:0] CLOSE_EXCESS = 2'd1;
+  localparam logic [1:0] CLOSE_PAD    = 2'd2;
 
   assign item_header = side_valid & ~in_slice & (side_kind == SIDE_HEADER);
   assign item_raw    = side_valid & ~in_slice & (side_kind == SIDE_RAW);
@@ -80,8 +79,29 @@ module out_sequencer (
   assign figure_item     = side_valid & (side_kind == SIDE_FIGURE);
   assign take_figure     = figure_item & in_slice & (figure_count != 3'd4);
   assign item_stray      = figure_item & ~in_slice;
-  assign excess_positive = ~excess[31] & (excess != 32'd0);
-  assign padding         = closing & (close_step == CLOSE_PAD) & excess_positive;
+  assign padding         = closing & (close_step == CLOSE_PAD) & ~excess[31];
+
+  // One adder serves every change of the output figure. The slice data
+  // loses 32 for each byte sent and gains three times the encoder's bins
+  // with the last byte, which is never taken in a cycle that sends a byte.
+  // The input's figure is then added inverted, which leaves the excess less
+  // 1, so that the sign alone tells whether another zero word is needed.
+  always_comb begin
+    excess_change  = 1'b0;
+    excess_operand = ~figure;
+    if (enc_valid & enc_ready & enc_last) begin
+      excess_change  = 1'b1;
+      excess_operand = {6'd0, enc_bins_times_three};
+    end else if (!closing) begin
+      excess_change  = in_slice & emit & sink_ready;
+      excess_operand = -32'd32;
+    end else if (close_step == CLOSE_EXCESS) begin
+      excess_change  = 1'b1;
+    end else if (close_step == CLOSE_PAD) begin
+      excess_change  = padding & sink_ready & (pad_byte == 2'd2);
+      excess_operand = -32'd96;
+    end
+  end
 
   // dropped bytes need no room in the FIFO
   assign dropping   = stream_hold | (discard & ~(item_header & side_fresh));
@@ -138,8 +158,6 @@ module out_sequencer (
       held_last  <= 1'b0;
       closing      <= 1'b0;
       close_step   <= CLOSE_FIGURE;
-      bytes_out    <= '0;
-      bins_out     <= '0;
       figure       <= '0;
       figure_count <= 3'd0;
       excess       <= '0;
@@ -164,7 +182,6 @@ module out_sequencer (
       // slice marker, slice data, then the zero words
       if (item_slice) begin
         in_slice     <= 1'b1;
-        bytes_out    <= '0;
         figure_count <= 3'd0;
       end else if (take_held & held_last) begin
         closing    <= 1'b1;
@@ -172,36 +189,28 @@ module out_sequencer (
         pad_byte   <= 2'd0;
       end
 
-      // output bytes and bins of the slice data
-      if (in_slice & ~closing & emit & sink_ready & (bytes_out != '1)) begin
-        bytes_out <= bytes_out + 1'b1;
-      end
-      if (enc_valid & enc_ready & enc_last) begin
-        bins_out <= enc_bins;
+      if (item_slice) begin
+        excess <= '0;
+      end else if (excess_change) begin
+        excess <= excess + excess_operand;
       end
       if (take_figure) begin
         figure       <= {figure[23:0], side_byte};
         figure_count <= figure_count + 1'b1;
       end
 
-      // excess = 3 x bins_out - 32 x bytes_out - figure, in registered steps
+      // less the input's figure, then the zero words
       if (closing) begin
         case (close_step)
           CLOSE_FIGURE: begin
             if (figure_count == 3'd4) begin
-              close_step <= CLOSE_BINS;
+              close_step <= CLOSE_EXCESS;
             end else if (dropping | (side_valid & ~figure_item)) begin
               closing  <= 1'b0;
               in_slice <= 1'b0;
             end
           end
-          CLOSE_BINS: begin
-            excess     <= {7'd0, bins_out, 1'b0} + {8'd0, bins_out};
-            figure     <= figure + {3'd0, bytes_out, 5'd0};
-            close_step <= CLOSE_EXCESS;
-          end
           CLOSE_EXCESS: begin
-            excess     <= excess - figure;
             close_step <= CLOSE_PAD;
           end
           default: begin
@@ -210,9 +219,6 @@ module out_sequencer (
               in_slice <= 1'b0;
             end else if (sink_ready) begin
               pad_byte <= (pad_byte == 2'd2) ? 2'd0 : pad_byte + 1'b1;
-              if (pad_byte == 2'd2) begin
-                excess <= excess - 32'd96;
-              end
             end
           end
         endcase

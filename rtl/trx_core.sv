@@ -71,7 +71,7 @@ module trx_core (
   logic        out_fifo_start;
   logic        out_fifo_pop;
   logic        slice_left;
-  logic [23:0] decoder_bins;
+  logic [25:0] decoder_bins_times_three;
   logic        decoder_bins_final;
 
   // parser to decoder
@@ -249,7 +249,7 @@ module trx_core (
   logic        enc_ready;
   logic [7:0]  enc_byte;
   logic        enc_last;
-  logic [23:0] enc_bins;
+  logic [25:0] enc_bins_times_three;
 
   // scan chains are stitched after placement
   assign scan_out = 4'b0000;
@@ -401,7 +401,7 @@ module trx_core (
     .load_address     (init_loader_address),
     .load_write_data  (init_loader_write_data),
     .slice_left       (slice_left),
-    .decoder_bins     (decoder_bins),
+    .decoder_bins_times_three (decoder_bins_times_three),
     .decoder_bins_final (decoder_bins_final),
     .init_loaded      (init_loaded),
     .load_begin       (load_begin),
@@ -528,7 +528,7 @@ module trx_core (
     .mv_pending        (dec_mv_pending),
     .ready_for_mb      (dec_ready_for_mb),
     .slice_error       (slice_error),
-    .slice_bins        (decoder_bins),
+    .bins_times_three  (decoder_bins_times_three),
     .bins_final        (decoder_bins_final)
   );
 
@@ -755,7 +755,7 @@ module trx_core (
     .enc_ready           (enc_ready),
     .enc_byte            (enc_byte),
     .enc_last            (enc_last),
-    .enc_bins            (enc_bins)
+    .enc_bins_times_three (enc_bins_times_three)
   );
 
   sram_2p #(.WORDS(512), .BITS(16)) u_ctx_enc (
@@ -794,7 +794,7 @@ module trx_core (
     .enc_valid   (enc_valid),
     .enc_byte    (enc_byte),
     .enc_last    (enc_last),
-    .enc_bins    (enc_bins),
+    .enc_bins_times_three (enc_bins_times_three),
     .enc_ready   (enc_ready),
     .fifo_push   (out_push),
     .fifo_data   (out_push_data),
