@@ -121,6 +121,8 @@ module nal_parser (
   logic        data_byte_step;
   logic [2:0]  figure_step;
   logic [31:0] figure;
+  logic [16:0] figure_low;
+  logic        figure_borrow;
   logic        head_keep;
   logic [4:0]  unit_type;
   logic        unit_slice;
@@ -395,6 +397,7 @@ module nal_parser (
   end
 
   assign side_push = push_side;
+  assign figure_low = {1'b0, decoder_bins_times_three[15:0]} - {1'b0, data_bytes[10:0], 5'd0};
 
   // Every byte of the slice data, emulation prevention and cabac_zero_words included. The step is told from
   // flops, as slice_step is, so that the count stays off the routing.
@@ -426,6 +429,7 @@ module nal_parser (
       data_bytes            <= '0;
       figure_step           <= 3'd0;
       figure                <= '0;
+      figure_borrow         <= 1'b0;
       parameter_header_sent <= 1'b0;
       fresh_pending         <= 1'b0;
       nal_mode              <= NAL_OUTSIDE;
@@ -545,14 +549,21 @@ module nal_parser (
             data_bytes       <= '0;
           end
         end else if (nal_mode == NAL_FIGURE) begin
-          // Once the decoder has taken the END and finished the slice, its bin count is final, and the figure
-          // 3 x bins - 32 x bytes is formed and sent to the side queue in four steps.
+          // Once the decoder has taken the END and finished the slice, its bin count is final. The figure
+          // 3 x bins - 32 x bytes is formed one half a cycle, to keep the subtraction short, and then sent to
+          // the side queue in four steps.
           case (figure_step)
             3'd0: begin
               if (!slice_valid && decoder_bins_final) begin
-                figure      <= {6'd0, decoder_bins_times_three} - {3'd0, data_bytes, 5'd0};
-                figure_step <= 3'd4;
+                figure[15:0]  <= figure_low[15:0];
+                figure_borrow <= figure_low[16];
+                figure_step   <= 3'd1;
               end
+            end
+            3'd1: begin
+              figure[31:16] <= {6'd0, decoder_bins_times_three[25:16]} - {3'd0, data_bytes[23:11]} -
+                               {15'd0, figure_borrow};
+              figure_step   <= 3'd4;
             end
             default: begin
               if (push_side) begin

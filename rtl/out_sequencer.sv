@@ -60,7 +60,10 @@ module out_sequencer (
   logic        figure_item;
   logic        take_figure;
   logic        item_stray;
-  logic [31:0] excess;
+  logic [15:0] excess_low;
+  logic [15:0] excess_high;
+  logic        excess_carry;
+  logic [16:0] excess_low_sum;
   logic [31:0] excess_operand;
   logic        excess_change;
   logic        padding;
@@ -68,7 +71,8 @@ module out_sequencer (
 
   localparam logic [1:0] CLOSE_FIGURE = 2'd0;
   localparam logic [1:0] CLOSE_EXCESS = 2'd1;
-  localparam logic [1:0] CLOSE_PAD    = 2'd2;
+  localparam logic [1:0] CLOSE_SETTLE = 2'd2;
+  localparam logic [1:0] CLOSE_PAD    = 2'd3;
 
   assign item_header = side_valid & ~in_slice & (side_kind == SIDE_HEADER);
   assign item_raw    = side_valid & ~in_slice & (side_kind == SIDE_RAW);
@@ -79,13 +83,17 @@ module out_sequencer (
   assign figure_item     = side_valid & (side_kind == SIDE_FIGURE);
   assign take_figure     = figure_item & in_slice & (figure_count != 3'd4);
   assign item_stray      = figure_item & ~in_slice;
-  assign padding         = closing & (close_step == CLOSE_PAD) & ~excess[31];
+  assign padding         = closing & (close_step == CLOSE_PAD) & ((pad_byte != 2'd0) | ~excess_high[15]);
 
   // One adder serves every change of the output figure. The slice data
   // loses 32 for each byte sent and gains three times the encoder's bins
   // with the last byte, which is never taken in a cycle that sends a byte.
   // The input's figure is then added inverted, which leaves the excess less
   // 1, so that the sign alone tells whether another zero word is needed.
+  // The adder is split in halves, and the carry of the low half reaches the
+  // high half a cycle later. The sign is therefore read only a cycle after
+  // the last change: the settle step before the first word, and the first
+  // byte of each word, which takes its 96 off.
   always_comb begin
     excess_change  = 1'b0;
     excess_operand = ~figure;
@@ -98,10 +106,12 @@ module out_sequencer (
     end else if (close_step == CLOSE_EXCESS) begin
       excess_change  = 1'b1;
     end else if (close_step == CLOSE_PAD) begin
-      excess_change  = padding & sink_ready & (pad_byte == 2'd2);
+      excess_change  = padding & sink_ready & (pad_byte == 2'd0);
       excess_operand = -32'd96;
     end
   end
+
+  assign excess_low_sum = {1'b0, excess_low} + {1'b0, excess_change ? excess_operand[15:0] : 16'd0};
 
   // dropped bytes need no room in the FIFO
   assign dropping   = stream_hold | (discard & ~(item_header & side_fresh));
@@ -160,7 +170,9 @@ module out_sequencer (
       close_step   <= CLOSE_FIGURE;
       figure       <= '0;
       figure_count <= 3'd0;
-      excess       <= '0;
+      excess_low   <= '0;
+      excess_high  <= '0;
+      excess_carry <= 1'b0;
       pad_byte     <= 2'd0;
     end else begin
       // discard until a fresh header
@@ -190,9 +202,13 @@ module out_sequencer (
       end
 
       if (item_slice) begin
-        excess <= '0;
-      end else if (excess_change) begin
-        excess <= excess + excess_operand;
+        excess_low   <= '0;
+        excess_high  <= '0;
+        excess_carry <= 1'b0;
+      end else begin
+        excess_low   <= excess_low_sum[15:0];
+        excess_high  <= excess_high + (excess_change ? excess_operand[31:16] : 16'd0) + {15'd0, excess_carry};
+        excess_carry <= excess_low_sum[16];
       end
       if (take_figure) begin
         figure       <= {figure[23:0], side_byte};
@@ -211,6 +227,9 @@ module out_sequencer (
             end
           end
           CLOSE_EXCESS: begin
+            close_step <= CLOSE_SETTLE;
+          end
+          CLOSE_SETTLE: begin
             close_step <= CLOSE_PAD;
           end
           default: begin
