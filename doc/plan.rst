@@ -26,8 +26,9 @@ macroblock into the syntax buffer, while the macroblock rewrite follows the
 original view, decides the skips and re-predicts QP deltas and vectors in the
 rewritten view. The CABAC encoder reads the records back, codes them one bin
 per cycle, and hands its bytes to the output sequencer. The sequencer merges
-them with the side queue, inserts emulation prevention and crosses back to
-``io_clk`` for the east stream port. A register ring node on its own clock
+them with the side queue, inserts emulation prevention, appends the
+cabac_zero_words that keep the slice within the standard's limit on bins per
+byte, and crosses back to ``io_clk`` for the east stream port. A register ring node on its own clock
 sits under the north pads.
 
 What is seen at the ports and registers, with the rules needed to verify the
@@ -58,8 +59,9 @@ Units
    * - ``side_fifo``
      - core
      - Ordered queue from parser to sequencer. Holds pass-through bytes, the
-       headers of transrated slices, and a marker where the re-encoded slice
-       data goes.
+       headers of transrated slices, a marker where the re-encoded slice
+       data goes, and behind it the input slice's figure (3 x bins - 32 x
+       bytes of its slice data) in four items.
    * - ``cabac_dec``
      - core
      - Byte queue and bit window, arithmetic decoding engine, debinarizer and
@@ -89,7 +91,8 @@ Units
    * - ``out_sequencer``, ``out_fifo``, ``out_port``
      - core, io
      - Merges the side queue with encoded slice data, inserts emulation
-       prevention, and crosses to ``io_clk`` for the east pads.
+       prevention, appends 0x000003 words until the output slice's figure is
+       no more than the input's, and crosses to ``io_clk`` for the east pads.
    * - ``ring_node``, ``reg_file``
      - ring, core
      - Register ring node on ``ring_clk``, and the register file behind a
