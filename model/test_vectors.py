@@ -11,12 +11,13 @@ from model.sequencer import run, end_registers
 from model.syntax import parse_sps, peek_slice_type
 from model.bitstream import remove_emulation_prevention
 from model.tables import INIT_MN
-from model.write_vectors import CASE_BUILDERS, LOAD, END, stream, packet, main as write_vectors
+from model.write_vectors import (CASE_BUILDERS, LOAD, END, stream, packet, main as write_vectors, picture_bins,
+                                 vcl_bytes)
 from model.test_streams import ffmpeg_errors, compare_views
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VECTORS = os.path.join(ROOT, "tb", "vectors")
-SUFFIXES = ("in", "out", "regs", "bins", "midregs", "status")
+SUFFIXES = ("in", "out", "regs", "bins", "midregs", "status", "pictures")
 
 
 def load_case_stream(name):
@@ -59,10 +60,10 @@ def test_committed_vectors_are_current():
 
 @pytest.mark.parametrize("name", list(CASE_BUILDERS))
 def test_vector_format(name):
-    in_path, out_path, regs_path, bins_path, midregs_path, status_path = case_files(name)
+    in_path, out_path, regs_path, bins_path, midregs_path, status_path, pictures_path = case_files(name)
     for path, width, end in ((in_path, 3, "fff"), (out_path, 3, "fff"), (regs_path, 10, "ffffffffff"),
                              (bins_path, 8, "ffffffff"), (midregs_path, 14, "ffffffffffffff"),
-                             (status_path, 8, "ffffffff")):
+                             (status_path, 8, "ffffffff"), (pictures_path, 16, "ffffffffffffffff")):
         with open(path) as handle:
             lines = handle.read().split("\n")
         assert lines[-1] == "" and lines[-2] == end
@@ -85,6 +86,33 @@ def test_model_reproduces_expected_output(name):
     assert output == expected
     assert output[-1] == bytes([0x80])
     assert end_registers(chip) == read_hex(case_files(name)[5], 8)
+
+
+def within_bin_limit(bins, data, allowance):
+    """BinCountsInNALunits <= 32 / 3 * NumBytesInVclNALunits + RawMbBits * PicSizeInMbs / 32"""
+    return 3 * bins <= 32 * vcl_bytes(data) + 3 * allowance
+
+
+@pytest.mark.parametrize("name", list(CASE_BUILDERS))
+def test_pictures_keep_bin_limit(name):
+    # every input picture with P slices conforms, so every output picture must (section 7.4.2.10)
+    packets, (output, chip) = run_case(name)
+    for number, bins, allowance in picture_bins(packets):
+        assert within_bin_limit(bins, packets[number], allowance), ("input", number)
+    lines = read_hex(case_files(name)[6], 16)
+    assert lines == [number << 48 | bins << 24 | allowance for number, bins, allowance in picture_bins(output)]
+    for number, bins, allowance in picture_bins(output):
+        assert within_bin_limit(bins, output[number], allowance), ("output", number, bins, vcl_bytes(output[number]))
+
+
+def test_pcm_case_pictures():
+    # pictures one and two macroblocks wide, and a picture that needs cabac_zero_words
+    packets, (output, chip) = run_case("pcm", keep_slices=True)
+    widths = {r.header.pic_width_mbs for r in chip.slice_reports}
+    assert {1, 2, 11} <= widths
+    dense = [r for r in chip.slice_reports if r.header.pic_width_mbs == 3]
+    assert len(dense) == 1 and dense[0].decoded.bins > 9000
+    assert b"\x00\x00\x03\x00\x00\x03" in pictures_of(packets)[-1]
 
 
 @pytest.mark.parametrize("name", ["qp_rule", "alternate", "pcm", "passthrough"])
@@ -157,27 +185,37 @@ def test_passthrough_output_equals_input():
 def test_drop_policy():
     packets, (output, chip) = run_case("drop")
     inputs = pictures_of(packets)
-    assert [p[0] for p in inputs] == [0x00, 0x00, 0x20, 0x20, 0x01, 0x01, 0x21, 0x21]
+    assert [p[0] for p in inputs] == [0x00, 0x00, 0x20, 0x20, 0x01, 0x01, 0x21, 0x21, 0x02, 0x02]
     assert not any(p[0] >> 6 == 3 for p in output)
     assert output[-1] == bytes([0x80])
 
     # each CONTROL write halfway into a picture counts from the next picture: TRANSRATE off inside
     # the I picture leaves the P picture untouched, the policy switched off inside the first B
     # picture still drops it and keeps the second, and switched on inside the second keeps it
-    assert [p[0] for p in output] == [0x00, 0x00, 0x30, 0x20, 0x01, 0x01, 0x31, 0x80]
+    assert [p[0] for p in output] == [0x00, 0x00, 0x30, 0x20, 0x01, 0x01, 0x31, 0x02, 0x02, 0x80]
     assert output[1] == inputs[1] and output[3] == inputs[3]
-    assert output[5] != inputs[5] and chip.slices == 1
+    assert output[5] != inputs[5]
+
+    # TRANSRATE switched off halfway into the first P picture of program 2 still transrates all
+    # four of its slices, each of which loses a macroblock to P_Skip, and switched on halfway
+    # into the second leaves all of that picture as it came
+    slices_in = [u for u in split_annexb(inputs[-2][1:])[1] if u.nal_unit_type == 1]
+    slices_out = [u for u in split_annexb(pictures_of(output)[-2][1:])[1] if u.nal_unit_type == 1]
+    assert len(slices_in) == len(slices_out) == 4
+    assert all(a.body != b.body for a, b in zip(slices_in, slices_out))
+    assert pictures_of(output)[-1] == inputs[-1]
+    assert chip.slices == 5 and chip.skipped >= 4
     for parameter_only in (output[2], output[6]):
         assert [u.nal_unit_type for u in split_annexb(parameter_only[1:])[1]] == [8]
 
     # without the writes the policy drops all four B pictures
     plain, _ = run(packets, read_regs(case_files("drop")[2]))
-    assert [p[0] for p in plain] == [0x00, 0x00, 0x30, 0x01, 0x01, 0x31, 0x80]
+    assert [p[0] for p in plain] == [0x00, 0x00, 0x30, 0x01, 0x01, 0x31, 0x02, 0x02, 0x80]
 
     # the remultiplexer puts the parameter sets after the next delimiter of the same program
     streams = {0: b"", 1: b""}
     pending = {0: b"", 1: b""}
-    for p in output[:-1]:
+    for p in output[:-3]:
         program = p[0] & 3
         if p[0] & 0x10:
             pending[program] = p[1:]
@@ -205,7 +243,7 @@ def test_damaged_slices_end_after_last_complete_macroblock():
     # the slice cut inside the samples of its second I_PCM macroblock keeps what precedes it
     intact = p_slices(load_case_stream("pcm"))[0][1].macroblocks
     second_pcm = [index for index, mb in enumerate(intact) if mb.pcm][1]
-    cut = [r for r in errors if r.program == 1]
+    cut = [r for r in errors if r.program == 1 and r.header.pic_width_mbs == 11]
     assert len(cut) == 1 and cut[0].decoded.error == "end"
     assert len(cut[0].decoded.macroblocks) == second_pcm
     truncated = [r for r in errors if r.program == 0 and r.decoded.error == "end"]
@@ -230,6 +268,15 @@ def test_damaged_slices_end_after_last_complete_macroblock():
     assert pictures_of(output)[-2] == pictures_of(packets)[-2]
     _, before = run(packets[:-2], read_regs(case_files("damaged")[2]))
     assert chip.slices - before.slices == 4
+
+
+def test_damaged_status_checks():
+    # STATUS is read and cleared before and after the slice with mb_qp_delta +26, then after
+    # each parameter set with a field out of range, which must fail
+    checks = [data for _, address, data in read_mid_regs(case_files("damaged")[4]) if address == 0x0C]
+    assert len(checks) == 7
+    assert checks[1] & 0x12 == 0x02
+    assert all(data & 0x10 for data in checks[2:])
 
 
 def test_workload_case():

@@ -1,4 +1,4 @@
-"""Writes the bench vector files tb/vectors/CASE.{in,out,regs,midregs,bins,status}.hex from tests/cases.
+"""Writes the bench vector files tb/vectors/CASE.{in,out,regs,midregs,bins,pictures,status}.hex from tests/cases.
 
 Run from the repository root: python3 -m model.write_vectors [--out tb/vectors] [CASE ...]"""
 
@@ -6,17 +6,18 @@ import argparse
 import os
 import random
 
-from .bitstream import BitReader, BitWriter, insert_emulation_prevention, remove_emulation_prevention
+from .bitstream import BitReader, BitWriter, insert_emulation_prevention, remove_emulation_prevention, split_annexb
 from .coot_trx import pictures, picture_packet, hex_lines
 from .rewrite import decode_slice
-from .sequencer import run, end_registers
-from .syntax import HIGH_PROFILES, parse_sps, parse_pps, parse_slice_header, peek_slice_type
+from .sequencer import Chip, run, end_registers
+from .syntax import (HIGH_PROFILES, parse_sps, parse_pps, parse_slice_header, peek_slice_type, transratable,
+                     parameter_set_id)
 from .tables import init_load_bytes, INIT_MN
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-CONTROL, THRESHOLD, INT_ENABLE = 0x04, 0x08, 0x10
+CONTROL, THRESHOLD, STATUS, INT_ENABLE = 0x04, 0x08, 0x0C, 0x10
 DROP, TRANSRATE = 0x1, 0x2
 
 LOAD = bytes([0x40]) + init_load_bytes()
@@ -40,6 +41,17 @@ def pick(name, numbers):
 def middle(packets, number):
     """Input byte index halfway into packet number."""
     return sum(len(p) for p in packets[:number]) + len(packets[number]) // 2
+
+
+def start_of(packets, number):
+    """Input byte index of the header byte of packet number."""
+    return sum(len(p) for p in packets[:number])
+
+
+def status_checks(packets, numbers):
+    """STATUS checks at the header bytes of the given packets; the expected value is filled
+    in by write_case."""
+    return [(start_of(packets, number), STATUS, None) for number in numbers]
 
 
 def first_slices(units, count):
@@ -297,6 +309,44 @@ def unparseable(name):
 
 def write_se(writer, value):
     write_ue(writer, 2 * value - 1 if value > 0 else -2 * value)
+
+
+def out_of_range(name, program):
+    """Packets of the program, each with a good SPS and PPS, a set with one field that the parser
+    uses just outside the standard's range, and a short P slice that must pass through."""
+    main = stream(name)
+    sets = sets_of(main[0])
+    sps, pps = sets
+    assert parse_sps(remove_emulation_prevention(sps.body)).profile_idc in HIGH_PROFILES
+    short = shortened([main[1][1]], 40)
+    reader = BitReader(remove_emulation_prevention(sps.body), 32)
+    reader.ue()
+    assert reader.ue() == 1
+    depth = reader.position
+    reader = BitReader(remove_emulation_prevention(pps.body), 8)
+    reader.ue()
+    reader.ue()
+    reader.bits(2)
+    groups = reader.position
+    reader.ue()
+    reader.ue()
+    reader.ue()
+    reader.bits(3)
+    init_qp = reader.position
+    bad_sets = [
+        replace_codes(sps, depth, 1, [7]),
+        replace_codes(sps, depth, 2, [0, 7]),
+        replace_codes(pps, groups, 1, [8, 1]),
+        splice(pps, init_qp, init_qp + se_length(pps, init_qp), lambda writer: write_se(writer, 26)),
+        splice(pps, init_qp, init_qp + se_length(pps, init_qp), lambda writer: write_se(writer, -27)),
+    ]
+    return [packet(sets + [bad] + short, program) for bad in bad_sets]
+
+
+def se_length(unit, position):
+    reader = BitReader(remove_emulation_prevention(unit.body), position)
+    reader.se()
+    return reader.position - position
 
 
 def pps_positions(unit):
@@ -640,14 +690,25 @@ def case_drop():
         if number == 2:
             packets.append(bytes([0xC0, 0x00, 0x00, 0x01, 0x09, 0x10]))
     packets += [packet(units, 1) for units in pictures_in]
+
+    # the first four slices of two P pictures in program 2, each slice with a macroblock that
+    # becomes P_Skip, so that every transrated slice differs from the input
+    rows = stream("rows_convertible")
+    rows_first = len(packets)
+    for number in (1, 2):
+        units = [unit for unit in first_slices(rows[number], 4) if unit.nal_unit_type == 1]
+        packets.append(packet((sets_of(rows[0]) if number == 1 else []) + units, 2))
     packets.append(END)
 
-    # CONTROL changes halfway into the I, P and both B pictures of program 0
+    # CONTROL changes halfway into the I, P and both B pictures of program 0, then TRANSRATE
+    # off and on again halfway into the two P pictures of program 2
     intra, inter, first_b, second_b = 1, 2, 3, 5
     mid_writes = [(middle(packets, intra), CONTROL, DROP),
                   (middle(packets, inter), CONTROL, DROP | TRANSRATE),
                   (middle(packets, first_b), CONTROL, TRANSRATE),
-                  (middle(packets, second_b), CONTROL, DROP | TRANSRATE)]
+                  (middle(packets, second_b), CONTROL, DROP | TRANSRATE),
+                  (middle(packets, rows_first), CONTROL, DROP),
+                  (middle(packets, rows_first + 1), CONTROL, DROP | TRANSRATE)]
     return packets, [(CONTROL, DROP | TRANSRATE), (THRESHOLD, 6)], mid_writes
 
 
@@ -670,6 +731,7 @@ def case_damaged():
     main = stream("mixed_main")
     rows = stream("mixed_rows")
     values = stream("damaged_values")
+    qp_damage = stream("damaged_qp")
     packets = [
         packet(pcm[0], 1),
         packet(pcm[1], 1),
@@ -682,13 +744,18 @@ def case_damaged():
         packet(pcm[2], 1),
         packet(values[0], 2),
         packet(values[1], 2),
+        packet(qp_damage[1], 2),
+    ]
+    qp_packet = len(packets) - 1
+    packets += out_of_range("mixed_main", 1) + [
         packet(values[2], 2),
         packet(corrupt(main, 4, 0, 3)),
         packet(corrupt(main, 6, 4, 1)),
         packet(rows[0], 3),
         packet(corrupt(rows, 1, 0, 9, 1500), 3),
         packet(rows[2], 3),
-    ] + unparseable("mixed_main") + header_variants("mixed_main") + [
+    ]
+    packets += unparseable("mixed_main") + header_variants("mixed_main") + [
         # nal_ref_idc against the header's flag, both ways, in kept pictures
         picture_packet(sets_of(main[0]) + [main[1][1]], 2, nonref=True),
         picture_packet([main[2][1]], 2, nonref=False),
@@ -698,7 +765,11 @@ def case_damaged():
         packet(main[6]),
         END,
     ]
-    return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 10), (INT_ENABLE, 0x16)], []
+
+    # STATUS read and cleared before and after the mb_qp_delta of +26, then after each
+    # out-of-range set, which program 1 alone uses from here on
+    checks = status_checks(packets, range(qp_packet, qp_packet + 7))
+    return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 10), (INT_ENABLE, 0x16)], checks
 
 
 def case_qp_rule():
@@ -706,6 +777,13 @@ def case_qp_rule():
     pictures_in = stream("qp_rule") + stream("slice_qp")
     packets = [LOAD] + [packet(units) for units in pictures_in] + [END]
     return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 2)], []
+
+
+def case_pcm():
+    # pictures one and two macroblocks wide, and a picture whose input needs cabac_zero_words
+    packets = [LOAD] + [packet(units) for name in ("pcm", "narrow_1", "narrow_2", "bin_dense")
+                        for units in stream(name)] + [END]
+    return packets, [(CONTROL, TRANSRATE), (THRESHOLD, 10)], []
 
 
 def simple(name, threshold):
@@ -737,14 +815,91 @@ CASE_BUILDERS = {
     "damaged": case_damaged,
     "qp_rule": case_qp_rule,
     "alternate": simple("alternate", 30),
-    "pcm": simple("pcm", 10),
+    "pcm": case_pcm,
     "passthrough": case_passthrough,
 }
 
 
+def fill_status_checks(packets, writes, mid_writes):
+    """Mid-traffic writes with each STATUS check given the value that the chip shows there.
+    The bench writes the value back, which clears the bits that it holds."""
+    chip = Chip()
+    for address, data in writes:
+        chip.write(address, data)
+    pending = sorted(mid_writes, key=lambda write: write[0])
+    filled = []
+    position = 0
+    for data in packets:
+        while pending and pending[0][0] <= position:
+            index, address, value = pending.pop(0)
+            if address == STATUS:
+                value = chip.read(STATUS)
+            chip.write(address, value)
+            filled.append((index, address, value))
+        chip.packet(data)
+        position += len(data)
+    assert not pending
+    return filled
+
+
+def vcl_bytes(data):
+    """NumBytesInVclNALunits of a picture packet."""
+    return sum(len(unit.body) for unit in split_annexb(data[1:])[1] if 1 <= unit.nal_unit_type <= 5)
+
+
+def picture_bins(output):
+    """(output packet number, bins, allowance) of each output picture packet with P slices that
+    decode, where bins is BinCountsInNALunits of those slices, found by decoding the output, and
+    allowance is RawMbBits * PicSizeInMbs / 32 (section 7.4.2.10) for 8-bit 4:2:0 pictures."""
+    sps_sets = [dict() for _ in range(4)]
+    pps_sets = [dict() for _ in range(4)]
+    lines = []
+    for number, data in enumerate(output):
+        if data[0] >> 6 != 0:
+            continue
+        program = data[0] & 3
+        bins = 0
+        pictures_in = 0
+        pic_size = 0
+        for unit in split_annexb(data[1:])[1]:
+            rbsp = remove_emulation_prevention(unit.body)
+            kind = unit.nal_unit_type
+            try:
+                if kind == 7:
+                    sps = parse_sps(rbsp)
+                    sps_sets[program][sps.sps_id] = sps
+                elif kind == 8:
+                    pps = parse_pps(rbsp)
+                    pps_sets[program][pps.pps_id] = pps
+                elif kind in (1, 5):
+                    first_mb, slice_type, pps_id = peek_slice_type(rbsp)
+                    pps = pps_sets[program].get(pps_id)
+                    sps = pps and sps_sets[program].get(pps.sps_id)
+                    if slice_type % 5 != 0 or not sps or not transratable(sps, pps):
+                        continue
+                    header = parse_slice_header(rbsp, kind, unit.nal_ref_idc, sps, pps)
+                    decoded = decode_slice(rbsp, header, INIT_MN)
+                    if decoded.error:
+                        continue
+                    bins += decoded.bins
+                    pictures_in += int(first_mb == 0)
+                    pic_size = sps.pic_width_in_mbs * sps.frame_height_in_mbs
+            except Exception:
+                # a set or slice that the model cannot read leaves its id or bins out
+                if kind in (7, 8):
+                    sets = sps_sets if kind == 7 else pps_sets
+                    identifier = parameter_set_id(rbsp, kind)
+                    if identifier is not None:
+                        sets[program].pop(identifier, None)
+        if bins:
+            lines.append((number, bins, 96 * pic_size * max(1, pictures_in)))
+    return lines
+
+
 def write_case(name, folder, builder=None):
     packets, writes, mid_writes = (builder or CASE_BUILDERS[name])()
-    assert all(address == CONTROL for _, address, _ in mid_writes)
+    assert all(address in (CONTROL, STATUS) for _, address, _ in mid_writes)
+    mid_writes = fill_status_checks(packets, writes, mid_writes)
     output, chip = run(packets, writes, mid_writes=mid_writes)
     with open(os.path.join(folder, name + ".in.hex"), "w") as handle:
         handle.write(hex_lines(packets))
@@ -758,6 +913,9 @@ def write_case(name, folder, builder=None):
         handle.write("ffffffffffffff\n")
     with open(os.path.join(folder, name + ".bins.hex"), "w") as handle:
         handle.write("%08x\nffffffff\n" % chip.bins)
+    with open(os.path.join(folder, name + ".pictures.hex"), "w") as handle:
+        handle.write("".join("%04x%06x%06x\n" % line for line in picture_bins(output)))
+        handle.write("ffffffffffffffff\n")
     with open(os.path.join(folder, name + ".status.hex"), "w") as handle:
         handle.write("".join("%08x\n" % value for value in end_registers(chip)))
         handle.write("ffffffff\n")

@@ -321,5 +321,93 @@ With a width of 1 or 2 the read comes before the above macroblock is written.
 Streams of 16x160 and 32x96 pixels made as above fail on the clean RTL. With
 the ``pcm`` run's settings the chip raises SLICE_ERROR, and with those of
 ``damaged`` the output differs from the model at byte 1,246 of 1,488 (width
-1) and at byte 1,484 of 1,743 (width 2). No bench run holds such a picture, and
-the miss is not yet in the pending list or in the README's known problems.
+1) and at byte 1,484 of 1,743 (width 2). The ``pcm`` run now holds a picture
+of each width (see `Tests for the port faults`_).
+
+Tests for the port faults
+-------------------------
+
+Six faults of the chip at its ports had no bench test: a ``STREAM_RESET``
+that cuts a slice header or a parameter set, ``CONTROL.TRANSRATE`` taken
+slice by slice instead of at the packet's header byte, an mb_qp_delta of +26
+kept as legal, four parameter set fields without a range check, pictures one
+or two macroblocks wide, and output pictures over the bin limit of ITU-T
+H.264 section 7.4.2.10. We added a test for each to the existing runs, so the
+bench still has twelve. The cases and checks are described in Bench
+vectors, the document beside the vector files. Two additions serve several tests. A line of
+``midregs.hex`` can now be a STATUS check, which the bench reads, compares and
+clears at a chosen input byte, so that each error bit is seen for one input
+alone. Every run that sends its case unchanged also counts the bytes of the
+VCL NAL units of each output picture and fails when the bins of the picture,
+from the model's decode of the expected output, are over the limit.
+
+Each test fails on the RTL of 12bc698. The first error lines, from
+``scripts/bench_rtl.sh`` (the bin limit from a case of ``bin_dense.264``
+alone, and the range checks from a case of the five parameter set packets
+alone with the model that checks the ranges, because the runs stop at an
+earlier fault)::
+
+   reset_stream: error at 1171362000 ps: PARSE_ERROR clear after a slice header cut by STREAM_RESET
+   reset_stream: error at 1285353000 ps: output byte 426: start 0 data 4e, expected start 0 data 50
+   drop:         error at 1230278000 ps: output byte 9856: start 0 data 67, expected start 0 data 69
+   damaged:      error at 1508063000 ps: output byte 23100: start 0 data e2, expected start 0 data e3
+   range checks: error at 307362000 ps: STATUS reads 00000001 after input byte 3790, the case expects 00000011
+   pcm:          error at 1146905000 ps: interrupt raised although no enabled status bit can be set
+   width 2:      error at 312661000 ps: output byte 1458: start 0 data 80, expected start 0 data 0a
+   bin limit:    error at 287920000 ps: output picture 1: 9230 bins in 556 bytes of VCL NAL units, above the limit of 6506 (H.264 7.4.2.10)
+
+The model had to change for two of them. Before the range checks were added
+to it, it held the out-of-range sets as sets that are not transrated and set
+no PARSE_ERROR, and it left the bin limit to the input. ``python3 -m pytest
+model`` checks both rules on the vectors (``test_damaged_status_checks`` and
+``test_pictures_keep_bin_limit``), so the vectors of the unmended model fail
+there. With the mended RTL and model all twelve runs and the 125 model tests
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Twelve runs (sign-off)
+     - drop
+     - damaged
+     - pcm
+     - reset_stream
+     - Twelve runs (one at a time)
+   * - RTL, bench and vectors of 12bc698
+     - 33.6 s
+     - 2.60 s
+     - 8.56 s
+     - 2.19 s
+     - 2.28 s
+     - 44.8 s
+   * - mended RTL and model, new tests
+     - 39.1 s
+     - 2.74 s
+     - 9.64 s
+     - 2.88 s
+     - 3.42 s
+     - 46.5 s
+
+The sign-off column is ``rtl_simulation_s`` of ``signoff run
+signoff/coot_trx.toml --only design,bench -j 3``, the others are
+``JOBS=1 scripts/bench_rtl.sh`` on a shared machine. The second row is the
+merge of the mended parser (a36825b), decoder (37afed6) and output sequencer
+(a0170ec) with these tests, except the one-at-a-time column, which was taken
+with the output sequencer two commits earlier (5282522). The four runs with
+new tests grew by 3.1 s together, while runs whose case did not change moved
+by up to 1.5 s either way between the two trees. Sign-off's sum varies as
+much: the same tests on the earlier merge took 41.6 s, and the mended RTL
+without them 44.2 s. The bench is therefore at its 40 s budget, and up to
+about 2 s over it on a busy machine.
+
+Not tested: INIT_LOADED taken at the header byte (the same fault as
+TRANSRATE, in the same line of the parser), other cut lengths, and the bin
+limit in the reset and ring runs. On 12bc698 cuts of 1 and 2 bytes of the
+slice header and of 1 byte of the PPS failed, and the run stopped before a
+2-byte PPS cut. A 5-byte cut falls in the slice data of this case and only
+sets SLICE_ERROR, so it was dropped. In the reset_stream run the picture
+after the cut slice header left right on 12bc698, so only PARSE_ERROR catches
+that form there. The bin check counts no bins for I and B slices or for
+slices that the model cannot decode, so it is weaker for pictures that mix
+them with P slices.

@@ -45,6 +45,7 @@ module coot_trx_tb;
   localparam int REGISTER_DEPTH = 256;
   localparam int MID_DEPTH = 64;
   localparam int PREFIX_DEPTH = 8192;
+  localparam int PICTURE_DEPTH = 4096;
 
   // limits
   localparam int ERROR_LIMIT = 12;
@@ -175,6 +176,8 @@ module coot_trx_tb;
   logic [31:0] bins_memory [2];
   logic [55:0] mid_memory [MID_DEPTH];
   logic [31:0] status_memory [5];
+  logic [63:0] picture_memory [PICTURE_DEPTH];
+  int picture_lines = 0;
   int input_length = 0;
   int output_length = 0;
   int register_length = 0;
@@ -226,8 +229,21 @@ module coot_trx_tb;
     if (exact_registers) begin
       for (int i = 0; i < MID_DEPTH; i++) mid_memory[i] = 56'hEE_EEEE_EEEE_EEEE;
       for (int i = 0; i < 5; i++) status_memory[i] = 32'hEEEE_EEEE;
+      for (int i = 0; i < PICTURE_DEPTH; i++) picture_memory[i] = 64'hEEEE_EEEE_EEEE_EEEE;
       $readmemh({base, ".midregs.hex"}, mid_memory);
       $readmemh({base, ".status.hex"}, status_memory);
+      $readmemh({base, ".pictures.hex"}, picture_memory);
+      picture_lines = -1;
+      for (int i = 0; i < PICTURE_DEPTH; i++) begin
+        if (picture_memory[i] == 64'hFFFF_FFFF_FFFF_FFFF) begin
+          picture_lines = i;
+          break;
+        end
+      end
+      if (picture_lines < 0) begin
+        $display("BENCH FAIL %s: file pictures.hex of case %s is missing or not terminated", test_name, name);
+        $finish;
+      end
       mid_length = -1;
       for (int i = 0; i < MID_DEPTH; i++) begin
         if (mid_memory[i] == 56'hFF_FFFF_FFFF_FFFF) begin
@@ -240,16 +256,16 @@ module coot_trx_tb;
         $finish;
       end
       for (int i = 0; i < mid_length; i++) begin
-        if (mid_memory[i][39:32] != ADDRESS_CONTROL || int'(mid_memory[i][55:40]) >= input_length
+        if (!(mid_memory[i][39:32] inside {ADDRESS_CONTROL, ADDRESS_STATUS}) || int'(mid_memory[i][55:40]) >= input_length
             || (i > 0 && mid_memory[i][55:40] < mid_memory[i - 1][55:40])) begin
-          $display("BENCH FAIL %s: mid-traffic write %014h of case %s is not a CONTROL write inside the input, in order",
+          $display("BENCH FAIL %s: mid-traffic entry %014h of case %s is not a CONTROL write or STATUS check inside the input, in order",
                    test_name, mid_memory[i], name);
           $finish;
         end
       end
     end
-    $display("case %s: %0d input bytes, %0d output bytes, %0d register writes, %0d mid-traffic writes, %0d bins",
-             name, input_length, output_length, register_length, mid_length, bins_expected);
+    $display("case %s: %0d input bytes, %0d output bytes, %0d register writes, %0d mid-traffic writes, %0d bins, %0d pictures to check",
+             name, input_length, output_length, register_length, mid_length, bins_expected, picture_lines);
   endtask
 
   // what the input makes the chip report, from the packet rules alone
@@ -407,6 +423,8 @@ module coot_trx_tb;
   // the reset runs reset inside the first P slice, and end the case after the picture that follows it
   bit case_cut = 1'b0;
   int reset_output_point = 0;
+  int p_output_start = -1;
+  int p_output_end = -1;
 
   task automatic cut_case_for_reset();
     int pictures;
@@ -446,6 +464,8 @@ module coot_trx_tb;
     end
 
     // every picture of the case must leave as one packet with its own header
+    p_output_start = output_start;
+    p_output_end = output_end;
     if (output_start < 0 || output_end < 0) begin
       reset_output_point = output_length / 3;
     end else begin
@@ -572,6 +592,42 @@ module coot_trx_tb;
   longint last_output_cycle = -1;
   bit withdraw_allowed = 1'b0;
 
+  // NumBytesInVclNALunits of each output packet, counted from what the chip sends
+  localparam int OUTPUT_PACKETS = 16384;
+  int vcl_bytes [OUTPUT_PACKETS];
+  int output_packet = -1;
+  int output_zeros = 0;
+  bit output_nal_header = 1'b0;
+  bit output_in_vcl = 1'b0;
+
+  task automatic count_vcl_byte(input bit start, input logic [7:0] data);
+    if (start) begin
+      output_packet++;
+      if (output_packet < OUTPUT_PACKETS) vcl_bytes[output_packet] = 0;
+      output_zeros = 0;
+      output_nal_header = 1'b0;
+      output_in_vcl = 1'b0;
+      return;
+    end
+    if (output_packet < 0 || output_packet >= OUTPUT_PACKETS) return;
+
+    // zeros count only once a non-zero byte of the same NAL unit follows
+    if (output_nal_header) begin
+      output_nal_header = 1'b0;
+      output_in_vcl = data[4:0] >= 5'd1 && data[4:0] <= 5'd5;
+      if (output_in_vcl) vcl_bytes[output_packet]++;
+    end else if (data == 8'h00) begin
+      output_zeros++;
+    end else if (data == 8'h01 && output_zeros >= 2) begin
+      output_nal_header = 1'b1;
+      output_in_vcl = 1'b0;
+      output_zeros = 0;
+    end else begin
+      if (output_in_vcl) vcl_bytes[output_packet] += output_zeros + 1;
+      output_zeros = 0;
+    end
+  endtask
+
   function automatic logic [11:0] expected_item(input int index);
     if (index < output_prefix_length) return output_prefix[index];
     return output_memory[index - output_prefix_length];
@@ -582,6 +638,7 @@ module coot_trx_tb;
     if (!with_prefix) output_prefix_length = 0;
     output_total = output_prefix_length + output_length;
     output_received = 0;
+    output_packet = -1;
   endtask
 
   initial begin
@@ -611,6 +668,7 @@ module coot_trx_tb;
                                    output_received, out_start, out_data, expected[8], expected[7:0]));
           end
         end
+        count_vcl_byte(out_start, out_data);
         output_received++;
         last_output_cycle = core_cycles;
       end
@@ -1133,19 +1191,57 @@ module coot_trx_tb;
     input_limit = input_total;
   endtask
 
-  // CONTROL writes at given input byte counts. The chip may take either value for a header that
-  // is still queued, so each write waits until the chip has finished with what it holds.
+  // CONTROL writes and STATUS checks at given input byte counts. The chip may take either value
+  // for a header that is still queued, so each waits until the chip has finished with what it
+  // holds. A STATUS check reads the register and writes the value back, which clears its bits.
   task automatic mid_traffic_writes();
     int index;
+    logic [31:0] status;
     for (int i = 0; i < mid_length; i++) begin
       index = int'(mid_memory[i][55:40]);
       input_limit = index;
       while (input_sent < input_limit) @(posedge io_clk);
       wait_output_still();
-      register_write(mid_memory[i][39:32], mid_memory[i][31:0]);
-      $display("CONTROL %08h written after input byte %0d, output byte %0d", mid_memory[i][31:0], index, output_received);
+      if (mid_memory[i][39:32] == ADDRESS_STATUS) begin
+        register_read(ADDRESS_STATUS, status);
+        $display("STATUS %08h read after input byte %0d, output byte %0d", status, index, output_received);
+        if (status !== mid_memory[i][31:0]) begin
+          report_error($sformatf("STATUS reads %08h after input byte %0d, the case expects %08h", status, index, mid_memory[i][31:0]));
+        end
+        register_write(ADDRESS_STATUS, status);
+      end else begin
+        register_write(mid_memory[i][39:32], mid_memory[i][31:0]);
+        $display("CONTROL %08h written after input byte %0d, output byte %0d", mid_memory[i][31:0], index, output_received);
+      end
     end
     input_limit = input_total;
+  endtask
+
+  // Every output picture keeps the bin limit of ITU-T H.264 section 7.4.2.10, with the bytes of
+  // its VCL NAL units counted here and its bins found by the model's decode of the expected output.
+  task automatic check_bin_limit();
+    int number;
+    longint bin_count;
+    longint allowance;
+    longint limit;
+    longint worst;
+    worst = -1;
+    for (int i = 0; i < picture_lines; i++) begin
+      number = int'(picture_memory[i][63:48]);
+      bin_count = longint'(picture_memory[i][47:24]);
+      allowance = longint'(picture_memory[i][23:0]);
+      if (number > output_packet || number >= OUTPUT_PACKETS) begin
+        report_error($sformatf("output picture %0d of the bin check never left", number));
+        continue;
+      end
+      limit = (32 * longint'(vcl_bytes[number]) + 3 * allowance) / 3;
+      if (bin_count > limit) begin
+        report_error($sformatf("output picture %0d: %0d bins in %0d bytes of VCL NAL units, above the limit of %0d (H.264 7.4.2.10)",
+                               number, bin_count, vcl_bytes[number], limit));
+      end
+      if (worst < 0 || limit - bin_count < worst) worst = limit - bin_count;
+    end
+    $display("bin limit checked on %0d output pictures, smallest margin %0d bins", picture_lines, worst);
   endtask
 
   // one case from reset to its last byte
@@ -1164,6 +1260,7 @@ module coot_trx_tb;
     mid_traffic_writes();
     wait_traffic_done();
     interrupt_forbidden = 1'b0;
+    check_bin_limit();
     if (measure_rate) report_rate();
     check_end_registers(case_pictures, case_pictures, 1'b1);
     if (expect_slice_error) begin
@@ -1361,6 +1458,13 @@ module coot_trx_tb;
       report_error($sformatf("no slice transrated after the release (SLICES %0d)", slices_after));
     end
 
+    // packets cut inside a slice header, whose fields end in the third byte after the NAL header
+    // byte in this case, and inside a PPS
+    if (bit_index == STREAM_RESET) begin
+      cut_by_stream_reset(1'b0, 2, control);
+      cut_by_stream_reset(1'b1, 1, control);
+    end
+
     // in test mode the soft reset bit holds nothing, so an end of stream still goes through
     test_mode = 1'b1;
     register_write(ADDRESS_CONTROL, control | (32'h1 << bit_index));
@@ -1425,6 +1529,103 @@ module coot_trx_tb;
     check_register(ADDRESS_STATUS, 32'h1 << INIT_SHORT);
     write_and_check_interrupt(ADDRESS_CONTROL, control, 1'b1);
     write_and_check_interrupt(ADDRESS_STATUS, 32'h1 << INIT_SHORT, 1'b0);
+  endtask
+
+  // Index of the NAL header byte of the first NAL unit of the given type in the packet from
+  // header, or of a unit of another type than SPS and PPS when kind is 0; -1 when none.
+  function automatic int nal_in_packet(input int header, input int kind);
+    int zeros;
+    zeros = 0;
+    for (int i = header + 1; i + 1 < input_length && !input_memory[i][8]; i++) begin
+      if (zeros >= 2 && input_memory[i][7:0] == 8'h01 && !input_memory[i + 1][8]) begin
+        if (kind == 0 ? !(input_memory[i + 1][4:0] inside {5'd7, 5'd8}) : input_memory[i + 1][4:0] == 5'(kind)) return i + 1;
+      end
+      zeros = input_memory[i][7:0] == 8'h00 ? zeros + 1 : 0;
+    end
+    return -1;
+  endfunction
+
+  // A packet cut by STREAM_RESET inside a slice header (after the SPS and PPS of the case) or
+  // inside a PPS ends at the next header byte, so the cut NAL unit ends inside its header and
+  // sets PARSE_ERROR. In the first form the next picture carries the sets and the first P
+  // picture of the case, whose slices leave as in the case. In the second the cut PPS leaves its
+  // id empty, so the same slices pass through unchanged.
+  task automatic cut_by_stream_reset(input bit in_pps, input int cut_bytes, input logic [31:0] control);
+    int sets_first;
+    int sets_end;
+    int cut_header;
+    int p_header;
+    int p_end;
+    int length;
+    logic [31:0] status;
+    sets_first = first_picture_after_load + 1;
+    sets_end = nal_in_packet(first_picture_after_load, 0) - 3;
+    cut_header = in_pps ? nal_in_packet(first_picture_after_load, 8) : first_p_slice + 3;
+    p_header = first_p_slice;
+    while (p_header > 0 && !input_memory[p_header][8]) p_header--;
+    p_end = p_header + 1;
+    while (p_end < input_length && !input_memory[p_end][8]) p_end++;
+    if (first_picture_after_load < 0 || sets_end < sets_first || cut_header < 0 || p_output_start < 0 || p_output_end < 0) begin
+      report_error("the case has no parameter sets and P picture for the cut packets");
+      return;
+    end
+
+    // the error bits cleared, so that PARSE_ERROR shows this cut alone
+    register_read(ADDRESS_STATUS, status);
+    register_write(ADDRESS_STATUS, status);
+
+    // the cut packet, held after its last byte
+    length = 0;
+    input_prefix[length++] = 12'h100;
+    if (!in_pps) begin
+      for (int i = sets_first; i < sets_end; i++) input_prefix[length++] = input_memory[i];
+    end
+    input_prefix[length++] = 12'h000;
+    input_prefix[length++] = 12'h000;
+    input_prefix[length++] = 12'h001;
+    for (int i = cut_header; i <= cut_header + cut_bytes; i++) input_prefix[length++] = input_memory[i];
+    for (int i = 0; i < length; i++) output_prefix[i] = input_prefix[i];
+    output_prefix_length = length;
+    start_input(length, 1'b0);
+    expect_output(1'b1);
+    output_total = length;
+    while (input_sent < length) @(posedge io_clk);
+    repeat (300) @(posedge io_clk);
+
+    withdraw_allowed = 1'b1;
+    register_write(ADDRESS_CONTROL, control | (32'h1 << STREAM_RESET));
+    repeat (20) @(posedge io_clk);
+    register_write(ADDRESS_CONTROL, control);
+
+    // the next picture and an end of stream
+    length = 0;
+    output_prefix_length = 0;
+    input_prefix[length++] = 12'h100;
+    output_prefix[output_prefix_length++] = 12'h100;
+    if (!in_pps) begin
+      for (int i = sets_first; i < sets_end; i++) begin
+        input_prefix[length++] = input_memory[i];
+        output_prefix[output_prefix_length++] = input_memory[i];
+      end
+    end
+    for (int i = p_header + 1; i < p_end; i++) input_prefix[length++] = input_memory[i];
+    if (in_pps) begin
+      for (int i = p_header + 1; i < p_end; i++) output_prefix[output_prefix_length++] = input_memory[i];
+    end else begin
+      for (int i = p_output_start + 1; i < p_output_end; i++) output_prefix[output_prefix_length++] = output_memory[i];
+    end
+    input_prefix[length++] = END_OF_STREAM;
+    output_prefix[output_prefix_length++] = END_OF_STREAM;
+    start_input(length, 1'b0);
+    expect_output(1'b1);
+    output_total = output_prefix_length;
+    wait_traffic_done();
+    withdraw_allowed = 1'b0;
+
+    register_read(ADDRESS_STATUS, status);
+    $display("%s cut %0d bytes after its NAL header byte by STREAM_RESET: STATUS %08h after the end of stream",
+             in_pps ? "PPS" : "slice header", cut_bytes, status);
+    if (!status[PARSE_ERROR]) report_error($sformatf("PARSE_ERROR clear after a %s cut by STREAM_RESET", in_pps ? "PPS" : "slice header"));
   endtask
 
   // register access against traffic

@@ -372,6 +372,25 @@ def edit_damaged(number, header, mbs):
     return mbs
 
 
+def edit_qp_damage(number, header, mbs):
+    """mb_qp_delta +26 in the third macroblock of the first slice, the lowest value out of range."""
+    if number == 0:
+        mbs[2] = inter_16x16(mbs[2], (0, 0))
+        mbs[2].cbp = 1
+        mbs[2].blocks = [(2, 0, 1, [(0, 1)])]
+        mbs[2].force_qp_delta = 26
+    return mbs
+
+
+def edit_convertible(number, header, mbs):
+    """The second macroblock of every slice becomes P_L0_16x16 with reference 0, the P_Skip
+    vector and no residual, which the chip makes P_Skip at any SKIP_THRESHOLD above 0."""
+    if len(mbs) > 1:
+        mbs[1] = inter_16x16(mbs[1], (0, 0))
+        mbs[1].use_skip_mv = True
+    return mbs
+
+
 def block_motion(mb):
     """refIdx and vector of each 4x4 block (raster order) of a decoded macroblock."""
     if mb.intra:
@@ -471,6 +490,38 @@ def edit_all_contexts(number, header, mbs):
         out.blocks += chroma_blocks(seed)
         mbs[position] = out
     return mbs
+
+
+def edit_bin_dense(number, header, mbs):
+    """P_L0_16x16 with CBP 0x2F in every macroblock, every luma level +1 or -1 and every chroma
+    level 1, each vector 8 quarter samples to the right of the one before."""
+    out = []
+    for mb in mbs:
+        dense_mb = inter_16x16(mb, (8 * (mb.addr + 1), 0))
+        dense_mb.cbp = 0x2F
+        dense_mb.blocks = [(2, blk, 1, [(position, 1 - 2 * ((blk + position) % 2)) for position in reversed(range(16))])
+                           for blk in range(16)]
+        dense_mb.blocks += [(3, comp, 1, [(position, 1) for position in reversed(range(4))]) for comp in range(2)]
+        dense_mb.blocks += [(4, idx, 1, [(position, 1) for position in reversed(range(15))]) for idx in range(8)]
+        out.append(dense_mb)
+    return out
+
+
+def with_zero_words(data):
+    """cabac_zero_words after every P slice, as many as the bin limit of the standard (section
+    7.4.2.10) needs with one picture per slice and 8-bit 4:2:0 samples."""
+    stream = Stream(data)
+    for index, rbsp, header in list(stream.slices()):
+        decoded = decode_slice(rbsp, header, INIT_MN)
+        pic_size = stream.sps[stream.pps[header.pps_id].sps_id].pic_width_in_mbs * \
+            stream.sps[stream.pps[header.pps_id].sps_id].frame_height_in_mbs
+        body = stream.units[index].body
+        words = 0
+        while 3 * decoded.bins > 32 * len(body) + 3 * 96 * pic_size:
+            words += 1
+            body = insert_emulation_prevention(rbsp + b"\x00\x00" * words) + b"\x03"
+        stream.units[index].body = body
+    return stream.data()
 
 
 def insert_pps_into_b(data):
@@ -578,6 +629,21 @@ def build(folder):
     noisy = conform(x264(folder, yuv, "176x144", ["--bframes", "0", "--aq-mode", "0"],
                          qpfile="0 I 40\n1 P 22\n"))
     cases["alternate"] = craft(noisy, edit_alternate)
+    cases["damaged_qp"] = craft(base, edit_qp_damage)
+    cases["rows_convertible"] = craft(cases["mixed_rows"], edit_convertible)
+
+    # pictures one and two macroblocks wide, and a small picture whose P slice needs
+    # cabac_zero_words to keep the bin limit; the I pictures are coded at QP 51 to stay small
+    narrow = source(folder, "narrow", {"inputs": ["testsrc2=size=16x160:rate=25"]}, "16x160", 3)
+    cases["narrow_1"] = without_sei(conform(x264(folder, narrow, "16x160", ["--bframes", "0", "--ref", "2"],
+                                                 qpfile="0 I 51\n1 P 26\n2 P 26\n")))
+    narrow = source(folder, "narrow2", {"inputs": ["testsrc2=size=32x96:rate=25"]}, "32x96", 3)
+    cases["narrow_2"] = without_sei(conform(x264(folder, narrow, "32x96", ["--bframes", "0", "--ref", "2"],
+                                                 qpfile="0 I 51\n1 P 26\n2 P 26\n")))
+    tiny = source(folder, "tiny", {"inputs": ["testsrc2=size=48x32:rate=25"]}, "48x32", 2)
+    tiny_stream = without_sei(conform(x264(folder, tiny, "48x32", ["--bframes", "0", "--ref", "1"],
+                                           qpfile="0 I 51\n1 P 30\n")))
+    cases["bin_dense"] = with_zero_words(craft(tiny_stream, edit_bin_dense))
     return cases
 
 
