@@ -107,6 +107,20 @@ build products and are not committed.
 - Model and RTL differ on an SPS that ends right after
   frame_mbs_only_flag, which the specification does not settle. No bench
   run reaches it.
+- The model has no stream reset. The `reset_stream` run checks a slice
+  header and a PPS cut by `STREAM_RESET` through PARSE_ERROR and the bytes
+  of the next picture, and it waits 300 `io_clk` cycles after the cut, so a
+  reset that comes a few cycles after the last byte, while that byte is
+  still queued, is not run. A cut of a longer slice header (more than two
+  bytes) is not run either.
+- `INIT_LOADED` is now held from the picture's header byte like `TRANSRATE`,
+  but no test can tell, because it changes only inside a load packet.
+- The bin limit is kept slice by slice against the input's own slack, so a
+  damaged slice leaves padded with cabac_zero_words to about the size of its
+  input (in the `damaged` case the model appends 1,185 words to 14 of the
+  78 transrated slices, up to 443 to one). The bench's check of the limit counts the bins that the
+  model decodes from the expected output, not the chip's, and slices that
+  the model does not decode add bytes but no bins (tb/vectors/README.rst).
 - A skip decision can come up to 1,305 cycles after the last bin (pcm) while
   the decoder waits for `mb_rewrite` or for room in the syntax buffer. The
   requirement counts only cycles without contention, and without them no case
