@@ -12,17 +12,25 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
 **Status: not signed off.** The current release is Release 1.0 (commit
-c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The latest
-run is the seventeenth (runs/seventeenth_route.rst): `make signoff
-NUM_CORES=12` in a clean clone of commit 72795e8, from an empty build folder,
-in one uninterrupted `make`. Sign-off gave SIGNOFF OPEN, 28 groups passed and none failed, with only the routing tool row open. The project's clock
-tree check fails its skew budget, so this run is not Release 1.1. The chip is
-not signed off while any row of `signoff/pending` stays open.
+c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The RTL
+has since been mended for seven faults at the ports (a header cut by
+`STREAM_RESET`, `TRANSRATE` taken per packet, mb_qp_delta +26, four
+parameter set ranges, pictures one or two macroblocks wide, and the
+standard's limit on bins per byte), and the bench has a test for each.
+Sign-off's function groups pass on this RTL. It has no routed layout yet
+(the `layout` row of `signoff/pending`), so the layout figures below are
+those of the seventeenth run on the earlier RTL (runs/seventeenth_route.rst):
+`make signoff NUM_CORES=12` in a clean clone of commit 72795e8, which gave
+SIGNOFF OPEN with only the routing tool row open, and a clock tree check
+that fails its skew budget. The chip is not signed off while any row of
+`signoff/pending` stays open.
 
 ## Targets
 
-Each target of the specification against the seventeenth run, unless the
-source names another; `signoff/pending` lists every known miss with its
+Each target of the specification against the seventeenth run (RTL of
+72795e8) for the layout, and against sign-off's function groups on the
+present RTL for the bench, coverage and mutants, unless the source names
+another; `signoff/pending` lists every known miss with its
 figure. The story of the earlier runs is in runs/README.rst.
 
 | Target | Specification | Measured | Source |
@@ -33,7 +41,7 @@ figure. The story of the earlier runs is in runs/README.rst.
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
 | Hold | no violation | met at every corner in both modes: worst +0.100 ns at fast, +0.177 ns at typical, +0.292 ns at slow (sixteenth run +0.030 ns at fast) | runs/seventeenth_route.rst |
 | Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.605 ns at slow and 0.298 ns at fast (sixteenth run 1.079 and 0.562 ns); insertion 4.231 ns; the 48 sinks behind useful skew within their offset bound (0.475 of 1.2 ns); io_clk and ring_clk within budget | scripts/checks/clock_tree.py, runs/seventeenth_route.rst, runs/clock_tree_design.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8861 (alternate case 0.9449) | bench run workload, fbf4c17 |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, `signoff --only lock,design,bench,coverage,mutants` on the present RTL |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
@@ -44,9 +52,9 @@ figure. The story of the earlier runs is in runs/README.rst.
 | Routing | signals on Metal1 to Metal5 | no router marker after the ECO; antenna passed in sign-off, with one round of repair in the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row, tried again on the seventeenth run with signoff 1.6d: the same 40 nets) | runs/seventeenth_route.rst |
 | Static IR drop | 3% per rail | 0.73% (8.82 mV worst) on VDD and 0.60% (7.25 mV) on VSS, fed at the core supply pads (sixteenth run 0.65% and 0.54%) | runs/seventeenth_route.rst |
 | Seal ring, fill, DRC, LVS | GDS with seal ring and fill | DRC and LVS passed on the seventeenth run's GDS (DRC every rule, density and the 5 nm grid of the fill; 7,156 s), as on every run since the tenth | runs/seventeenth_route.rst, runs/tenth_route.rst |
-| Coverage | 90% of lines and branches | passed in sign-off (99.56% of lines and 98.38% of branches with the RTL of fbf4c17 without CTX_WINDOW) | runs/ninth_route.rst (c0a2a92) |
+| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches | `signoff --only lock,design,bench,coverage,mutants` on the present RTL |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20 on the RTL of fbf4c17 without CTX_WINDOW, with seven survivors; 28 of 30 and 16 of 20 on 0c345da, whose six survivors and why each stands are in runs/bench.rst | signoff --only coverage,mutants; runs/seventh_route.rst (with the starved passthrough run) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20, with six survivors, the same six as on 0c345da; why each stands is in runs/bench.rst | `signoff --only lock,design,bench,coverage,mutants` on the present RTL |
 
 ## Release 1.0
 
