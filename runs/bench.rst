@@ -399,10 +399,15 @@ new tests grew by 3.1 s together, while runs whose case did not change moved
 by up to 1.5 s either way between the two trees. Sign-off's sum varies as
 much: the same tests on the earlier merge took 41.6 s, and the mended RTL
 without them 44.2 s. The bench is therefore at its 40 s budget, and up to
-about 2 s over it on a busy machine.
+about 2 s over it on a busy machine. On the integrated tree (1bec4ce),
+``signoff run signoff/coot_trx.toml --only lock,design,bench,coverage,mutants
+-j 3`` gave 36.6 s for the twelve runs, 99.57% of lines and 98.48% of
+branches, and 28 of 30 and 16 of 20 mutants caught, with the six survivors
+of the tables above.
 
 Not tested: INIT_LOADED taken at the header byte (the same fault as
-TRANSRATE, in the same line of the parser), other cut lengths, and the bin
+TRANSRATE, in the same line of the parser; INIT_LOADED changes only inside
+a load packet, so no picture packet sees it change), other cut lengths, and the bin
 limit in the reset and ring runs. On 12bc698 cuts of 1 and 2 bytes of the
 slice header and of 1 byte of the PPS failed, and the run stopped before a
 2-byte PPS cut. A 5-byte cut falls in the slice data of this case and only
