@@ -46,6 +46,45 @@ the output sequencer) and a read-back path in ``ctx_select``. The failing
 path is the decoder's candidate-to-engine path of the earlier runs, and its
 delay is in the two long wires, so we read the miss as a placement that the
 fence no longer suits rather than as new logic depth. We did not trace each
-of its cells back to the RTL. Two placements were tried at global
-route from the same floorplan: one without the fence and one with the fence
-extended 75.6 um to the south.
+of its cells back to the RTL. Two placements were tried from the same floorplan, each at 6 threads: one
+without the fence and one with the fence extended 75.6 um to the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fence as before (eighteenth run)
+     - Fence 75.6 um deeper
+     - No fence
+   * - placed
+     - -0.474 ns, TNS -1.6 ns
+     - -1.207 ns, TNS -539.2 ns
+     - -0.500 ns, TNS -0.9 ns
+   * - tree, after repair
+     - -0.339 ns
+     - -1.202 ns before repair; stopped
+     - -0.114 ns, TNS -0.1 ns
+   * - first global route, overflow
+     - 910
+     - not run
+     - 14
+   * - global route
+     - -2.598 ns, TNS -48.7 ns
+     - not run
+     - -2.637 ns, TNS -165.1 ns
+
+The deeper fence was worse at every stage and was stopped after the tree.
+Without the fence the first route left 14 overflows, so the congestion was
+the fence's, but setup at global route was as poor. Its worst paths are the
+ones that the fence was made for, from ``ctx_select`` (``cur_type``) to the
+engine rows and to ``u_nbr_orig``, again through two long wires::
+
+     1    0.224    1.446    1.083    6.045 ^ _181129_/Y (sg13g2_nor2_2)
+     1    0.340    1.657    1.252   10.602 v _243777_/Y (sg13g2_nand2_2)
+
+The clock tree check on the eighteenth run's global route (``--parasitics
+global_routing``, as information) read 1.208 ns of core_clk skew at slow and
+0.617 ns at fast, with the latest sinks in the decoder's bit window, against
+0.504 and 0.271 ns on the seventeenth run. On the placement without the
+fence it read 0.958 and 0.501 ns, with the latest sinks again in the bit
+window (``u_window.data``).
