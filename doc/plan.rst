@@ -1065,18 +1065,17 @@ itself, the placer put 72% of the rest north of the barrier, about 560 um
 from the engine rows, and the wires between them went round through the
 middle gap (on the sixteenth run one net of 412 um half-perimeter was routed
 1,310 um long, and setup read 1.57 ns worse at global route than on the
-placement's estimate on those paths). A fence holds its registers, and the
-logic that only they drive or that drives only them, under ``u_nbr_orig``
-during global placement (``flow/place.tcl``, cells chosen by
-``flow/select_cells.tcl``): x 560.16 to 1,329.60 um and y 1,009.26 to
-1,186.92 um of the die, 138,600 um2 for about 86,600 um2 of cells. It binds
-global placement alone, so repair buffers and legalisation are free of it.
-The placer counts every blockage against a fence, so the reserved corner's
-blockage is lifted while global placement runs, and the corner's missing rows
-keep cells out meanwhile. In a trial from the sixteenth run's floorplan,
-setup at global route went from -1.221 ns (TNS -174.8 ns) to -0.605 ns
-(TNS -12.8 ns), at the cost of +0.012 ns placed against +0.162 ns
-(runs/clock_tree_design.rst).
+placement's estimate on those paths). On the seventeenth run a fence held
+its registers, and the logic that only they drive or that drives only them,
+under ``u_nbr_orig`` during global placement (cells chosen by
+``flow/select_cells.tcl``, x 560.16 to 1,329.60 um and y 1,009.26 to
+1,186.92 um of the die), which took setup at global route from -1.221 to
+-0.512 ns (runs/clock_tree_design.rst). With the RTL of the port fault
+mends the same fence left 910 overflows at the first global route, around
+its top edge and in the channel west of the two SRAMs, and a fence 75.6 um
+deeper placed worse still, so the flow now places without a fence
+(runs/eighteenth_place.rst). The wires from ``ctx_select`` to the engine rows
+are then again the worst paths at global route.
 
 The reserved corner is the northeast 300 x 300 um of the core (x 1,999 to
 2,299 and y 1,998 to 2,298 on the 2,299 um core).

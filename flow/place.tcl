@@ -28,44 +28,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # message, and every run up to the seventh routed one was placed by
 # wirelength alone.
 
-# Fence for the decoder's ctx_select
-# Left alone, the placer put 72% of the decoder's ctx_select north of SRAM
-# rows B and B', 560 um from the engine rows that its increments feed, and
-# the wires between them went round the SRAMs (sixteenth run: one net of
-# 412 um half-perimeter routed 1,310 um long). The fence holds its
-# registers, and the logic that only they drive or that drives only them,
-# under u_nbr_orig beside the engine rows: rows 172 to 218, which end below
-# the SRAM's halo, 138,600 um2 for about 86,600 um2 of cells. The
-# initialisation half (u_init) stays by u_ctx_init. The fence binds global
-# placement alone, so repair buffers and legalisation are free of it.
-source $flow_dir/select_cells.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set select_region [odb::dbRegion_create $block select_fence]
-odb::dbBox_create $select_region [expr {round(560.16 * $dbu)}] [expr {round(1009.26 * $dbu)}] \
-  [expr {round(1329.60 * $dbu)}] [expr {round(1186.92 * $dbu)}]
-set select_group [odb::dbGroup_create $select_region select_fence]
-foreach inst [select_cells $block u_core.u_cabac_dec.u_ctx_select. u_core.u_cabac_dec.u_ctx_select.u_init.] {
-  $select_group addInst $inst
-}
-
-# The placer counts every blockage against each fence (GPL-0301 at 192%),
-# so the reserved corner's blockage is lifted for global placement. The
-# corner has no rows, which keeps cells out of it meanwhile.
-set blockages {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbBlockage_destroy $blockage
-}
-
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
-odb::dbGroup_destroy $select_group
-odb::dbRegion_destroy $select_region
-foreach box $blockages {
-  odb::dbBlockage_create $block {*}$box
-}
 
 # Shared tie cells
 # repair_tie_fanout at the floorplan gives every tied pin a tie cell of its
