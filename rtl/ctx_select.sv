@@ -256,14 +256,17 @@ module ctx_select
   // the port busy without a stall; word 1 traffic takes the cycles in between.
   // In a picture one or two macroblocks wide the word two macroblocks ahead is not written yet at mb_start, so
   // there no word is read ahead. Instead the word that mb_end writes is read back in the next cycle, for the
-  // macroblock below (slot 1 or 2 at mb_end). mb_end itself then only reaches the read_back flop, which keeps
-  // it off the slot registers.
+  // macroblock below (slot 1 or 2 at mb_end). Nothing else can want the port in that cycle: the macroblock is
+  // closed, so word 1 is not read, and mb_end arms the word 1 write a cycle late (word1_late). The read-back
+  // therefore takes the port last, and neither mb_end nor read_back reaches the word 1 arbitration or the
+  // write data select.
   logic [2:0]            read_pending;
   logic [1:0]            read_slot [3];
   logic [2:0]            read_word;
   logic                  shift;
   logic                  read_ahead;
   logic                  read_back;
+  logic                  word1_late;
   logic                  write_word1_pending;
   logic [WORD1_BITS-1:0] write_word1_data;
   logic [6:0]            write_word1_col;
@@ -276,7 +279,7 @@ module ctx_select
   assign shift = mb_start && started;
   assign ahead_avail = (count_in_slice + (started ? 13'd3 : 13'd2)) >= {6'd0, width};
   assign read_ahead = mb_start && ahead_avail && !narrow;
-  assign free_cycle = !mb_start && !mb_end && !read_back;
+  assign free_cycle = !mb_start && !mb_end;
   assign write_word1 = free_cycle && write_word1_pending;
   assign read_word1 = free_cycle && !write_word1_pending && open && avail_above[0] && above_valid[0]
                       && !above_word0[0][0] && !above_word1_valid && !above_word1_reading && (read_word == 3'd0);
@@ -285,27 +288,28 @@ module ctx_select
 
   assign read_col = shift ? ((col[2] + 7'd1 == width) ? 7'd0 : col[2] + 7'd1) : col[2];
 
+  // Write data is chosen by mb_end alone, because the memory ignores it in a read cycle.
+  assign nbr_write_data = mb_end ? {12'd0, bottom_word0} : {47'd0, write_word1_data};
+
   always_comb begin
     nbr_enable = 1'b0;
     nbr_write = 1'b0;
     nbr_address = {col[0], 1'b0};
-    nbr_write_data = {12'd0, bottom_word0};
     if (mb_end) begin
       nbr_enable = 1'b1;
       nbr_write = 1'b1;
     end else if (read_ahead) begin
       nbr_enable = 1'b1;
       nbr_address = {read_col, 1'b0};
-    end else if (read_back) begin
-      nbr_enable = 1'b1;
     end else if (write_word1) begin
       nbr_enable = 1'b1;
       nbr_write = 1'b1;
       nbr_address = {write_word1_col, 1'b1};
-      nbr_write_data = {47'd0, write_word1_data};
     end else if (read_word1) begin
       nbr_enable = 1'b1;
       nbr_address = {col[0], 1'b1};
+    end else if (read_back) begin
+      nbr_enable = 1'b1;
     end
   end
 
@@ -343,6 +347,7 @@ module ctx_select
       width <= 7'd1;
       narrow <= 1'b1;
       read_back <= 1'b0;
+      word1_late <= 1'b0;
       started <= 1'b0;
       open <= 1'b0;
       dividing <= 1'b0;
@@ -390,6 +395,7 @@ module ctx_select
       above_word1_reading <= 1'b0;
       write_word1_pending <= 1'b0;
       read_back <= 1'b0;
+      word1_late <= 1'b0;
       read_pending <= 3'd0;
     end else begin
       // first column by long division, two bits of first_mb a cycle
@@ -437,16 +443,21 @@ module ctx_select
         left_word1 <= cur_skip ? SKIP_WORD_1 : right_word1;
         prev_qp_nz <= cur_qp_nz;
         if (!cur_skip) begin
-          write_word1_pending <= 1'b1;
+          write_word1_pending <= !narrow;
           write_word1_data <= bottom_word1;
           write_word1_col <= col[0];
+        end else if (narrow) begin
+          write_word1_pending <= 1'b0;
         end
       end else if (write_word1) begin
         write_word1_pending <= 1'b0;
+      end else if (word1_late) begin
+        write_word1_pending <= 1'b1;
       end
 
       // reads in flight
       read_back <= mb_end && narrow;
+      word1_late <= mb_end && narrow && (!cur_skip || write_word1_pending);
       read_pending <= {read_pending[1:0], read_ahead || read_back || read_word1};
       read_word <= {read_word[1:0], read_word1};
       read_slot[0] <= read_word1 ? 2'd0 : (read_back ? {width[1], !width[1]} - {1'b0, shift} : 2'd2);

@@ -252,6 +252,10 @@ module tb_cabac_dec;
   always_ff @(posedge clk) begin
     if (rst_n) begin
       cycles <= cycles + 1;
+      if (dut.u_ctx_select.read_back && (dut.u_ctx_select.mb_end || dut.u_ctx_select.read_ahead
+                                         || dut.u_ctx_select.write_word1 || dut.u_ctx_select.read_word1)) begin
+        $display("ERROR neighbour read-back and another access in one cycle");
+      end
       if (slice_valid && slice_ready && (slice_kind == 2'd0)) begin
         slice_number <= slice_number + 1;
       end

@@ -289,6 +289,10 @@ module cabac_enc_tb;
       nbr_stage <= nbr_memory[nbr_address];
     nbr_read_data <= nbr_stage;
 
+    if (u_dut.u_select.read_back && (u_dut.u_select.mb_end || u_dut.u_select.read_ahead || u_dut.u_select.write_word1
+                                     || u_dut.u_select.read_word1))
+      $fatal(1, "neighbour read-back and another access in one cycle");
+
     if (ctx_write_enable)
       ctx_memory[ctx_write_address] <= ctx_write_data;
     if (ctx_read_enable) begin

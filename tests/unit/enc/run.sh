@@ -32,7 +32,7 @@ run_case() {
   grep "STATES" "$build/$name.log" || true
   grep -q "RESULT PASS" "$build/$name.log" || status=1
 }
-for stream in qp_rule pcm alternate drop mixed_main mixed_rows workload; do
+for stream in qp_rule pcm alternate drop mixed_main mixed_rows workload narrow_1 narrow_2; do
   python3 tests/unit/enc/enc_case.py tests/cases/$stream.264 40 "$build/$stream" > /dev/null
   run_case $stream
 done
