@@ -204,10 +204,26 @@ trial global route before the clock tree.
      - 28 at the first global route
      - none after the ECO; sign-off DRC, LVS, antenna and electrical passed
      - core 2,235 x 2,234 um, 57.0% after routing and the ECO
+   * - eighteenth_place
+     - commit 8ae8ee7 (mended RTL) from an empty build folder, with the fence; stopped in detailed routing; two placement trials at 6 threads (fence 75.6 um deeper, no fence)
+     - -0.474 (placed), -0.339 (tree), -2.598 (global route); trials -1.207 and -0.500 placed
+     - -48.7 (global route)
+     - +0.026 (fast, tree)
+     - 910 at the first global route; 14 without the fence
+     - not run
+     - core 2,235 x 2,234 um
+   * - nineteenth_route
+     - the eighteenth run's placement without the fence, then 12 threads to the GDS; sign-off from commit 9155447
+     - -0.500 (placed), -0.114 (tree), -2.637 (global route), -2.978 (routed), -0.984 (final, flow)
+     - -21.5 (final, flow)
+     - +0.059 (fast, flow)
+     - 14 at the first global route
+     - none after the ECO
+     - core 2,235 x 2,234 um, 55.8% after routing
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the seventeenth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the nineteenth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.
 
 Since Release 1.0
@@ -226,4 +242,9 @@ its sign-off was started again once, so it was not one uninterrupted
 folder, replaced the stock core_clk tree with a designed one and fenced the
 decoder's ctx_select, which brought the global route from -1.221 to
 -0.512 ns and the clock skew over the sinks that the ECO leaves alone from
-1.079 to 0.605 ns at slow.
+1.079 to 0.605 ns at slow. The RTL was then mended for seven faults at the
+ports. The eighteenth run, its first layout, left 910 overflows at the first
+global route around the fence and was stopped there, and the nineteenth run,
+placed without the fence, reached the GDS with setup at -0.984 ns: the
+earlier RTL still places as before on the same flow, so the loss comes with
+the new RTL.

@@ -44,9 +44,11 @@ The new RTL adds about 1,100 cells (a bin counter in the decoder and the
 encoder, the byte count and figure in the parser, the zero-word arithmetic in
 the output sequencer) and a read-back path in ``ctx_select``. The failing
 path is the decoder's candidate-to-engine path of the earlier runs, and its
-delay is in the two long wires, so we read the miss as a placement that the
-fence no longer suits rather than as new logic depth. We did not trace each
-of its cells back to the RTL. Two placements were tried from the same floorplan, each at 6 threads: one
+delay is in the two long wires, so we first read the miss as a placement that
+the fence no longer suits. The trials below and the nineteenth run showed
+otherwise: without the fence the congestion went but setup did not, and the
+earlier RTL still places at +0.012 ns on this flow, so the miss comes with
+the new RTL (runs/nineteenth_route.rst). Two placements were tried from the same floorplan, each at 6 threads: one
 without the fence and one with the fence extended 75.6 um to the south.
 
 .. list-table::

@@ -16,45 +16,46 @@ c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The RTL
 has since been mended for seven faults at the ports (a header cut by
 `STREAM_RESET`, `TRANSRATE` taken per packet, mb_qp_delta +26, four
 parameter set ranges, pictures one or two macroblocks wide, and the
-standard's limit on bins per byte), and the bench has a test for each.
-Sign-off's function groups pass on this RTL. It has no routed layout yet
-(the `layout` row of `signoff/pending`), so the layout figures below are
-those of the seventeenth run on the earlier RTL (runs/seventeenth_route.rst):
-`make signoff NUM_CORES=12` in a clean clone of commit 72795e8, which gave
-SIGNOFF OPEN with only the routing tool row open, and a clock tree check
-that fails its skew budget. The chip is not signed off while any row of
-`signoff/pending` stays open.
+standard's limit on bins per byte), and the bench has a test for each. The
+latest layout is the nineteenth run (runs/nineteenth_route.rst), the first of
+that RTL: commit 9155447, placed without the ctx_select fence. Sign-off gave
+{VERDICT}. Setup misses by 0.984 ns, shift-mode hold by 0.115 ns and one
+driver's load by 12.7 fF, and the clock tree check fails, so the chip is not
+signed off; `signoff/pending` lists each miss. Since that run, commit 7c867da
+has taken the narrow-picture read-back in `ctx_select` off the neighbour
+memory's port logic, which the worst paths end on. It passes the bench and
+has not been laid out.
 
 ## Targets
 
-Each target of the specification against the seventeenth run (RTL of
-72795e8) for the layout, and against sign-off's function groups on the
-present RTL for the bench, coverage and mutants, unless the source names
-another; `signoff/pending` lists every known miss with its
-figure. The story of the earlier runs is in runs/README.rst.
+Each target of the specification against the nineteenth run (RTL of
+9155447), unless the source names another; `signoff/pending` lists every
+known miss with its figure. The seventeenth run is the last layout of the
+RTL before the port fault mends, and the story of the earlier runs is in
+runs/README.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.049 ns in sign-off (the flow's extraction +0.049 ns); +0.012 ns placed, -0.063 ns after the tree, -0.512 ns at global route (TNS -10.8 ns), -0.393 ns routed and extracted before the ECO; sixteenth run +0.0075 ns from -1.221 ns at global route | runs/seventeenth_route.rst (72795e8), runs/sixteenth_route.rst |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | met in sign-off, with port skew and clock pin slew of every clock within their limits (core_clk port skew had read 0.62 ns against 0.5 on the eighth run) | runs/ninth_route.rst (c0a2a92) |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs +12.83 ns setup (slow) and +2.44 ns hold (fast), outputs +3.84 ns and +2.69 ns, read with the flow's own extraction | runs/fourth_route.rst |
-| Ring ports | 40 ns input, 45 ns output delay | met: inputs +51.02 ns setup and +0.37 ns hold, ring_out +48.49 ns and +2.04 ns, read the same way | runs/fourth_route.rst |
-| Hold | no violation | met at every corner in both modes: worst +0.100 ns at fast, +0.177 ns at typical, +0.292 ns at slow (sixteenth run +0.030 ns at fast) | runs/seventeenth_route.rst |
-| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.605 ns at slow and 0.298 ns at fast (sixteenth run 1.079 and 0.562 ns); insertion 4.231 ns; the 48 sinks behind useful skew within their offset bound (0.475 of 1.2 ns); io_clk and ring_clk within budget | scripts/checks/clock_tree.py, runs/seventeenth_route.rst, runs/clock_tree_design.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, `signoff --only lock,design,bench,coverage,mutants` on the present RTL |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention (mixed, damaged, passthrough, pcm and four whole streams), over 22,441 macroblocks of 24 cases; up to 1,305 with contention (pcm) | scripts/checks/skip_latency.py, RTL of fbf4c17 without CTX_WINDOW |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | 89,358 cells, buffers and ties aside, 13,694 registers; the decoder alone 46,919 in a synthesis that keeps every module | signoff --only size, fbf4c17; doc/plan.rst (Cells by unit), make unit-size |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.984 ns in sign-off, 94 endpoints, TNS -21.47 ns, on the ring node's requests into the register file (set_max_delay 8.5 ns, through the crossing's hold delay cells) and on `ctx_select` to the decoder's engine rows (-0.739 ns); -0.500 ns placed, -0.114 ns after the tree, -2.637 ns at global route, -2.978 ns routed before the ECO; the seventeenth run met it by +0.049 ns on the earlier RTL | runs/nineteenth_route.rst, runs/seventeenth_route.rst |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/nineteenth_route.rst |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met on the seventeenth run's final database (doc/board_timing.rst, not made again for the nineteenth run); in the nineteenth run's sign-off no port is among the failing endpoints, and the output ports meet setup by +2.46 ns or more at slow | doc/board_timing.rst, runs/nineteenth_route.rst |
+| Ring ports | 40 ns input, 45 ns output delay | met on the seventeenth run's final database; in the nineteenth run's sign-off no ring port is among the failing endpoints | doc/board_timing.rst, runs/nineteenth_route.rst |
+| Hold | no violation | missed in shift mode: -0.058 ns at slow, -0.090 ns at typical, -0.115 ns at fast, 2 endpoints from the ring node into `reg_file`; functional mode met, worst +0.059 ns at fast, +0.141 ns at typical, +0.269 ns at slow | runs/nineteenth_route.rst |
+| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.802 ns at slow and 0.389 ns at fast, insertion 4.642 ns; the 140 sinks behind useful skew within their offset bound (1.027 of 1.2 ns); seventeenth run 0.605 and 0.298 ns | scripts/checks/clock_tree.py, runs/nineteenth_route.rst |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, sign-off of the nineteenth run |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py, RTL of 9155447 |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | {SIZE} | signoff size, nineteenth run; doc/plan.rst (Cells by unit) |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, 8,746,444.8 um2, aspect 0.998), 57.0% of the core less the corner after routing and the ECO, inside the band of 50 to 58% that `flow/check_floorplan.py` sets (sixteenth run 56.4%); sign-off's outline goals passed | runs/seventeenth_route.rst, scripts/checks/chip_targets.py |
-| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/ninth_route.rst (c0a2a92) |
-| Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,423 and 3,424 flops with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/ninth_route.rst (c0a2a92) |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; antenna passed in sign-off, with one round of repair in the ECO; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row, tried again on the seventeenth run with signoff 1.6d: the same 40 nets) | runs/seventeenth_route.rst |
-| Static IR drop | 3% per rail | 0.73% (8.82 mV worst) on VDD and 0.60% (7.25 mV) on VSS, fed at the core supply pads (sixteenth run 0.65% and 0.54%) | runs/seventeenth_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | DRC and LVS passed on the seventeenth run's GDS (DRC every rule, density and the 5 nm grid of the fill; 7,156 s), as on every run since the tenth | runs/seventeenth_route.rst, runs/tenth_route.rst |
-| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches | `signoff --only lock,design,bench,coverage,mutants` on the present RTL |
-| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/ninth_route.rst (c0a2a92) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20, with six survivors, the same six as on 0c345da; why each stands is in runs/bench.rst | `signoff --only lock,design,bench,coverage,mutants` on the present RTL |
+| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, aspect 0.998), 56.9% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
+| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
+| Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py, scripts/checks/chip_targets.py |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,890) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/nineteenth_route.rst |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO (179 after the detailed route); antenna passed in sign-off; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: {ROUTING}) | runs/nineteenth_route.rst |
+| Static IR drop | 3% per rail | 0.76% (9.14 mV worst) on VDD and 0.62% (7.50 mV) on VSS, fed at the core supply pads | runs/nineteenth_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | {DRCLVS} | runs/nineteenth_route.rst |
+| Coverage | 90% of lines and branches | {COV} | sign-off of the nineteenth run |
+| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/nineteenth_route.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | {MUT}; why each survivor stands is in runs/bench.rst | sign-off of the nineteenth run |
 
 ## Release 1.0
 
@@ -79,23 +80,31 @@ from the seventeenth run's final database, and the integration notes are in
 doc/integration.rst. `make views` built the GDS, LEF abstract, netlists,
 Liberty and SPEF at each corner and the SDCs from a copy of the same
 database's files, each Liberty view in a session of its own; the views are
-build products and are not committed.
+build products and are not committed. None of them was made again from the
+nineteenth run, whose layout is not signed off.
 
 ## Known problems
 
-- Timing: setup is met by +0.049 ns at the slow corner on the
-  seventeenth run, and the routed database reads -0.393 ns before the ECO,
-  against the aim of 0.3 ns (runs/seventeenth_route.rst). The ECO's sizing
-  and useful skew (37 buffers on 48 registers) close the rest. A change
-  upstream of the route, a change of thread count included, can give
-  another route.
-- The core_clk tree misses its skew budget: 0.605 ns at slow and 0.298 ns
-  at fast over the sinks that the ECO leaves alone, against 0.35 and
-  0.25 ns (seventeenth run). The designed trunk and H-tree hold the balance
-  to the global route (0.504 ns, 0.365 ns from the 1st to the 99th
-  percentile), and the detailed route then makes the southwest quarter,
-  where the fence and the decoder crowd the tree's branches, about 0.15 ns
-  later than the north. Chains in front of the taps in the ECO took the
+- Timing: the RTL with the port fault mends misses setup by 0.984 ns
+  (nineteenth run), while the earlier RTL met it by +0.049 ns on the
+  seventeenth run with the same flow. The new RTL placed at -0.500 ns
+  against +0.012 ns and reached only -2.637 ns at global route, on paths from
+  `ctx_select` to the engine rows and into `u_nbr_orig`, and the ECO took the
+  routed -2.978 ns to -0.984 ns. The ring node's requests into the register
+  file also miss their 8.5 ns maximum delay through the crossing's hold
+  delay cells, and two of them miss shift-mode hold (runs/nineteenth_route.rst).
+  Commit 7c867da takes the narrow-picture read-back off the neighbour
+  memory's port logic and has not been laid out. A change upstream of the
+  route, a change of thread count included, can give another route.
+- The core_clk tree misses its skew budget: 0.802 ns at slow and 0.389 ns
+  at fast over the sinks that the ECO leaves alone, and its insertion is
+  4.642 ns against 4.5 ns (nineteenth run; seventeenth run 0.605 and
+  0.298 ns). The latest sinks are the decoder's bit window registers. On the
+  seventeenth run the designed trunk and H-tree held the balance to the
+  global route (0.504 ns, 0.365 ns from the 1st to the 99th percentile), and
+  the detailed route then made the southwest quarter, where the fence and
+  the decoder crowded the tree's branches, about 0.15 ns later than the
+  north. Chains in front of the taps in the ECO took the
   skew to 0.479 and 0.195 ns in a trial but cost setup (-0.073 ns), and
   are not in the flow (runs/clock_tree_design.rst).
 - The clock trees draw 46.2 mW of the chip's 110.4 mW in sign-off (sixteenth
