@@ -78,3 +78,13 @@ those paths (its worst unplaced path into the port is 0.75 ns) and chooses
 the write data by ``mb_end`` alone, with every bench run and the three unit
 benches passing and the workload at 69,344 cycles as before. It has not
 been laid out.
+
+A trial of commit 7c867da from synthesis to global route without the fence,
+at 6 threads as for this run, placed at -0.781 ns (TNS -15.4 ns, with
+``u_window.walk_last`` first again), read -0.956 ns after the tree and
+-1.705 ns (TNS -93.3 ns) at global route, with 8 overflows at the first
+route. That is 0.93 ns better than this run at global route but far from the
+seventeenth run's -0.512 ns, so the read-back does not explain the whole
+loss. In every placement of the mended RTL the bit window's
+``walk_last[1:0]`` from ``syntax[18]`` is the worst endpoint, and it was not
+a violator on the earlier RTL.
