@@ -88,3 +88,14 @@ seventeenth run's -0.512 ns, so the read-back does not explain the whole
 loss. In every placement of the mended RTL the bit window's
 ``walk_last[1:0]`` from ``syntax[18]`` is the worst endpoint, and it was not
 a violator on the earlier RTL.
+
+We traced the fan-in of ``walk_last`` in flat netlists of both RTLs,
+synthesised as the flow does and timed unplaced: the same 58 startpoints and
+439 against 445 cells, and no path to it from any flop that the mends added
+or changed (``bin_index``, the bin counter, ``narrow``, ``read_back``). On
+the earlier RTL's netlist the same path was already 7.67 ns long unplaced,
+against 7.49 ns on the mended one. So on this endpoint the mended RTL is
+mapped and placed differently, not longer in logic. A change that derives the
+walk's last word from the walk registers (branch walk_timing, commit c444548)
+removes that register and passes the bench and the decoder's unit bench. It
+was not laid out and has not landed.
