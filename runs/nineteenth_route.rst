@@ -58,6 +58,48 @@ final report shows 1.70 ns of clock skew between
       4.59 source latency u_core.u_cabac_dec.engine_states[13]$_DFFE_PN0P_/CLK ^
      -2.96 target latency u_core.u_cabac_dec.u_ctx_select.cur_mvd_y[85]$_DFF_PN0_/CLK ^
 
+Sign-off
+--------
+
+`make signoff NUM_CORES=12` ran `signoff run signoff/coot_trx.toml --record`
+and then the project's own checks. Its groups, with the failed items as the
+tool printed them::
+
+   FAIL  slack        32 of 36 items passed, 294 s
+         fail setup/func/slow_1p08V_125C: -0.98438 ns (at least 0), u_core.u_ring_node.request_address[5]$_DFFE_PN0P_/Q to u_core.u_reg_file.reply_data[1]$_DFFE_PN0P_/D; 94 of 28359 endpoints miss, by 21.47 ns in all
+         fail hold/shift/slow_1p08V_125C: -0.058153 ns (at least 0), u_core.u_ring_node.request_address[3]$_DFFE_PN0P_/Q to u_core.u_reg_file.int_enable[4]$_DFFE_PN0P_/D; 2 of 28355 endpoints miss, by 0.09551 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.11482 ns (at least 0), ...
+   FAIL  electrical   17 of 19 items passed, 299 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold47135/X 312.7 fF (at most 300)
+   PASS  lock, design, placement, size, structure, antenna, bench, grid, equiv, crossings, parasitics,
+         corners, coverage, exceptions, constrained, macros, sdc, clocks, gatesim, power, ir, mutants, rtl, lvs
+   drc and routing: still running when this record was written
+
+The setup misses are of two kinds. The ring node's request registers feed
+the register file through paths timed by ``set_max_delay 8.5
+-ignore_clock_latency``, and in shift mode, where the three clocks run in
+phase, the same paths are timed for hold against the core_clk tree's
+insertion. The ECO's shift-mode pass put its delay cells on them, which
+costs the functional maximum delay up to 0.98 ns, and still leaves two of
+them short of hold in shift mode. The other misses run from ``ctx_select``
+to the decoder's engine rows (up to -0.739 ns). Hold in functional mode
+passed: +0.059 ns at fast, +0.141 ns at typical, +0.269 ns at slow.
+
+Static IR drop was 0.76% (9.14 mV) on VDD and 0.62% (7.50 mV) on VSS. The
+per-instance power report of sign-off sums to 111.3 mW.
+
+The project's checks (``scripts/checks/run_all.sh`` on the final database)::
+
+   PASS scan shift: 4 chains of 3472, 3473, 3472, 3473 flops (13890 scan flops), 256-bit pattern at each length, 40 ns shift clock
+   PASS four-state: 17 output bits and 17 core handshakes known from 200 ns into reset (released at 1 us) to 20 us
+   PASS skip latency: without contention at most 8 cycles (limit 10) at mixed slice 2 macroblock 128; with contention at most 1308
+   PASS chip targets: utilisation 56.9%, corner empty in the database and the GDS, pads as planned
+   FAIL clock tree: core_clk tree skew 0.802 ns at slow over 0.35 ns; core_clk insertion 4.642 ns at slow over 4.5 ns; core_clk tree skew 0.389 ns at fast over 0.25 ns
+
+The 140 sinks behind useful skew lie within their offset bound (1.027 of
+1.2 ns at slow, 0.377 of 0.56 ns at fast). Over the whole tree the skew is
+1.496 ns at slow, with the latest sinks in the decoder's bit window.
+
 Why the mended RTL places so much worse
 ---------------------------------------
 
