@@ -73,7 +73,21 @@ tool printed them::
          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold47135/X 312.7 fF (at most 300)
    PASS  lock, design, placement, size, structure, antenna, bench, grid, equiv, crossings, parasitics,
          corners, coverage, exceptions, constrained, macros, sdc, clocks, gatesim, power, ir, mutants, rtl, lvs
-   drc and routing: still running when this record was written
+   FAIL  drc          3 of 4 items passed, 6513 s
+         fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines ...' at (1482.24, 2606.91) in coot_trx
+   FAIL  goals        3 of 4 items passed, 0 s
+         fail die_area_um2: 8.8045e+06 (at most 8.7464e+06)
+   SIGNOFF FAIL coot_trx (not signed off): 24 passed; failed: drc, slack, electrical, goals; open: routing
+
+The die grew. ``flow/floorplan.tcl`` sizes the core from the synthesised
+cell area, so the mended RTL's extra cells gave a die of 2,964.48 x
+2,970.00 um (DIEAREA of the final DEF, and the GDS's outline) against the
+frozen 2,954.88 x 2,960.00 um, which fails the specification's die area
+goal. The pad ring is spaced from the die, so it moved too, and the one DRC
+error, a TopMetal2 spacing at (1482.24, 2606.91) um, is most likely of that
+change, as no earlier run since the tenth had one. It was not examined
+further. The outline must be fixed at the frozen figures in the floorplan,
+which reruns the whole layout. The routing group stays the tool row.
 
 The setup misses are of two kinds. The ring node's request registers feed
 the register file through paths timed by ``set_max_delay 8.5

@@ -18,10 +18,13 @@ has since been mended for seven faults at the ports (a header cut by
 parameter set ranges, pictures one or two macroblocks wide, and the
 standard's limit on bins per byte), and the bench has a test for each. The
 latest layout is the nineteenth run (runs/nineteenth_route.rst), the first of
-that RTL: commit 9155447, placed without the ctx_select fence. Sign-off failed its
-slack and electrical groups. Setup misses by 0.984 ns, shift-mode hold by 0.115 ns and one
-driver's load by 12.7 fF, and the clock tree check fails, so the chip is not
-signed off; `signoff/pending` lists each miss. Since that run, commit 7c867da
+that RTL: commit 9155447, placed without the ctx_select fence. Sign-off gave
+SIGNOFF FAIL (24 groups passed; drc, slack, electrical and goals failed;
+routing open as the tool row). Setup misses by 0.984 ns, shift-mode hold by
+0.115 ns and one driver's load by 12.7 fF. The floorplan sized the core from
+the larger cell area, so the die grew to 2,964.48 x 2,970.00 um against the
+frozen outline's die area, and DRC found one TopMetal2 spacing error. The
+clock tree check fails too, so the chip is not signed off; `signoff/pending` lists each miss. Since that run, commit 7c867da
 has taken the narrow-picture read-back in `ctx_select` off the neighbour
 memory's port logic, which the worst paths end on. It passes the bench and
 has not been laid out.
@@ -46,13 +49,13 @@ runs/README.rst.
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py, RTL of 9155447 |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | passed sign-off's size check | signoff size, nineteenth run; doc/plan.rst (Cells by unit) |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | 54% at floorplan (core 2,234.88 x 2,233.98 um, die 2,954.88 x 2,960.00 um, aspect 0.998), 56.9% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
+| Utilization | 54% at the start, outline fixed at RTL freeze | missed outline: the floorplan sized the core from the mended RTL's cell area, giving a die of 2,964.48 x 2,970.00 um (8.80 mm2, sign-off goal at most 8.746 mm2) against the frozen 2,954.88 x 2,960.00 um; 56.9% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py, scripts/checks/chip_targets.py |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,890) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/nineteenth_route.rst |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO (179 after the detailed route); antenna passed in sign-off; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: its result on this run is in runs/nineteenth_route.rst) | runs/nineteenth_route.rst |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO (179 after the detailed route); antenna passed in sign-off; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again on the nineteenth run) | runs/nineteenth_route.rst |
 | Static IR drop | 3% per rail | 0.76% (9.14 mV worst) on VDD and 0.62% (7.50 mV) on VSS, fed at the core supply pads | runs/nineteenth_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | LVS passed on the nineteenth run's GDS; DRC is in runs/nineteenth_route.rst | runs/nineteenth_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | missed: LVS passed on the nineteenth run's GDS, and DRC found one error, TM2.bR (TopMetal2 spacing) at (1482.24, 2606.91) um, after the die grew; the seventeenth run passed both | runs/nineteenth_route.rst |
 | Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches (sign-off's function groups on 1bec4ce, the same RTL and bench); coverage passed in the nineteenth run's sign-off | sign-off of the nineteenth run |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/nineteenth_route.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20, with six survivors, the same six as on 0c345da (function groups on 1bec4ce); mutants passed in the nineteenth run's sign-off; why each survivor stands is in runs/bench.rst | sign-off of the nineteenth run |
