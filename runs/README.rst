@@ -218,8 +218,8 @@ trial global route before the clock tree.
      - -21.5 (final, flow)
      - +0.059 (fast, flow)
      - 14 at the first global route
-     - none after the ECO
-     - core 2,235 x 2,234 um, 55.8% after routing
+     - none after the ECO; sign-off DRC one error (TM2.bR), LVS passed; SIGNOFF FAIL (drc, slack, electrical, goals)
+     - die grown to 2,964.48 x 2,970.00 um, 56.9% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
