@@ -53,28 +53,21 @@ repair_tie_fanout -separation $tie_separation sg13g2_stdcell_slow_1p08V_125C/sg1
 scan_replace
 
 # Die and core
-# Until RTL freeze the core is sized from this netlist for 54% utilisation,
-# counted as standard cells and SRAMs over the core less the reserved
-# corner. Scan flops, tie cells and the repairs after placement add to the
-# synthesised cell area (ABC buffers removed). cell_growth is the placed
-# over the synthesised cell area of the last full run through placement:
-# 1,585,007 over 1,258,123 um2, with one pass of repair_timing.
-# The core is a whole number of sites (0.48 um) and rows (3.78 um). Between
-# core and die edge: 140 um of seal ring and bond pad, 180 um of pad cell
-# and about 40 um for the core ring. The outline is fixed at RTL freeze.
-set cell_growth 1.260
-set target_utilisation 0.54
+# The outline is frozen at 4,656 sites (0.48 um) by 591 rows (3.78 um) of
+# core, 2,234.88 x 2,233.98 um, since the specification limits the die area.
+# Between core and die edge: 140 um of seal ring and bond pad, 180 um of pad
+# cell and about 40 um for the core ring. The line below gives the
+# synthesised cell and SRAM area against that core, less the reserved corner.
 set corner_size 300.0
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilisation + $corner_size ** 2}]
-set core_side [expr {sqrt($core_area)}]
-set core_sites [expr {round($core_side / $site_width)}]
-set core_rows [expr {round($core_side / $row_height)}]
+set core_sites 4656
+set core_rows 591
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
-puts [format "core sizing: cells %.0f um2 x %.3f, SRAMs %.0f um2, %.0f%% -> %d sites x %d rows (%.2f x %.2f um)" \
-  $cell_area $cell_growth $macro_area [expr {100 * $target_utilisation}] $core_sites $core_rows $core_width $core_height]
+puts [format "core: %d sites x %d rows (%.2f x %.2f um), synthesised cells %.0f um2 and SRAMs %.0f um2, %.1f%% of the core less the corner" \
+  $core_sites $core_rows $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height - $corner_size ** 2)}]]
 set core_x0 360.0
 set core_y0 [expr {95 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x0}]
