@@ -178,7 +178,9 @@ module cabac_dec_window
   assign start = ready && !walking && (fill_valid == 2'd0) && target_valid && (free != 2'd0) && !init_start;
 
   // Bank refill, with the write-back of the set it replaces. A new walk waits for the last words of the one before
-  // to land, so that a bank taken again at once never receives words of its old set.
+  // to land, so that a bank taken again at once never receives words of its old set. The last word of a walk is
+  // found from the walk's own registers, not registered at the start, because the start choice is already a long
+  // path from the syntax state and the set lengths would add their compare and subtract to it.
   logic       walk_bank;
   logic [4:0] walk_word;
   logic [4:0] walk_last;
@@ -187,19 +189,17 @@ module cabac_dec_window
   logic       walk_back;
   logic       read_now;
   logic       write_now;
-  logic [4:0] start_last;
 
   assign read_now = walking && (walk_word < SET_LENGTH[walk_new]);
   assign write_now = walking && walk_back && (walk_word < SET_LENGTH[walk_old]) && dirty[walk_bank][walk_word];
-  assign start_last = ((loaded[victim] && (SET_LENGTH[category[victim]] > SET_LENGTH[target]))
-                       ? SET_LENGTH[category[victim]] : SET_LENGTH[target]) - 5'd1;
+  assign walk_last = ((walk_back && (SET_LENGTH[walk_old] > SET_LENGTH[walk_new]))
+                      ? SET_LENGTH[walk_old] : SET_LENGTH[walk_new]) - 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walking <= 1'b0;
       walk_bank <= 1'b0;
       walk_word <= 5'd0;
-      walk_last <= 5'd0;
       walk_new <= 3'd0;
       walk_old <= 3'd0;
       walk_back <= 1'b0;
@@ -216,7 +216,6 @@ module cabac_dec_window
         walking <= 1'b1;
         walk_bank <= victim;
         walk_word <= 5'd0;
-        walk_last <= start_last;
         walk_new <= target;
         walk_old <= category[victim];
         walk_back <= loaded[victim];
