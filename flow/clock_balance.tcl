@@ -5,7 +5,8 @@
 # whole regions late. We walk each clock's tree from its pad, find for every
 # branch how much earlier than the clock's latest sink its earliest sink is
 # clocked, and put that difference in front of the branch as a chain of
-# buffers, as high in the tree as it can go.
+# buffers, as high in the tree as it can go. A clock can be given a later
+# target than its own latest sink, and its whole tree is then delayed to it.
 
 # Slow-corner arrival of a pin's rising clock edge, in ns
 proc clock_pin_arrival {name} {
@@ -108,8 +109,9 @@ proc clock_branch_delay {net children sinks leads given fraction step buffer cou
   }
 }
 
-# One balancing pass over the tree of a clock pad
-proc balance_clock {port fraction step buffer} {
+# One balancing pass over the tree of a clock pad. Returns the latest
+# arrival that the pass balanced to.
+proc balance_clock {port fraction step buffer {target ""}} {
   set block [ord::get_db_block]
   set root ""
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -137,6 +139,9 @@ proc balance_clock {port fraction step buffer} {
       }
     }
   }
+  if {$target ne "" && $target > $latest} {
+    set latest $target
+  }
   set leads [dict create]
   clock_branch_lead $root $children $sinks $arrivals $latest leads
   dict for {name arrival} $arrivals {
@@ -149,4 +154,5 @@ proc balance_clock {port fraction step buffer} {
   clock_branch_delay $root $children $sinks $leads 0.0 $fraction $step $buffer count
   puts [format "%s: %d sinks clocked %.3f to %.3f ns at slow, %d balancing buffers added" $port \
     [dict size $arrivals] $earliest $latest [expr {$count - $count_before}]]
+  return $latest
 }

@@ -194,10 +194,17 @@ report_stage "clock tree" $report
 # taken back. In trials on the eighth run's placement the core_clk sinks went
 # from 2.81 to 4.05 ns at slow to 3.96 to 4.17 ns for all but 1%.
 source $flow_dir/clock_balance.tcl
+#
+# ring_clk is balanced to core_clk's latest sink, not to its own. In shift
+# mode the clock pads run in phase, and with ring_clk's registers 2.7 ns
+# ahead of core_clk's (1.54 against 4.29 ns in the nineteenth run) the ring
+# node's requests into the register file needed that much hold delay, which
+# the same paths' functional bound of 8.5 ns could not spare. The ring's
+# ports allow far more latency than that (100 ns period).
 foreach fraction {0.6 0.7 0.8 0.9} {
-  foreach port {core_clk io_clk ring_clk} {
-    balance_clock $port $fraction 0.15 sg13g2_buf_2
-  }
+  set core_latest [balance_clock core_clk $fraction 0.15 sg13g2_buf_2]
+  balance_clock io_clk $fraction 0.15 sg13g2_buf_2
+  balance_clock ring_clk $fraction 0.15 sg13g2_buf_2 $core_latest
   detailed_placement
   estimate_parasitics -placement
 }
@@ -219,10 +226,11 @@ report_stage "setup repair" $report
 # hold buffers are bounded to 5% of the cells, and no setup is given up for
 # them, since the global route and the ECO repair hold again. repair_timing
 # stops at the paths from the input pads (-1.21 ns at scan_in, with 1% of the
-# cells added), and hold_delays takes those on.
+# cells added), and hold_delays takes those on. ring_in and ring_sync need
+# the most since ring_clk is delayed to core_clk's latency.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_passes 10
-hold_delays 8 0 placement -from [all_inputs]
+hold_delays 12 0 placement -from [all_inputs]
 
 # Hold at the SRAM inputs
 # An SRAM's clock pin hangs on the nearest leaf, which may be reached later

@@ -206,7 +206,9 @@ proc electrical_sizing {rounds margin liberty report} {
   set block [ord::get_db_block]
   set dont_use $::env(DONT_USE_CELLS)
   set resized 0
-  set ::electrical_buffers 0
+  if {![info exists ::electrical_buffers]} {
+    set ::electrical_buffers 0
+  }
   set buffered [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set file $report.round$round
@@ -285,9 +287,21 @@ proc electrical_sizing {rounds margin liberty report} {
         continue
       }
       incr taken
+      # A driver over its own capacitance limit hands all its loads to the
+      # buffer below, if it has no larger cell (nineteenth run: a delay cell
+      # 264 um from its one load, 312.7 fF at sign-off, was left as it was).
+      if {[$iterm isInputSignal]} {
+        set load [list $iterm]
+      } else {
+        set load {}
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            lappend load $other
+          }
+        }
+      }
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
-          set load [expr {[$iterm isInputSignal] ? [list $iterm] : {}}]
           dict lappend drivers [[$driver getInst] getName] {*}$load
         }
       }
@@ -327,7 +341,7 @@ proc electrical_sizing {rounds margin liberty report} {
         # against 0.595). The driver's side keeps the read wire in this
         # session, and only the final extraction sees the new one, so a
         # driver gets one buffer.
-        set loads [dict get $drivers $name]
+        set loads [lsort -unique [dict get $drivers $name]]
         if {[llength $loads] == 0 || [dict exists $buffered $name]} {
           puts "electrical_sizing: no larger cell for $name ($master)"
           continue
