@@ -631,6 +631,17 @@ the nearest leaf that drives fewer than eight pins, so that an SRAM is
 clocked at the depth of its registers. io_clk and ring_clk are left to the
 builder.
 
+ring_clk is then delayed to core_clk's depth by the balancing step below,
+which takes core_clk's latest sink as ring_clk's target. The ring's own tree
+is shallow (its registers at about 1.5 ns at slow in the nineteenth run,
+against 4.3 ns for core_clk). In shift mode the three clock pads run in
+phase, so the ring node's requests into the register file, which the
+functional mode bounds only by a maximum delay of 8.5 ns, were timed for
+hold against that difference, and their delay cells took the functional
+bound. The ring ports have 55 ns or more of margin, so the extra latency
+costs them nothing but a few more delay cells at ``ring_in`` and
+``ring_sync`` for input hold.
+
 The builder's trees below the taps cost power. With a buffer every 100 um
 they held 1,867 ``sg13g2_buf_16`` on the seventeenth run, and the clock
 trees' buffers drew 46.2 mW of the chip's 110.4 mW in sign-off, against
@@ -794,7 +805,7 @@ Every port is a pad, and the budgets are therefore pin timing. They are plain
      - 100 - 40 = 60 ns for pad, wire and setup
      - over 55 ns
    * - ring output
-     - 100 - 45 = 55 ns against about 1.5 + 0.5 + 4.2 = 6.2
+     - 100 - 45 = 55 ns against about 4.3 + 0.5 + 4.2 = 9.0
      - over 45 ns
 
 All figures in the arithmetic are estimates. The pad figures come from the
@@ -884,7 +895,9 @@ estimate. Until RTL freeze the floorplan stage therefore sized the core from
 the netlist it read: the synthesised cell area times the growth that scan,
 ties and placement repair added in the last run (1.260 in the second
 placement run), plus the macros, at 54%, plus the reserved corner, rounded to
-whole rows and sites. Two changes after RTL freeze take area back without
+whole rows and sites. After the port fault mends that sizing grew the die
+of the nineteenth run past the frozen outline, so the floorplan stage now
+sets the frozen core of 4,656 sites by 591 rows directly. Two changes after RTL freeze take area back without
 touching the logic: tied pins within a 20 um square share one tie cell,
 which placement decides once the cells have places (3,296 of 5,754
 ``sg13g2_tiehi`` cells, 23,900 um2, on the eleventh run's placement;
