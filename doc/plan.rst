@@ -638,7 +638,7 @@ against 4.3 ns for core_clk). In shift mode the three clock pads run in
 phase, so the ring node's requests into the register file, which the
 functional mode bounds only by a maximum delay of 8.5 ns, were timed for
 hold against that difference, and their delay cells took the functional
-bound. The ring ports have 55 ns or more of margin, so the extra latency
+bound. The ring ports have over 45 ns of margin, so the extra latency
 costs them nothing but a few more delay cells at ``ring_in`` and
 ``ring_sync`` for input hold.
 
