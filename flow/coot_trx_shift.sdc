@@ -25,9 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Scan chains: in at core_clk, out from io_clk registers
-set_input_delay -clock core_clk -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+# Scan chains: chain 0 in at ring_clk, the others at core_clk, all out from io_clk registers
+set_input_delay -clock ring_clk -max 20.0 [get_ports {scan_in[0]}]
+set_input_delay -clock ring_clk -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -max 20.0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay -clock io_clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock io_clk -min 0.0 [get_ports {scan_out[*]}]
 

@@ -384,8 +384,8 @@ def render(rows, drivers, database, run):
         else:
             lines += paragraph(
                 "In shift the three clock pads are driven in phase, so every scan figure is against the rising "
-                "edge at any of them. ``scan_in`` is timed against ``core_clk`` and ``scan_out`` against "
-                "``io_clk``, as the shift constraints time them. ``scan_in`` may arrive 20 ns after an edge and "
+                "edge at any of them. ``scan_in[0]`` is timed against ``ring_clk``, the other ``scan_in`` against "
+                "``core_clk`` and ``scan_out`` against ``io_clk``, as the shift constraints time them. ``scan_in`` may arrive 20 ns after an edge and "
                 "``scan_out`` must be valid 20 ns before the next, which leaves 20 ns of setup and 20 ns "
                 "clock-to-out, with 0 for hold and for the minimum clock-to-out.")
         lines += list_table(HEADER, table, widths=[22, 22, 12, 12, 16, 16])
