@@ -42,7 +42,7 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 
 # Scan ports: chain 0 starts on the ring_clk registers, the others on core_clk registers, and every chain ends on an io_clk register
 # scan_in[0] is timed against the clock of its first register. Against core_clk it was a crossing bounded at 8.5 ns, which the delay cells for its hold in shift mode overran once ring_clk was delayed to core_clk's depth.
-set_input_delay -clock ring_clk -max 40.0 [get_ports {scan_in[0]}]
+set_input_delay -clock ring_clk -max 50.0 [get_ports {scan_in[0]}]
 set_input_delay -clock ring_clk -min 0.0 [get_ports {scan_in[0]}]
 set_input_delay -clock core_clk -max 4.25 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
