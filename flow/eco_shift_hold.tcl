@@ -43,6 +43,35 @@ foreach from $clocks {
 }
 report_stage "shift, with delay cells" $report
 
+# Hold at slow
+# ring_clk's delay to core_clk's depth is a chain of sg13g2_buf_2, which
+# slows more from fast to slow than a pad and delay cells do. In the
+# twentieth run scan_in[0] met hold at fast and missed it by 0.093 ns at slow
+# in sign-off. Endpoints under 0.05 ns of hold at slow get a short delay cell,
+# up to two rounds.
+set slow_cells 0
+for {set round 0} {$round < 2} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0.05] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    incr slow_cells
+    lappend ::hold_delay_log [list [get_full_name $pin] sg13g2_dlygate4sd1_1]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name slow_hold_delay_$slow_cells -net_name slow_hold_delay_net_$slow_cells
+  }
+}
+puts "shift hold delay cells for the slow corner: $slow_cells"
+report_stage "shift, with delay cells for the slow corner" $report
+
 set channel [open $work/5_3_eco_shift_hold.txt w]
 puts $channel "# Delay cells for hold in shift mode: endpoint pin and cell (eco_shift_hold.tcl)"
 foreach entry $::hold_delay_log {
