@@ -220,10 +220,18 @@ trial global route before the clock tree.
      - 14 at the first global route
      - none after the ECO; sign-off DRC one error (TM2.bR), LVS passed; SIGNOFF FAIL (drc, slack, electrical, goals)
      - die grown to 2,964.48 x 2,970.00 um, 56.9% after routing and the ECO
+   * - twentieth_route
+     - frozen outline, walk change and ring_clk at core_clk's depth; 6 threads to global route, then 12 to the GDS; sign-off from commit d070436
+     - -0.147 (placed), -0.289 (tree), -1.347 (global route), -1.385 (routed), -1.620 (final, sign-off)
+     - -16.06 (sign-off)
+     - +0.100 (fast, functional); shift mode -0.093 at slow
+     - 2 at the first global route
+     - none after the ECO; sign-off DRC clean, LVS passed; SIGNOFF FAIL (slack open; drc, electrical and goals only on stale pending rows)
+     - die 2,954.88 x 2,960.00 um as frozen, 57.2% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the nineteenth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the twentieth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.
 
 Since Release 1.0
@@ -247,4 +255,8 @@ ports. The eighteenth run, its first layout, left 910 overflows at the first
 global route around the fence and was stopped there, and the nineteenth run,
 placed without the fence, reached the GDS with setup at -0.984 ns: the
 earlier RTL still places as before on the same flow, so the loss comes with
-the new RTL.
+the new RTL. The twentieth run fixed the outline at the frozen die again,
+which cleared the die area goal and the DRC error, and delayed ring_clk to
+core_clk's depth, which took the shift-mode hold cells off the ring node's
+requests. It ended at -1.620 ns, on the decoder's ``ctx_select`` placed
+north of the SRAM barrier, whose paths to the engine rows go round it.

@@ -416,3 +416,14 @@ after the cut slice header left right on 12bc698, so only PARSE_ERROR catches
 that form there. The bin check counts no bins for I and B slices or for
 slices that the model cannot decode, so it is weaker for pictures that mix
 them with P slices.
+
+The walk change in ``cabac_dec_window`` (commit f34db83, the walk's last
+word taken from the walk registers) was run through the same groups with
+``signoff run signoff/coot_trx.toml --only lock,design,bench,coverage,mutants
+-j 3`` beside two placement runs. The twelve runs took 52 s on that busy
+machine, lines and branches stayed at 99.57% and 98.48%, and the workload at
+69,344 cycles. The draw changed with the netlist: 28 of 30 mutants and 15 of
+20 in control logic were caught. The survivors are the six above and
+mutant 105, bit 5 of ``remaining`` stuck at 0 in ``nal_parser_syntax``,
+which survived the draw on 03d294e too and is equivalent for the reason
+given in the first table.

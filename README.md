@@ -17,48 +17,48 @@ has since been mended for seven faults at the ports (a header cut by
 `STREAM_RESET`, `TRANSRATE` taken per packet, mb_qp_delta +26, four
 parameter set ranges, pictures one or two macroblocks wide, and the
 standard's limit on bins per byte), and the bench has a test for each. The
-latest layout is the nineteenth run (runs/nineteenth_route.rst), the first of
-that RTL: commit 9155447, placed without the ctx_select fence. Sign-off gave
-SIGNOFF FAIL (24 groups passed; drc, slack, electrical and goals failed;
-routing open as the tool row). Setup misses by 0.984 ns, shift-mode hold by
-0.115 ns and one driver's load by 12.7 fF. The floorplan sized the core from
-the larger cell area, so the die grew to 2,964.48 x 2,970.00 um against the
-frozen outline's die area, and DRC found one TopMetal2 spacing error. The
-clock tree check fails too, so the chip is not signed off; `signoff/pending` lists each miss. Since that run, commit 7c867da
-has taken the narrow-picture read-back in `ctx_select` off the neighbour
-memory's port logic, which the worst paths end on. It passes the bench and
-has not been laid out.
+latest layout is the twentieth run (runs/twentieth_route.rst), from commit
+d070436: the frozen outline, the walk change in `cabac_dec_window` and
+ring_clk delayed to core_clk's depth. Sign-off gave SIGNOFF FAIL with slack
+open (setup -1.620 ns, shift-mode hold -0.093 ns at `scan_in[0]`) and the
+routing tool row open. DRC, LVS, the die area and every electrical limit
+passed, and the groups drc, electrical and goals failed only on pending
+rows that the run made stale, which are now removed. The clock tree check
+fails too, so the chip is not signed off; `signoff/pending` lists each
+miss. Since that run, `scan_in[0]` is timed against ring_clk (commits
+5e410ba and 8730c6f) and the ECO repairs shift-mode hold at the slow corner
+as well (commit 08969a3); neither has been through sign-off.
 
 ## Targets
 
-Each target of the specification against the nineteenth run (RTL of
-9155447), unless the source names another; `signoff/pending` lists every
+Each target of the specification against the twentieth run (commit
+d070436), unless the source names another; `signoff/pending` lists every
 known miss with its figure. The seventeenth run is the last layout of the
 RTL before the port fault mends, and the story of the earlier runs is in
 runs/README.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -0.984 ns in sign-off, 94 endpoints, TNS -21.47 ns, on the ring node's requests into the register file (set_max_delay 8.5 ns, through the crossing's hold delay cells) and on `ctx_select` to the decoder's engine rows (-0.739 ns); -0.500 ns placed, -0.114 ns after the tree, -2.637 ns at global route, -2.978 ns routed before the ECO; the seventeenth run met it by +0.049 ns on the earlier RTL | runs/nineteenth_route.rst, runs/seventeenth_route.rst |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/nineteenth_route.rst |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met on the seventeenth run's final database (doc/board_timing.rst, not made again for the nineteenth run); in the nineteenth run's sign-off no port is among the failing endpoints, and the output ports meet setup by +2.46 ns or more at slow | doc/board_timing.rst, runs/nineteenth_route.rst |
-| Ring ports | 40 ns input, 45 ns output delay | met on the seventeenth run's final database; in the nineteenth run's sign-off no ring port is among the failing endpoints | doc/board_timing.rst, runs/nineteenth_route.rst |
-| Hold | no violation | missed in shift mode: -0.058 ns at slow, -0.090 ns at typical, -0.115 ns at fast, 2 endpoints from the ring node into `reg_file`; functional mode met, worst +0.059 ns at fast, +0.141 ns at typical, +0.269 ns at slow | runs/nineteenth_route.rst |
-| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.802 ns at slow and 0.389 ns at fast, insertion 4.642 ns; the 140 sinks behind useful skew within their offset bound (1.027 of 1.2 ns); seventeenth run 0.605 and 0.298 ns | scripts/checks/clock_tree.py, runs/nineteenth_route.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, sign-off of the nineteenth run |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py, RTL of 9155447 |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | passed sign-off's size check | signoff size, nineteenth run; doc/plan.rst (Cells by unit) |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -1.620 ns in sign-off, 37 endpoints, TNS -16.06 ns, on the decoder's `ctx_select` to its engine rows, whose wires go round the SRAM barrier, and on `scan_in[0]` into a ring_clk register (-0.986 ns, timed as a core_clk crossing, changed since); -0.147 ns placed, -0.289 ns after the tree, -1.347 ns at global route, -1.385 ns routed before the ECO; typical +0.961 ns; the seventeenth run met it by +0.049 ns on the earlier RTL | runs/twentieth_route.rst, runs/seventeenth_route.rst |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/twentieth_route.rst |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met on the seventeenth run's final database (doc/board_timing.rst, not made again since); in the twentieth run's sign-off no stream port is among the failing endpoints, and the output ports meet setup by +2.55 ns or more at slow | doc/board_timing.rst, runs/twentieth_route.rst |
+| Ring ports | 40 ns input, 45 ns output delay | met on the seventeenth run's final database; in the twentieth run, with ring_clk 3.9 ns deep at slow, no ring port is among the failing endpoints, and `ring_out` meets setup by +45.37 ns at slow | doc/board_timing.rst, runs/twentieth_route.rst |
+| Hold | no violation | missed in shift mode: -0.093 ns at slow, -0.035 ns at typical, -0.007 ns at fast, one endpoint, `scan_in[0]` into `u_reset_ring`; functional mode met, worst +0.100 ns at fast, +0.180 ns at typical, +0.310 ns at slow | runs/twentieth_route.rst |
+| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.748 ns at slow and 0.326 ns at fast; insertion at most 4.399 ns; the 59 sinks behind useful skew within their offset bound (0.755 of 1.2 ns); ring_clk 3.90 to 3.94 ns at slow; seventeenth run 0.605 and 0.298 ns | scripts/checks/clock_tree.py, runs/twentieth_route.rst |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, sign-off of the twentieth run |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py, twentieth run |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | passed sign-off's size check (90,288 logic cells, 13,889 registers) | signoff size, twentieth run; doc/plan.rst (Cells by unit) |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | missed outline: the floorplan sized the core from the mended RTL's cell area, giving a die of 2,964.48 x 2,970.00 um (8.80 mm2, sign-off goal at most 8.746 mm2) against the frozen 2,954.88 x 2,960.00 um; 56.9% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
-| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/nineteenth_route.rst |
+| Utilization | 54% at the start, outline fixed at RTL freeze | die 2,954.88 x 2,960.00 um as frozen (8.746 mm2, the sign-off goal passed); 57.2% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py, runs/twentieth_route.rst |
+| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/twentieth_route.rst |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py, scripts/checks/chip_targets.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,890) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/nineteenth_route.rst |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO (179 after the detailed route); antenna passed in sign-off; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again on the nineteenth run) | runs/nineteenth_route.rst |
-| Static IR drop | 3% per rail | 0.76% (9.14 mV worst) on VDD and 0.62% (7.50 mV) on VSS, fed at the core supply pads | runs/nineteenth_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | missed: LVS passed on the nineteenth run's GDS, and DRC found one error, TM2.bR (TopMetal2 spacing) at (1482.24, 2606.91) um, after the die grew; the seventeenth run passed both | runs/nineteenth_route.rst |
-| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches (sign-off's function groups on 1bec4ce, the same RTL and bench); coverage passed in the nineteenth run's sign-off | sign-off of the nineteenth run |
-| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/nineteenth_route.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 16 of 20, with six survivors, the same six as on 0c345da (function groups on 1bec4ce); mutants passed in the nineteenth run's sign-off; why each survivor stands is in runs/bench.rst | sign-off of the nineteenth run |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,889) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/twentieth_route.rst |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO (172 after the detailed route); antenna passed in sign-off; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again on the twentieth run) | runs/twentieth_route.rst |
+| Static IR drop | 3% per rail | 0.72% (8.61 mV worst), fed at the core supply pads | runs/twentieth_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | met: DRC found no error and LVS passed on the twentieth run's GDS | runs/twentieth_route.rst |
+| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches; coverage passed in the twentieth run's sign-off | sign-off of the twentieth run |
+| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/twentieth_route.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20, with seven survivors: the six of 0c345da and mutant 105, an equivalent one that the new netlist's draw took; mutants passed in the twentieth run's sign-off; why each survivor stands is in runs/bench.rst | sign-off of the twentieth run |
 
 ## Release 1.0
 
@@ -84,25 +84,29 @@ doc/integration.rst. `make views` built the GDS, LEF abstract, netlists,
 Liberty and SPEF at each corner and the SDCs from a copy of the same
 database's files, each Liberty view in a session of its own; the views are
 build products and are not committed. None of them was made again from the
-nineteenth run, whose layout is not signed off.
+nineteenth or twentieth run, whose layouts are not signed off. The board
+timing sheet's ring rows and scan rows will change with ring_clk's new depth
+and with `scan_in[0]` timed against ring_clk.
 
 ## Known problems
 
-- Timing: the RTL with the port fault mends misses setup by 0.984 ns
-  (nineteenth run), while the earlier RTL met it by +0.049 ns on the
-  seventeenth run with the same flow. The new RTL placed at -0.500 ns
-  against +0.012 ns and reached only -2.637 ns at global route, on paths from
-  `ctx_select` to the engine rows and into `u_nbr_orig`, and the ECO took the
-  routed -2.978 ns to -0.984 ns. The ring node's requests into the register
-  file also miss their 8.5 ns maximum delay through the crossing's hold
-  delay cells, and two of them miss shift-mode hold (runs/nineteenth_route.rst).
-  Commit 7c867da takes the narrow-picture read-back off the neighbour
-  memory's port logic and has not been laid out. A change upstream of the
+- Timing: the RTL with the port fault mends misses setup by 1.620 ns
+  (twentieth run), while the earlier RTL met it by +0.049 ns on the
+  seventeenth run with the same flow. The placer puts the decoder's
+  `ctx_select` north of SRAM rows B and B', away from the engine rows south
+  of them, and the wires between them go round the SRAMs: 84 nets of the
+  routed database are longer than three times their half perimeter plus
+  100 um. The seventeenth run's fence held `ctx_select` south, but with
+  the mended RTL it left 910 overflows (eighteenth run). What draws
+  `ctx_select` north is not settled (runs/twentieth_route.rst). The ECO
+  also misjudges the nets that it routes again, some of which go round the
+  SRAMs too: its last estimate was -0.911 ns. A change upstream of the
   route, a change of thread count included, can give another route.
-- The core_clk tree misses its skew budget: 0.802 ns at slow and 0.389 ns
-  at fast over the sinks that the ECO leaves alone, and its insertion is
-  4.642 ns against 4.5 ns (nineteenth run; seventeenth run 0.605 and
-  0.298 ns). The latest sinks are the decoder's bit window registers. On the
+- The core_clk tree misses its skew budget: 0.748 ns at slow and 0.326 ns
+  at fast over the sinks that the ECO leaves alone, with insertion at most
+  4.399 ns within 4.5 ns (twentieth run; nineteenth run 0.802 and 0.389 ns,
+  seventeenth 0.605 and 0.298 ns). The earliest sink is in the decoder's
+  `ctx_select` and the latest in its bit window. On the
   seventeenth run the designed trunk and H-tree held the balance to the
   global route (0.504 ns, 0.365 ns from the 1st to the 99th percentile), and
   the detailed route then made the southwest quarter, where the fence and
@@ -110,8 +114,8 @@ nineteenth run, whose layout is not signed off.
   north. Chains in front of the taps in the ECO took the
   skew to 0.479 and 0.195 ns in a trial but cost setup (-0.073 ns), and
   are not in the flow (runs/clock_tree_design.rst).
-- The clock trees draw 46.2 mW of the chip's 110.4 mW in sign-off (sixteenth
-  run 32.2 of 96.5 mW), because the builder's trees below the taps, with a
+- The clock trees draw 43.9 mW of the chip's 109.2 mW in sign-off
+  (twentieth run; seventeenth 46.2 of 110.4 mW, sixteenth 32.2 of 96.5 mW), because the builder's trees below the taps, with a
   buffer every 100 um, hold 1,867 `sg13g2_buf_16` (runs/seventeenth_route.rst).
 - The context window target is missed: no accepted `CTX_WINDOW` met both the
   rate and the clock with an associative window (doc/design_review.rst, R15).
@@ -154,7 +158,10 @@ nineteenth run, whose layout is not signed off.
   runs met every electrical limit, the thirteenth left one register at
   305 fF against 300 (fixed in commit 1965731), and the fourteenth to
   seventeenth runs met every electrical limit in sign-off.
-- Seven sign-off mutants survive on the RTL of fbf4c17. Six of them survived
+- Seven sign-off mutants survive the twentieth run's draw: the six of the
+  draw on 1bec4ce and mutant 105 in `nal_parser_syntax`, which is
+  equivalent (runs/bench.rst). Seven survived on the RTL of fbf4c17 too.
+  Six of those survived
   on 0c345da too, and five of those cannot be caught by a bench run and one
   is equivalent by design (runs/bench.rst). The seventh, mutant 110 in the decoder's
   `ctx_select` (port 1's `query_ready` term of `mb_ready` stuck at 1,
@@ -171,11 +178,11 @@ nineteenth run, whose layout is not signed off.
   gates at 200.6 and 200.8 against the ratio of 200, near (643.3, 920.7)
   and (1665.6, 1002.3) um, as on the thirteenth and fourteenth runs;
   sign-off's antenna group passed, and they were not repaired
-  (runs/sixteenth_route.rst). The deck was not run on the seventeenth
-  run's GDS.
+  (runs/sixteenth_route.rst). The deck was not run on the GDS of any later
+  run.
 - Sign-off's routing check counts the ports' pins on the bond pads, which
   are TopMetal2, against the top signal layer Metal5; that item is a tool row
-  in `signoff/pending`. It was tried again on the seventeenth run (signoff
+  in `signoff/pending`. It was tried again on the twentieth run (signoff
   1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
 
 ## Layout of the repository
