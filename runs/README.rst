@@ -228,6 +228,14 @@ trial global route before the clock tree.
      - 2 at the first global route
      - none after the ECO; sign-off DRC clean, LVS passed; SIGNOFF FAIL (slack open; drc, electrical and goals only on stale pending rows)
      - die 2,954.88 x 2,960.00 um as frozen, 57.2% after routing and the ECO
+   * - twentyfirst_route
+     - commit 08969a3 (scan_in[0] against ring_clk, slow-corner shift hold), 6 threads from synthesis to the GDS; partial sign-off (slack, electrical and the other physical groups)
+     - -0.147 (placed), -0.289 (tree), -1.183 (global route), -0.936 (routed), -0.252 (final, sign-off)
+     - -1.22 (sign-off)
+     - +0.221 (fast, functional); shift mode +0.098 at fast
+     - 0 after the first global route's extra iterations
+     - none after the ECO; DRC and LVS not run
+     - die 2,954.88 x 2,960.00 um, 57.2% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
@@ -259,4 +267,7 @@ the new RTL. The twentieth run fixed the outline at the frozen die again,
 which cleared the die area goal and the DRC error, and delayed ring_clk to
 core_clk's depth, which took the shift-mode hold cells off the ring node's
 requests. It ended at -1.620 ns, on the decoder's ``ctx_select`` placed
-north of the SRAM barrier, whose paths to the engine rows go round it.
+north of the SRAM barrier, whose paths to the engine rows go round it. The twenty-first run laid out the constraint fix for ``scan_in[0]`` and
+the ECO's slow-corner shift hold. In a partial sign-off its hold passed in
+both modes, and setup read -0.252 ns on the same decoder paths, with another
+route at 6 threads.

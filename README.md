@@ -27,7 +27,10 @@ rows that the run made stale, which are now removed. The clock tree check
 fails too, so the chip is not signed off; `signoff/pending` lists each
 miss. Since that run, `scan_in[0]` is timed against ring_clk (commits
 5e410ba and 8730c6f) and the ECO repairs shift-mode hold at the slow corner
-as well (commit 08969a3); neither has been through sign-off.
+as well (commit 08969a3). The twenty-first run laid out 08969a3 at 6 threads
+(runs/twentyfirst_route.rst). Only a partial sign-off ran on it, and it
+found hold met in both modes and setup at -0.252 ns (13 endpoints).
+DRC, LVS and the function groups were not run on that layout.
 
 ## Targets
 
@@ -39,11 +42,11 @@ runs/README.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -1.620 ns in sign-off, 37 endpoints, TNS -16.06 ns, on the decoder's `ctx_select` to its engine rows, whose wires go round the SRAM barrier, and on `scan_in[0]` into a ring_clk register (-0.986 ns, timed as a core_clk crossing, changed since); -0.147 ns placed, -0.289 ns after the tree, -1.347 ns at global route, -1.385 ns routed before the ECO; typical +0.961 ns; the seventeenth run met it by +0.049 ns on the earlier RTL | runs/twentieth_route.rst, runs/seventeenth_route.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -1.620 ns in sign-off, 37 endpoints, TNS -16.06 ns, on the decoder's `ctx_select` to its engine rows, whose wires go round the SRAM barrier, and on `scan_in[0]` into a ring_clk register (-0.986 ns, timed as a core_clk crossing, changed since); -0.147 ns placed, -0.289 ns after the tree, -1.347 ns at global route, -1.385 ns routed before the ECO; typical +0.961 ns. Twenty-first run, partial sign-off: -0.252 ns, 13 endpoints, TNS -1.22 ns, the same decoder paths. The seventeenth run met it by +0.049 ns on the earlier RTL | runs/twentieth_route.rst, runs/twentyfirst_route.rst, runs/seventeenth_route.rst |
 | io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/twentieth_route.rst |
 | Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met on the seventeenth run's final database (doc/board_timing.rst, not made again since); in the twentieth run's sign-off no stream port is among the failing endpoints, and the output ports meet setup by +2.55 ns or more at slow | doc/board_timing.rst, runs/twentieth_route.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met on the seventeenth run's final database; in the twentieth run, with ring_clk 3.9 ns deep at slow, no ring port is among the failing endpoints, and `ring_out` meets setup by +45.37 ns at slow | doc/board_timing.rst, runs/twentieth_route.rst |
-| Hold | no violation | missed in shift mode: -0.093 ns at slow, -0.035 ns at typical, -0.007 ns at fast, one endpoint, `scan_in[0]` into `u_reset_ring`; functional mode met, worst +0.100 ns at fast, +0.180 ns at typical, +0.310 ns at slow | runs/twentieth_route.rst |
+| Hold | no violation | twentieth run missed in shift mode: -0.093 ns at slow, -0.035 ns at typical, -0.007 ns at fast, one endpoint, `scan_in[0]` into `u_reset_ring`; functional mode met, worst +0.100 ns at fast. Twenty-first run, partial sign-off: met in both modes at every corner, worst +0.098 ns in shift mode at fast and +0.221 ns functional at fast | runs/twentieth_route.rst, runs/twentyfirst_route.rst |
 | Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.748 ns at slow and 0.326 ns at fast; insertion at most 4.399 ns; the 59 sinks behind useful skew within their offset bound (0.755 of 1.2 ns); ring_clk 3.90 to 3.94 ns at slow; seventeenth run 0.605 and 0.298 ns | scripts/checks/clock_tree.py, runs/twentieth_route.rst |
 | Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, sign-off of the twentieth run |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py, twentieth run |
@@ -101,7 +104,9 @@ and with `scan_in[0]` timed against ring_clk.
   `ctx_select` north is not settled (runs/twentieth_route.rst). The ECO
   also misjudges the nets that it routes again, some of which go round the
   SRAMs too: its last estimate was -0.911 ns. A change upstream of the
-  route, a change of thread count included, can give another route.
+  route, a change of thread count included, can give another route. The
+  twenty-first run, the same placement routed at 6 threads, ended at
+  -0.252 ns on the same paths (partial sign-off).
 - The core_clk tree misses its skew budget: 0.748 ns at slow and 0.326 ns
   at fast over the sinks that the ECO leaves alone, with insertion at most
   4.399 ns within 4.5 ns (twentieth run; nineteenth run 0.802 and 0.389 ns,
