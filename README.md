@@ -17,7 +17,8 @@ has since been mended for seven faults at the ports (a header cut by
 `STREAM_RESET`, `TRANSRATE` taken per packet, mb_qp_delta +26, four
 parameter set ranges, pictures one or two macroblocks wide, and the
 standard's limit on bins per byte), and the bench has a test for each. The
-latest layout is the twentieth run (runs/twentieth_route.rst), from commit
+latest layout with a full sign-off run is the twentieth run
+(runs/twentieth_route.rst), from commit
 d070436: the frozen outline, the walk change in `cabac_dec_window` and
 ring_clk delayed to core_clk's depth. Sign-off gave SIGNOFF FAIL with slack
 open (setup -1.620 ns, shift-mode hold -0.093 ns at `scan_in[0]`) and the
