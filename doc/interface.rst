@@ -449,14 +449,16 @@ failed SPS or PPS leaves its id empty.
        memory_management_control_operation, cabac_init_idc, the slice QP,
        disable_deblocking_filter_idc
 
-Other fields are read without a range check.
+Other fields are read without a range check, and a PPS whose
+num_slice_groups_minus1 is above 0 is read no further than that field.
 
 The header of a slice is read only when the packet can transrate it (a kept
 picture, ``INIT_LOADED`` and ``TRANSRATE`` set, nal_unit_type 1 or 5).
 Reading stops without an error at the first field that shows that the slice
-passes through: a slice_type other than P, a PPS id above 3, or a PPS or SPS
-that is not held or not eligible. The fields before that point are checked
-as usual.
+passes through: a slice_type of 1 to 4 or 6 to 9, a PPS id of 4 to 255, or a
+PPS or SPS that is not held or not eligible. The fields before that point are
+checked as usual, except first_mb_in_slice, which is checked only when the
+slice's sets are held and eligible.
 
 ``STATUS.REF_MISMATCH`` is set when the nal_ref_idc of a slice or slice data
 partition NAL unit (type 1 to 5) disagrees with the header's non-reference flag (nal_ref_idc
