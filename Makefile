@@ -24,7 +24,7 @@ PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk flow/coot_trx_func.sdc fl
   flow/wire_rc.tcl flow/select_cells.tcl
 
 .PHONY: all synth floorplan place ci-checks check-floorplan ci-flow ci groute clean-flow FORCE \
-  cts global-route route eco final gds signoff picture unit-size
+  cts global-route route eco eco-setup final gds signoff picture unit-size
 all: place
 
 # Digest of a stage's inputs, the source list and the make variables that it
@@ -101,10 +101,14 @@ INPUTS_global_route = $(BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl
 INPUTS_route = $(BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl
 SETTINGS_route = DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 export ECO_SETUP_PASSES ?= 3
-INPUTS_eco = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_shift_hold.tcl \
+INPUTS_eco = $(BUILD)/5_2_route.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_clock.tcl flow/clock_balance.tcl \
+  flow/eco_shift_hold.tcl \
   flow/coot_trx_shift.sdc flow/eco_procs.tcl flow/eco.tcl
 SETTINGS_eco = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES)
-INPUTS_final = $(BUILD)/5_3_eco.odb $(STAGE_COMMON) flow/finish.tcl
+INPUTS_eco_setup = $(BUILD)/5_3_eco.odb $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_procs.tcl flow/eco_setup.tcl
+export ECO_SIZING_PASSES ?= 10
+SETTINGS_eco_setup = ECO_SIZING_PASSES=$(ECO_SIZING_PASSES)
+INPUTS_final = $(BUILD)/5_4_eco_setup.odb $(STAGE_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/config.mk flow/gds/stream.sh flow/gds/fill.py flow/gds/check_corner.py
 
 # Clock trees, then setup and hold repair, and hold repair in shift mode
@@ -126,19 +130,37 @@ $(DIGESTS)/route.sha256: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(DIGESTS)/route.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_2_route.log $(FLOW_DIR)/route.tcl
 
-# On the extracted wires: the shift mode's hold delay cells chosen, then
+# On the extracted wires: the core_clk tree balanced again in two rounds,
+# each with its changed nets routed and extracted, then the shift mode's hold
+# delay cells chosen, then
 # useful skew and sizing for setup, driver sizing for slew and capacitance,
 # hold repair, and the changed nets routed again
 eco: $(BUILD)/5_3_eco.odb
 $(DIGESTS)/eco.sha256: $(BUILD)/5_2_route.odb
 $(BUILD)/5_3_eco.odb: $(DIGESTS)/eco.sha256
-	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco_extract.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && ECO_DATABASE=5_2_route.odb ECO_SPEF=5_2_route \
+	  $(OPENROAD) -log $(BUILD)/5_3_eco_extract_routed.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && ECO_CLOCK_ROUND=1 $(OPENROAD) -log $(BUILD)/5_3_eco_clock1.log $(FLOW_DIR)/eco_clock.tcl
+	cd $(BUILD) && ECO_DATABASE=5_3_eco_clock1.odb ECO_SPEF=5_3_eco_clock1 \
+	  $(OPENROAD) -log $(BUILD)/5_3_eco_extract_clock1.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && ECO_CLOCK_ROUND=2 $(OPENROAD) -log $(BUILD)/5_3_eco_clock2.log $(FLOW_DIR)/eco_clock.tcl
+	cd $(BUILD) && ECO_DATABASE=5_3_eco_clock.odb ECO_SPEF=5_3_eco_before \
+	  $(OPENROAD) -log $(BUILD)/5_3_eco_extract.log $(FLOW_DIR)/eco_extract.tcl
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco_shift_hold.log $(FLOW_DIR)/eco_shift_hold.tcl
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
+# A second round on the first round's extracted wires: cell sizing,
+# drivers, hold, and the changed nets routed again
+eco-setup: $(BUILD)/5_4_eco_setup.odb
+$(DIGESTS)/eco_setup.sha256: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_4_eco_setup.odb: $(DIGESTS)/eco_setup.sha256
+	cd $(BUILD) && ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_4_eco_setup_before \
+	  $(OPENROAD) -log $(BUILD)/5_4_eco_setup_extract.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_4_eco_setup.log $(FLOW_DIR)/eco_setup.tcl
+
 # Final database, netlist, constraints, DEF and extracted timing
 final: $(BUILD)/6_final.odb
-$(DIGESTS)/final.sha256: $(BUILD)/5_3_eco.odb
+$(DIGESTS)/final.sha256: $(BUILD)/5_4_eco_setup.odb
 $(BUILD)/6_final.odb: $(DIGESTS)/final.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/6_final.log $(FLOW_DIR)/finish.tcl
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;

@@ -11,7 +11,7 @@ set work $::env(WORK_HOME)
 source $flow_dir/stages.tcl
 source $flow_dir/eco_procs.tcl
 
-load_stage $work/5_2_route.odb
+load_stage $work/5_3_eco_clock.odb
 read_constraints
 set report $work/5_3_eco_timing.rpt
 close [open $report w]

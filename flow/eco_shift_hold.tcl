@@ -19,7 +19,7 @@ set work $::env(WORK_HOME)
 source $flow_dir/stages.tcl
 source $flow_dir/eco_procs.tcl
 
-load_stage $work/5_2_route.odb
+load_stage $work/5_3_eco_clock.odb
 set ::clock_tree_built 1
 read_sdc $flow_dir/coot_trx_shift.sdc
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set work $::env(WORK_HOME)
 source $flow_dir/stages.tcl
 
-load_stage $work/5_3_eco.odb
+load_stage $work/5_4_eco_setup.odb
 read_constraints
 set report $work/6_final_timing.rpt
 close [open $report w]
