@@ -149,14 +149,18 @@ $(BUILD)/5_3_eco.odb: $(DIGESTS)/eco.sha256
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco_shift_hold.log $(FLOW_DIR)/eco_shift_hold.tcl
 	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
-# A second round on the first round's extracted wires: cell sizing,
-# drivers, hold, and the changed nets routed again
+# Two setup rounds, each on a new extraction of the one before: cell
+# sizing, buffers beside weak drivers, drivers, hold, and the changed nets
+# routed again
 eco-setup: $(BUILD)/5_4_eco_setup.odb
 $(DIGESTS)/eco_setup.sha256: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_4_eco_setup.odb: $(DIGESTS)/eco_setup.sha256
-	cd $(BUILD) && ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_4_eco_setup_before \
-	  $(OPENROAD) -log $(BUILD)/5_4_eco_setup_extract.log $(FLOW_DIR)/eco_extract.tcl
-	cd $(BUILD) && $(OPENROAD) -log $(BUILD)/5_4_eco_setup.log $(FLOW_DIR)/eco_setup.tcl
+	cd $(BUILD) && ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_3_eco \
+	  $(OPENROAD) -log $(BUILD)/5_4_eco_setup1_extract.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && ECO_SETUP_ROUND=1 $(OPENROAD) -log $(BUILD)/5_4_eco_setup1.log $(FLOW_DIR)/eco_setup.tcl
+	cd $(BUILD) && ECO_DATABASE=5_4_eco_setup1.odb ECO_SPEF=5_4_eco_setup1 \
+	  $(OPENROAD) -log $(BUILD)/5_4_eco_setup2_extract.log $(FLOW_DIR)/eco_extract.tcl
+	cd $(BUILD) && ECO_SETUP_ROUND=2 $(OPENROAD) -log $(BUILD)/5_4_eco_setup2.log $(FLOW_DIR)/eco_setup.tcl
 
 # Final database, netlist, constraints, DEF and extracted timing
 final: $(BUILD)/6_final.odb

@@ -1,12 +1,15 @@
-# Second ECO round on the extracted wires of the first: cell sizing and
-# buffers beside weak drivers for setup, drivers sized for slew and
-# capacitance, hold repair, and the changed nets routed again. Runs in
-# build/flow.
+# Setup rounds after the ECO, each on a new extraction of the one before:
+# cell sizing and buffers beside weak drivers for setup, drivers sized for
+# slew and capacitance, hold repair, and the changed nets routed again.
+# Runs in build/flow, with ECO_SETUP_ROUND 1 or 2.
 #
-# The first round judges its changes on the wires as they were before it,
-# and routes the changed nets again only at its end. In the twenty-first
-# run that left -0.252 ns on paths whose repair buffers (sg13g2_buf_1
-# driving 0.13 to 0.15 pF) had gained their long wires in that last route.
+# The ECO judges its changes on the wires as they were before it, and
+# routes the changed nets again only at its end. In the twenty-first run
+# that left -0.252 ns on paths whose repair buffers (sg13g2_buf_1 driving
+# 0.13 to 0.15 pF) had gained their long wires in that last route. In a
+# trial of one round on that run's routed database, with the tree balanced,
+# setup went from -0.571 to -0.116 ns after extraction, on a path from
+# cand_word[32] that had not been among the worst before the round.
 
 set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
@@ -14,17 +17,21 @@ set work $::env(WORK_HOME)
 source $flow_dir/stages.tcl
 source $flow_dir/eco_procs.tcl
 
-load_stage $work/5_3_eco.odb
+set round $::env(ECO_SETUP_ROUND)
+set from [dict get {1 5_3_eco 2 5_4_eco_setup1} $round]
+set to [dict get {1 5_4_eco_setup1 2 5_4_eco_setup} $round]
+set prefix $work/5_4_eco_setup$round
+load_stage $work/$from.odb
 read_constraints
-set report $work/5_4_eco_setup_timing.rpt
+set report ${prefix}_timing.rpt
 close [open $report w]
 set block [ord::get_db_block]
 
 remove_fillers
 foreach corner {slow fast} {
-  read_spef -corner $corner $work/5_4_eco_setup_before_$corner.spef
+  read_spef -corner $corner $work/${from}_$corner.spef
 }
-report_stage "first round, extracted" $report
+report_stage "extracted" $report
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -39,7 +46,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Setup by cell size
-# No useful skew here: the first round may have given a register its eight
+# No useful skew here: the ECO may have given a register its eight
 # steps already, which the clock check holds it to.
 repair_timing -setup -setup_margin 0.1 -max_passes $::env(ECO_SIZING_PASSES) -skip_last_gasp \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
@@ -57,7 +64,7 @@ repair_timing -setup -setup_margin 0.1 -max_passes $::env(ECO_SIZING_PASSES) -sk
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_stage "sized again" $report
 
-electrical_sizing 2 0.1 $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $work/5_4_eco_setup_electrical.rpt
+electrical_sizing 2 0.1 $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${prefix}_electrical.rpt
 report_stage "drivers sized" $report
 
 # Hold, in both modes' paths within one clock
@@ -107,17 +114,17 @@ dict for {name net} $nets {
   }
 }
 puts "cells moved or resized: $changed; nets to route again: [dict size $nets]"
-global_route -end_incremental -allow_congestion -congestion_report_file $work/5_4_eco_setup_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 detailed_route -droute_end_iter 10 \
-  -output_drc $work/5_4_eco_setup_drc.rpt -output_maze $work/5_4_eco_setup_maze.log -verbose 1
+  -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
 
-# Antennas on the new wires, as in the first round
+# Antennas on the new wires, as in the ECO
 set antenna_rounds 0
-while {[check_antennas -report_file $work/5_4_eco_setup_antenna_before.rpt] > 0 && $antenna_rounds < 3} {
+while {[check_antennas -report_file ${prefix}_antenna_before.rpt] > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
   remove_fillers
   repair_antennas -ratio_margin 10 -allow_congestion
@@ -125,9 +132,9 @@ while {[check_antennas -report_file $work/5_4_eco_setup_antenna_before.rpt] > 0 
   global_connect
   check_placement -verbose
   detailed_route -droute_end_iter 10 \
-    -output_drc $work/5_4_eco_setup_drc.rpt -output_maze $work/5_4_eco_setup_maze.log -verbose 1
+    -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
 }
-set antenna_left [check_antennas -report_file $work/5_4_eco_setup_antenna.rpt]
+set antenna_left [check_antennas -report_file ${prefix}_antenna.rpt]
 puts "antenna repair rounds: $antenna_rounds; nets over the ratio left: $antenna_left"
 
 set unrouted 0
@@ -139,7 +146,7 @@ foreach net [$block getNets] {
 }
 puts "nets without wires: $unrouted"
 set markers 0
-set channel [open $work/5_4_eco_setup_drc.rpt]
+set channel [open ${prefix}_drc.rpt]
 while {[gets $channel line] >= 0} {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
@@ -149,4 +156,4 @@ close $channel
 puts "router markers left: $markers"
 
 check_reserved_corner
-write_db $work/5_4_eco_setup.odb
+write_db $work/$to.odb
