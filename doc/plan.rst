@@ -665,6 +665,19 @@ four buffers deep, and needed about 1,400 balancing buffers; its estimate
 scattered by 0.18 ns from sink to sink against the global route, and its
 balance did not survive routing (runs/clock_balance_trials.rst).
 
+The placement's estimate does not see the SRAM rows, and routed, some tree
+nets go round them. On the twenty-first run one branch net ran 1,435 um
+between pins 216 um apart, its 500 registers came 0.39 ns late, and the
+sinks spread by 0.83 ns at slow. The ECO therefore balances core_clk again
+on the routed wires (``flow/eco_clock.tcl``), in two rounds that each route
+only the changed nets and are extracted before the next step. The first
+round runs the same chains to 80 and then 100% of each lead. A net routed
+again can lose or gain a detour, so the second round puts chains only in
+front of the branches and single sinks still more than 0.2 ns ahead of the
+latest sink. In trials on the twenty-first run's routed database the first
+round left a spread of 0.509 ns at slow and the second 0.288 ns at slow and
+0.127 ns at fast (runs/twentysecond_route.rst).
+
 What is left after routing is taken as useful skew in the ECO, on the
 extracted wires. A register whose setup fails within one clock gets a
 ``sg13g2_buf_2`` in front of its clock pin, one round at a time, as long as
@@ -698,6 +711,17 @@ moves beside the driver, as a ``sg13g2_buf_4`` at least, and both nets are
 routed again. In a trial on the twelfth run's routed database six buffers
 moved, and the flow's final extraction read setup -0.058 ns against -0.176
 ns without the move (runs/fourteenth_route.rst).
+
+With the tree balanced on the routed wires, the ``ctx_select`` registers
+that launch these paths lose the early clock that the unbalanced tree gave
+them. A second ECO round (``flow/eco_setup.tcl``) runs on a new extraction
+of the first round's result. It sizes cells in ten passes, puts a
+``sg13g2_buf_4`` beside each driver on a failing path that has no larger cell
+and drives over 0.02 pF with over 0.25 ns of slew, sizes again, repairs
+drivers and hold, and routes the changed nets. Most gates on these paths
+(``o21ai_1``, ``nand3_1``, ``xor2_1``) have no larger cell, so the buffers
+do most of the work. The round adds no useful skew, because the first round
+may have given a register its eight steps.
 
 The ECO's driver sizing keeps 10% of margin under each slew and load limit.
 The design-wide slew limit carries that margin, but a pin whose own limit is

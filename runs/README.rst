@@ -236,10 +236,18 @@ trial global route before the clock tree.
      - 0 after the first global route's extra iterations
      - none after the ECO; DRC and LVS not run
      - die 2,954.88 x 2,960.00 um, 57.2% after routing and the ECO
+   * - twentysecond_route
+     - commit f43eb51 (the tree balanced again on the routed wires, two setup rounds after the ECO), 6 threads from an empty build folder to the GDS; full sign-off at commit 111fcab
+     - -0.147 (placed), -0.289 (tree), -1.183 (global route), -0.936 (routed), -0.663 (after the ECO), +0.104 (final), +0.104 (sign-off)
+     - 0 (sign-off)
+     - +0.100 (fast, functional and shift mode)
+     - 0 after the first global route's extra iterations
+     - none after the ECO and the setup rounds; sign-off DRC clean, LVS passed; SIGNOFF OPEN (routing tool row)
+     - die 2,954.88 x 2,960.00 um, 57.3% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the twentieth run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the twenty-second run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.
 
 Since Release 1.0
@@ -270,4 +278,7 @@ requests. It ended at -1.620 ns, on the decoder's ``ctx_select`` placed
 north of the SRAM barrier, whose paths to the engine rows go round it. The twenty-first run laid out the constraint fix for ``scan_in[0]`` and
 the ECO's slow-corner shift hold. In a partial sign-off its hold passed in
 both modes, and setup read -0.252 ns on the same decoder paths, with another
-route at 6 threads.
+route at 6 threads. The twenty-second run balanced the clock tree again on
+the routed wires and added two setup rounds after the ECO. It met setup and
+hold in sign-off and brought the core_clk skew within its budget, and it
+missed the insertion budget on registers behind useful skew.

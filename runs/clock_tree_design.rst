@@ -192,5 +192,6 @@ in front of the taps, to a target of 3.867 ns:
 The fast corner came within its budget and the slow corner did not. Setup
 was lost because the ECO's own steps, which read a new buffer's delay from
 its pins' load alone, ran against taps whose extracted wires had just
-changed. Sign-off was not run on this trial, and the step is not in the
-flow.
+changed. Sign-off was not run on this trial. The flow now balances the
+tree in the ECO in two rounds, each extracted again before the next step
+(runs/twentysecond_route.rst).

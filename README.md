@@ -12,57 +12,43 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 <img src="runs/route.png" width="360" alt="Routed layout: pad ring, nine SRAMs in three rows, reserved northeast corner">
 
 **Status: not signed off.** The current release is Release 1.0 (commit
-c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The RTL
-has since been mended for seven faults at the ports (a header cut by
-`STREAM_RESET`, `TRANSRATE` taken per packet, mb_qp_delta +26, four
-parameter set ranges, pictures one or two macroblocks wide, and the
-standard's limit on bins per byte), and the bench has a test for each. The
-latest layout with a full sign-off run is the twentieth run
-(runs/twentieth_route.rst), from commit
-d070436: the frozen outline, the walk change in `cabac_dec_window` and
-ring_clk delayed to core_clk's depth. Sign-off gave SIGNOFF FAIL with slack
-open (setup -1.620 ns, shift-mode hold -0.093 ns at `scan_in[0]`) and the
-routing tool row open. DRC, LVS, the die area and every electrical limit
-passed, and the groups drc, electrical and goals failed only on pending
-rows that the run made stale, which are now removed. The clock tree check
-fails too, so the chip is not signed off; `signoff/pending` lists each
-miss. Since that run, `scan_in[0]` is timed against ring_clk (commits
-5e410ba and 8730c6f) and the ECO repairs shift-mode hold at the slow corner
-as well (commit 08969a3). The twenty-first run laid out 08969a3 at 6 threads
-(runs/twentyfirst_route.rst). Only a partial sign-off ran on it, and it
-found hold met in both modes and setup at -0.252 ns (13 endpoints).
-DRC, LVS and the function groups were not run on that layout.
+c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The latest
+layout is the twenty-second run (runs/twentysecond_route.rst), one build
+from an empty folder with the flow of commit f43eb51, signed off at commit
+111fcab. Sign-off gave SIGNOFF OPEN: 28 groups passed, and only the routing
+tool row is open. Setup and hold are met in both modes at every corner, and
+the core_clk skew is within its budget. The project's clock tree check fails
+on insertion delay, because 12 registers behind useful skew are clocked up
+to 4.685 ns at slow against 4.5 ns. `signoff/pending` lists each open item.
 
 ## Targets
 
-Each target of the specification against the twentieth run (commit
-d070436), unless the source names another; `signoff/pending` lists every
-known miss with its figure. The seventeenth run is the last layout of the
-RTL before the port fault mends, and the story of the earlier runs is in
-runs/README.rst.
+Each target of the specification against the twenty-second run, unless the
+row names another source. `signoff/pending` lists every known miss with its
+figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | missed: -1.620 ns in sign-off, 37 endpoints, TNS -16.06 ns, on the decoder's `ctx_select` to its engine rows, whose wires go round the SRAM barrier, and on `scan_in[0]` into a ring_clk register (-0.986 ns, timed as a core_clk crossing, changed since); -0.147 ns placed, -0.289 ns after the tree, -1.347 ns at global route, -1.385 ns routed before the ECO; typical +0.961 ns. Twenty-first run, partial sign-off: -0.252 ns, 13 endpoints, TNS -1.22 ns, the same decoder paths. The seventeenth run met it by +0.049 ns on the earlier RTL | runs/twentieth_route.rst, runs/twentyfirst_route.rst, runs/seventeenth_route.rst |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/twentieth_route.rst |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met on the seventeenth run's final database (doc/board_timing.rst, not made again since); in the twentieth run's sign-off no stream port is among the failing endpoints, and the output ports meet setup by +2.55 ns or more at slow | doc/board_timing.rst, runs/twentieth_route.rst |
-| Ring ports | 40 ns input, 45 ns output delay | met on the seventeenth run's final database; in the twentieth run, with ring_clk 3.9 ns deep at slow, no ring port is among the failing endpoints, and `ring_out` meets setup by +45.37 ns at slow | doc/board_timing.rst, runs/twentieth_route.rst |
-| Hold | no violation | twentieth run missed in shift mode: -0.093 ns at slow, -0.035 ns at typical, -0.007 ns at fast, one endpoint, `scan_in[0]` into `u_reset_ring`; functional mode met, worst +0.100 ns at fast. Twenty-first run, partial sign-off: met in both modes at every corner, worst +0.098 ns in shift mode at fast and +0.221 ns functional at fast | runs/twentieth_route.rst, runs/twentyfirst_route.rst |
-| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | missed: 0.748 ns at slow and 0.326 ns at fast; insertion at most 4.399 ns; the 59 sinks behind useful skew within their offset bound (0.755 of 1.2 ns); ring_clk 3.90 to 3.94 ns at slow; seventeenth run 0.605 and 0.298 ns | scripts/checks/clock_tree.py, runs/twentieth_route.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449); 0.8861 before the bin limit's zero words | bench run workload, sign-off of the twentieth run |
-| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py, twentieth run |
-| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | passed sign-off's size check (90,288 logic cells, 13,889 registers) | signoff size, twentieth run; doc/plan.rst (Cells by unit) |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.104 ns in sign-off (typical +2.04 ns), as in the flow's final timing | runs/twentysecond_route.rst |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/twentysecond_route.rst |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs need at most 4.65 ns of setup and no hold at their pins (margins at least 15.39 and 2.54 ns), and clock-to-out is at most 9.43 ns at slow (margin at least 2.57 ns) | doc/board_timing.rst |
+| Ring ports | 40 ns input, 45 ns output delay | met: inputs need at most 7.86 ns of setup (margin at least 52.14 ns), and `ring_out` is valid 9.62 ns after the edge at slow (margin 45.38 ns) | doc/board_timing.rst |
+| Hold | no violation | met: worst +0.100 ns at fast in both modes; +0.175 ns at typical and +0.232 ns at slow | runs/twentysecond_route.rst |
+| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | skew met: 0.314 ns at slow and 0.122 ns at fast over 13,435 sinks; the 79 sinks behind useful skew within their offset bound (0.627 of 1.2 ns); insertion missed: at most 4.685 ns, on 12 of those 79 | scripts/checks/clock_tree.py, runs/twentysecond_route.rst |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449) | bench run workload, sign-off of the twenty-second run |
+| Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py |
+| Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | passed sign-off's size check (90,288 logic cells, 13,889 registers) | signoff size; doc/plan.rst (Cells by unit) |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
-| Utilization | 54% at the start, outline fixed at RTL freeze | die 2,954.88 x 2,960.00 um as frozen (8.746 mm2, the sign-off goal passed); 57.2% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py, runs/twentieth_route.rst |
-| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py, runs/twentieth_route.rst |
-| Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py, scripts/checks/chip_targets.py |
-| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,889) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py, runs/twentieth_route.rst |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO (172 after the detailed route); antenna passed in sign-off; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again on the twentieth run) | runs/twentieth_route.rst |
-| Static IR drop | 3% per rail | 0.72% (8.61 mV worst), fed at the core supply pads | runs/twentieth_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | met: DRC found no error and LVS passed on the twentieth run's GDS | runs/twentieth_route.rst |
-| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches; coverage passed in the twentieth run's sign-off | sign-off of the twentieth run |
-| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py, runs/twentieth_route.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20, with seven survivors: the six of 0c345da and mutant 105, an equivalent one that the new netlist's draw took; mutants passed in the twentieth run's sign-off; why each survivor stands is in runs/bench.rst | sign-off of the twentieth run |
+| Utilization | 54% at the start, outline fixed at RTL freeze | die 2,954.88 x 2,960.00 um as frozen (8.746 mm2); 57.3% of the core less the corner after routing and the ECO, inside the band of 50 to 58% | scripts/checks/chip_targets.py |
+| Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py |
+| Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py, scripts/checks/chip_targets.py, doc/pad_list.rst |
+| Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,889) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; sign-off found no open, short or rule violation; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again) | runs/twentysecond_route.rst |
+| Static IR drop | 3% per rail | 0.73% (8.72 mV) on VDD and 0.64% (7.62 mV) on VSS, fed at the core supply pads | runs/twentysecond_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | met: DRC found no error and LVS passed on the twenty-second run's GDS | runs/twentysecond_route.rst |
+| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches; coverage passed in sign-off | sign-off of the twenty-second run |
+| Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20, with seven survivors (13, 29, 93, 94, 97, 105 and 109); mutant 105 is equivalent, and why each of the others stands is in runs/bench.rst | sign-off of the twenty-second run, runs/bench.rst |
 
 ## Release 1.0
 
@@ -71,63 +57,42 @@ runs/README.rst.
 | Setup, slow corner | -0.732 ns, 45 endpoints, TNS -18.47 ns | the capture register of the worst path (`engine_rows[83]`) is clocked 0.68 ns before its launch register; the tree is balanced on the placement's wire estimate, which scatters by 0.26 ns a sink against the extraction, and balancing again on the global route did not converge in three trials (runs/clock_balance_trials.rst) |
 | Hold, shift mode | -0.186 ns at typical and fast, 13 endpoints | `u_in_fifo` write_gray into its write-pointer synchronizer, a crossing that only the shift constraints time; the ECO's hold pass runs on the functional constraints |
 | Slew and capacitance | 5 pins at 2.625 ns against 2.507; one driver at 301.8 fF against 300 | repaired last at global route; the ECO sizes for setup only |
-| DRC | 2,241,720 fill shapes off the 5 nm grid | `flow/gds/fill.py` let fill origins fall on the 1 nm database grid; fixed after the release, not yet through sign-off |
+| DRC | 2,241,720 fill shapes off the 5 nm grid | `flow/gds/fill.py` let fill origins fall on the 1 nm database grid |
 | Clock tree budget | core_clk skew 1.293 ns at slow, 0.654 ns at fast | as for setup |
 | Routing, top layer | 40 bond pads on TopMetal2 | tool row |
 | Context window | decoder 173 states in flops, encoder none, against 16 to 64 | both engines were restructured (doc/plan.rst, Context states in flops) |
 
-The later runs closed every item of this table but the clock tree budget, the
-routing tool row and the context window (runs/README.rst).
-
 ## Hand-off
 
 The pad list and bond table (doc/pad_list.rst) and the board timing sheet
-(doc/board_timing.rst, every port within the specification) were generated
-from the seventeenth run's final database, and the integration notes are in
-doc/integration.rst. `make views` built the GDS, LEF abstract, netlists,
-Liberty and SPEF at each corner and the SDCs from a copy of the same
-database's files, each Liberty view in a session of its own; the views are
-build products and are not committed. None of them was made again from the
-nineteenth or twentieth run, whose layouts are not signed off. The board
-timing sheet's ring rows and scan rows will change with ring_clk's new depth
-and with `scan_in[0]` timed against ring_clk.
+(doc/board_timing.rst) are generated from the twenty-second run's final
+database, and the integration notes are in doc/integration.rst. `make views`
+built the GDS, LEF abstract, netlists, Liberty and SPEF at each corner and
+the SDCs from a copy of the same database's files, each Liberty view in a
+session of its own. The views are build products and are not committed.
 
 ## Known problems
 
-- Timing: the RTL with the port fault mends misses setup by 1.620 ns
-  (twentieth run), while the earlier RTL met it by +0.049 ns on the
-  seventeenth run with the same flow. The placer puts the decoder's
-  `ctx_select` north of SRAM rows B and B', away from the engine rows south
-  of them, and the wires between them go round the SRAMs: 84 nets of the
-  routed database are longer than three times their half perimeter plus
-  100 um. The seventeenth run's fence held `ctx_select` south, but with
-  the mended RTL it left 910 overflows (eighteenth run). What draws
-  `ctx_select` north is not settled (runs/twentieth_route.rst). The ECO
-  also misjudges the nets that it routes again, some of which go round the
-  SRAMs too: its last estimate was -0.911 ns. A change upstream of the
-  route, a change of thread count included, can give another route. The
-  twenty-first run, the same placement routed at 6 threads, ended at
-  -0.252 ns on the same paths (partial sign-off).
-- The core_clk tree misses its skew budget: 0.748 ns at slow and 0.326 ns
-  at fast over the sinks that the ECO leaves alone, with insertion at most
-  4.399 ns within 4.5 ns (twentieth run; nineteenth run 0.802 and 0.389 ns,
-  seventeenth 0.605 and 0.298 ns). The earliest sink is in the decoder's
-  `ctx_select` and the latest in its bit window. On the
-  seventeenth run the designed trunk and H-tree held the balance to the
-  global route (0.504 ns, 0.365 ns from the 1st to the 99th percentile), and
-  the detailed route then made the southwest quarter, where the fence and
-  the decoder crowded the tree's branches, about 0.15 ns later than the
-  north. Chains in front of the taps in the ECO took the
-  skew to 0.479 and 0.195 ns in a trial but cost setup (-0.073 ns), and
-  are not in the flow (runs/clock_tree_design.rst).
-- The clock trees draw 43.9 mW of the chip's 109.2 mW in sign-off
-  (twentieth run; seventeenth 46.2 of 110.4 mW, sixteenth 32.2 of 96.5 mW), because the builder's trees below the taps, with a
-  buffer every 100 um, hold 1,867 `sg13g2_buf_16` (runs/seventeenth_route.rst).
+- The core_clk insertion delay misses its budget of 4.5 ns: 12 registers
+  of the decoder's engine rows and states, behind three to five useful skew
+  cells, are clocked at up to 4.685 ns at slow. The ECO balances the tree
+  on the routed wires up to its latest sink, and its first round's chains,
+  timed before their own wires exist, moved that sink from 3.95 to
+  4.17 ns. The useful skew step then has no bound on the insertion
+  (runs/twentysecond_route.rst).
+- Setup is met only after the ECO's setup rounds. The placer puts the
+  decoder's `ctx_select` north of SRAM rows B and B', away from the engine
+  rows south of them, and 75 routed nets of the final database are longer
+  than three times their half perimeter plus 100 um. What draws
+  `ctx_select` north is not settled. A change upstream of the route, a
+  change of thread count included, gives another route.
+- The clock trees draw 45.4 mW of the chip's 110.7 mW in sign-off,
+  because the builder's trees below the taps, with a buffer every 100 um,
+  hold about 1,900 `sg13g2_buf_16`.
 - The context window target is missed: no accepted `CTX_WINDOW` met both the
   rate and the clock with an associative window (doc/design_review.rst, R15).
   The restructured decoder holds up to 173 context states in flops and the
-  encoder none. The parameter has been removed from the RTL, with no change
-  to the synthesised netlist.
+  encoder none.
 - When ring_sync pauses, a frame that crosses the pause reaches the next
   device with bit 47 read as 0 (doc/interface.rst, Pauses).
 - A non-conforming stream whose mvd or coefficient level stays within the
@@ -143,7 +108,7 @@ and with `scan_in[0]` timed against ring_clk.
   reset that comes a few cycles after the last byte, while that byte is
   still queued, is not run. A cut of a longer slice header (more than two
   bytes) is not run either.
-- `INIT_LOADED` is now held from the picture's header byte like `TRANSRATE`,
+- `INIT_LOADED` is held from the picture's header byte like `TRANSRATE`,
   but no test can tell, because it changes only inside a load packet.
 - The bin limit is kept slice by slice against the input's own slack, so a
   damaged slice leaves padded with cabac_zero_words to about the size of its
@@ -157,21 +122,12 @@ and with `scan_in[0]` timed against ring_clk.
   takes more than 8. The
   skip-latency script runs the `passthrough` case without the starved input
   of its bench run.
-- Release 1.0 has five pins over the slew limit, one driver over 300 fF and
-  its metal fill off the kit's 5 nm grid. The tenth run, with the ECO's
-  driver sizing and the corrected `flow/gds/fill.py`, passed DRC and left
-  two SRAM data pins 0.03 ns over their slew limit; the eleventh and twelfth
-  runs met every electrical limit, the thirteenth left one register at
-  305 fF against 300 (fixed in commit 1965731), and the fourteenth to
-  seventeenth runs met every electrical limit in sign-off.
-- Seven sign-off mutants survive the twentieth run's draw: the six of the
-  draw on 1bec4ce and mutant 105 in `nal_parser_syntax`, which is
-  equivalent (runs/bench.rst). Seven survived on the RTL of fbf4c17 too.
-  Six of those survived
-  on 0c345da too, and five of those cannot be caught by a bench run and one
-  is equivalent by design (runs/bench.rst). The seventh, mutant 110 in the decoder's
+- Release 1.0 has the misses of its table above. Later runs met each of
+  them but the clock tree budget, the routing tool row and the context
+  window (runs/README.rst).
+- Seven sign-off mutants survive: the six that survived on 0c345da and 1bec4ce, and mutant 105 in `nal_parser_syntax`, which is equivalent (runs/bench.rst). Mutant 110 in the decoder's
   `ctx_select` (port 1's `query_ready` term of `mb_ready` stuck at 1,
-  control draw), is reached by no stream that we found, since port 1 never
+  control draw) is reached by no stream that we found, since port 1 never
   asks early (runs/bench.rst, Mutant 110). The unit bench
   `tests/unit/ctx/run.sh` catches it, but sign-off's mutant check runs only
   the top-level bench and still counts it as a survivor. The
@@ -180,16 +136,13 @@ and with `scan_in[0]` timed against ring_clk.
   macroblocks, so a change to the case or to the decoder's timing can let
   it survive again.
 - The stricter copy of the kit's antenna deck that `signoff help closing`
-  gives, run by hand on the sixteenth run's GDS (54 minutes), finds two
-  gates at 200.6 and 200.8 against the ratio of 200, near (643.3, 920.7)
-  and (1665.6, 1002.3) um, as on the thirteenth and fourteenth runs;
-  sign-off's antenna group passed, and they were not repaired
-  (runs/sixteenth_route.rst). The deck was not run on the GDS of any later
-  run.
+  gives was last run by hand on the sixteenth run's GDS (54 minutes). It
+  found two gates at 200.6 and 200.8 against the ratio of 200, and
+  sign-off's antenna group passed (runs/sixteenth_route.rst). It was not run
+  on the twenty-second run's GDS.
 - Sign-off's routing check counts the ports' pins on the bond pads, which
   are TopMetal2, against the top signal layer Metal5; that item is a tool row
-  in `signoff/pending`. It was tried again on the twentieth run (signoff
-  1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
+  in `signoff/pending`. It was tried again on the twenty-second run (signoff 1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
 
 ## Layout of the repository
 
@@ -241,7 +194,7 @@ targets, and `signoff run --early` on the placed database).
 | `python3 scripts/checks/clock_tree.py --parasitics placement build/flow/4_cts.odb` | the clock check's arrivals on the tree stage's database (`global_routing` on `5_1_grt.odb`), as information |
 | `python3 scripts/checks/clock_latency_picture.py ARRIVALS PNG` | the core_clk arrival histogram from the clock check's arrivals file (needs ImageMagick's `convert`) |
 | `flow/clock_picture.tcl`, `flow/select_picture.tcl` with `scripts/select_picture.py` | pictures of the core_clk trunk, H-tree and taps, and of the decoder's ctx_select and engine rows, run in build/flow with the flow's environment |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, the ECO on the extracted wires (useful skew and cell sizing for setup, driver sizing for slew and capacitance, hold delay cells in both modes) with the changed nets routed again, the final database with extracted timing, and the GDS with seal ring and fill |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make eco-setup`, `make final`, `make gds` | the stages after placement: clock trees with setup and hold repair in both modes, global route with antenna diodes at the SRAMs, slew repair and fillers, detailed route with antenna repair, the ECO on the extracted wires (core_clk balanced again in two rounds, then useful skew and cell sizing for setup, driver sizing for slew and capacitance, hold delay cells in both modes) with the changed nets routed again, two setup rounds on new extractions (sizing and buffers beside weak drivers, hold), the final database with extracted timing, and the GDS with seal ring and fill |
 | `make picture` | the layout picture of the final database (`runs/route.png` is a scaled copy) |
 | `make pad-list`, `make pad-list-self-test` | `doc/pad_list.rst` from the final database by `scripts/handoff/pad_list.py`, checked against the pad order of `flow/pads.tcl`, the supply pads per side and the bond pads; the self-test plants a swapped pair, a lost core pad and a moved bond pad |
 | `make board-timing` | `doc/board_timing.rst` from the final database's extracted timing, one mode and corner per session (`scripts/board_timing.py`), then `scripts/checks/board_timing_sheet.py`, which fails when a figure of the sheet is looser than the timing (`--self-test` alters the sheet) |
@@ -250,10 +203,10 @@ targets, and `signoff run --early` on the placed database).
 
 The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
 the Makefile) until the design routes clean, so that a run always reaches the
-GDS. From an empty build folder at 12 threads (`make signoff NUM_CORES=12`)
-the seventeenth run reached its GDS in 1 hour 49 minutes (detailed route
-36 minutes, ECO 27), and sign-off with the project's checks then took
-2 hours 3 minutes more, most of it in one DRC deck that runs on one core
-(runs/seventeenth_route.rst). Sign-off's own process held 14 GB during DRC on the fourteenth run; with other
-large jobs beside it, the fourteenth run's sign-off was killed for want of
-memory.
+GDS. From an empty build folder at 6 threads the twenty-second run spent
+3 hours 25 minutes in its stages to the GDS: the detailed route 58 minutes,
+the ECO with its two clock rounds 65 and the two setup rounds 31. Sign-off
+(`signoff run -j 12`) then took 2 hours 1 minute, most of it in one DRC deck
+that runs on one core (runs/twentysecond_route.rst). Sign-off's own process
+held 14 GB during DRC on the fourteenth run; with other large jobs beside
+it, the fourteenth run's sign-off was killed for want of memory.
