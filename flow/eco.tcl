@@ -54,8 +54,13 @@ global_route -start_incremental
 # paths to free a step (pad limit 0): on the eleventh run, twelve steps with
 # such cells took setup to -0.371 ns but, once the skew buffers' wires were
 # extracted, missed hold by 0.27 ns at slow and left setup 40 ns in all
-# (runs/eleventh_route.rst)
-useful_skew 8 0.15 0.07 0.1 0
+# (runs/eleventh_route.rst). No step takes a register's clock past 4.3 ns
+# at slow, as the arrival stands before the step: the plan's insertion
+# budget is 4.5 ns, and in a trial with this limit at 4.35 ns the clocks
+# came to 4.456 ns on the next extraction. Without a limit the
+# twenty-second run put three to five steps on engine_rows registers that
+# the tree already reached late, and their clock came at 4.685 ns.
+useful_skew 8 0.15 0.07 0.1 0 4.3
 report_stage "useful skew" $report
 
 repair_timing -setup -setup_margin 0.05 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \

@@ -52,7 +52,7 @@ proc hold_pad_point {pin} {
   return {}
 }
 
-proc useful_skew {rounds step_slow step_fast hold_margin pad_limit} {
+proc useful_skew {rounds step_slow step_fast hold_margin pad_limit {insertion_limit ""}} {
   set inserted 0
   set padded 0
   set registers [dict create]
@@ -78,6 +78,14 @@ proc useful_skew {rounds step_slow step_fast hold_margin pad_limit} {
       set clock_pin [get_pins -quiet $name/CLK]
       if {[llength $clock_pin] != 1 || ![string match sg13g2_*df* [get_property $inst ref_name]]} {
         continue
+      }
+      # No step that would take the register's clock past the insertion
+      # limit at slow, as its arrival stands on this extraction
+      if {$insertion_limit ne ""} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+        if {$path ne "NULL" && [$path arrival] * 1e9 + $step_slow > $insertion_limit} {
+          continue
+        }
       }
       set slack_out 1e9
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {
