@@ -35,10 +35,10 @@ Supplies
 Core pairs sit 1, 1, 2 and 2 on the west, east, north and south sides, and
 I/O pairs 1, 1, 3 and 1. Every supply pad must be bonded. The core grid has
 no other source than the bond pads of its six VDD and six VSS pads, and the
-static IR drop was 0.73% (8.72 mV) on VDD and 0.64% (7.62 mV) on VSS against
-the specification's 3% per rail (twenty-second run, sign-off). The power at
-the typical corner was 110.7 mW on the bench's workload (twenty-second run,
-sign-off), of which the clock network draws 45.4 mW.
+static IR drop was 0.73% (8.71 mV) on VDD and 0.63% (7.62 mV) on VSS against
+the specification's 3% per rail (twenty-third run, sign-off). The power at
+the typical corner was 110.5 mW on the bench's workload (twenty-third run,
+sign-off), of which the clock network draws 45.3 mW.
 
 Signal pads drive and receive at IOVDD levels, so the FPGA banks and the
 ring devices wired to them must use 3.3 V I/O. The chip is timed at three
@@ -301,18 +301,19 @@ final database, twice, in 3 minutes 14 seconds and 3 minutes 48 seconds at
 out identical in both runs, and the other views were not compared. The
 corner sessions read the worst slacks of that run's sign-off to within
 0.01 ns. The present views were made once by ``make views`` on a copy of the
-twenty-second run's final database, and their check passed.
+twenty-third run's final database, and their check passed.
 
 
 Deviations from the specification
 ---------------------------------
 
-The chip is not signed off. Sign-off of the twenty-second run gave
-SIGNOFF OPEN, 28 groups passed and only the routing tool row open, and the project's clock tree check missed its insertion budget.
+The chip is not signed off. Sign-off of the twenty-third run gave
+SIGNOFF OPEN, 28 groups passed and only the routing tool row open, and the
+project's own checks all passed.
 Each row gives the present state of an item that misses the specification,
 has not been checked or missed in release 1.0, with the run that gave the
-figure. Setup at the slow corner (+0.104 ns) and every slew and load limit
-are met in sign-off on the twenty-second run. Release 1.0 missed both
+figure. Setup at the slow corner (+0.107 ns) and every slew and load limit
+are met in sign-off on the twenty-third run. Release 1.0 missed both
 (setup -0.732 ns on 45 endpoints; 5 pins at 2.625 ns against 2.507, one
 driver at 301.8 fF against 300).
 
@@ -329,25 +330,24 @@ driver at 301.8 fF against 300).
      - Both modes meet hold at every corner (worst +0.100 ns at fast).
        Release 1.0 missed by 0.186 ns in shift mode into ``u_in_fifo``'s
        write-pointer synchronizer.
-     - twenty-second, sign-off
+     - twenty-third, sign-off
    * - clock tree
      - the plan's budget of 0.35 ns of skew at slow and 0.25 ns at fast,
        insertion within 4.5 ns
-     - ``core_clk`` skew 0.314 ns at slow and 0.122 ns at fast over the
-       sinks that the ECO's useful skew leaves alone (release 1.0: 1.293
-       and 0.654 ns over the whole tree). Insertion up to 4.685 ns at slow,
-       on 12 registers behind useful skew. Port skew and clock pin slew
-       pass in sign-off.
-     - twenty-second, project check
+     - Met: ``core_clk`` skew 0.326 ns at slow and 0.134 ns at fast over
+       the sinks that the ECO's useful skew leaves alone, and insertion at
+       most 4.254 ns at slow (release 1.0: skew 1.293 and 0.654 ns over the
+       whole tree). Port skew and clock pin slew pass in sign-off.
+     - twenty-third, project check
    * - DRC
      - clean
      - Every rule passed, density and the 5 nm grid included (release 1.0: 2,241,720 fill shapes off the grid)
-     - twenty-second, sign-off
+     - twenty-third, sign-off
    * - top routing layer
      - signals on Metal1 to Metal5
      - no signal wire above Metal5. Sign-off counts the ports' pins on the
        TopMetal2 bond pads, which is listed as a tool row.
-     - twenty-second
+     - twenty-third
    * - ring frame across a pause
      - a node passes the fields of a frame as they came
      - a frame that crosses a pause reaches the next device with bit 47

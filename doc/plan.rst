@@ -693,7 +693,11 @@ its session read setup -0.072 ns, but the extracted steps were 0.12 to
 hold misses up to 0.268 ns at slow into the engine rows, because skew that
 lies in the clock path alone grows with the corner's delays
 (runs/eleventh_route.rst). The flow went back to eight rounds without such
-delay cells.
+delay cells. No step takes a register's clock past 4.3 ns at slow, as its
+arrival stands before the step, which leaves room under the insertion budget
+below for a step that comes out longer once extracted. Without that limit
+the twenty-second run gave 12 engine registers, which the tree already
+reached late, three to five steps, and clocked them at up to 4.685 ns.
 
 The paths that still fail after the ECO's sizing run from ``ctx_select``
 into the decoder's engine over long wires. Where such a wire's driver has no

@@ -244,10 +244,18 @@ trial global route before the clock tree.
      - 0 after the first global route's extra iterations
      - none after the ECO and the setup rounds; sign-off DRC clean, LVS passed; SIGNOFF OPEN (routing tool row)
      - die 2,954.88 x 2,960.00 um, 57.3% after routing and the ECO
+   * - twentythird_route
+     - commit 2985eaa (useful skew held under 4.3 ns of clock insertion), 6 threads from an empty build folder to the GDS; full sign-off on a second build of the same commit whose final database is the same byte for byte
+     - -0.147 (placed), -0.289 (tree), -1.183 (global route), -0.936 (routed), -0.976 (after the ECO), +0.107 (final), +0.107 (sign-off)
+     - 0 (sign-off)
+     - +0.100 (fast, functional and shift mode)
+     - 0 after the first global route's extra iterations
+     - none after the ECO and the setup rounds; sign-off DRC clean, LVS passed; SIGNOFF OPEN (routing tool row)
+     - die 2,954.88 x 2,960.00 um, 57.3% after routing and the ECO
 
 Records of runs of the bench, of the context window's size and of the
 skip-decision latency are in ``bench.rst``, ``ctx_window.rst`` and
-``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the twenty-second run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
+``skip_latency.rst``, the fill of the GDS in ``fill_density.rst``, the clock trees of the eighth run in ``eighth_clock_tree.rst``, and the balancing trials in ``clock_balance_trials.rst``, the designed tree and the fence in ``clock_tree_design.rst`` (with ``clock_trunk.png``, the ``clock_latency_*.png`` histograms and the ``ctx_select_*.png`` placements). ``route.png`` is the twenty-third run (``flow/picture.tcl`` with the environment of ``make picture``, scaled to 900 pixels), ``place.png`` the fourth placement,
 ``first_place.png`` the first.
 
 Since Release 1.0
@@ -281,4 +289,6 @@ both modes, and setup read -0.252 ns on the same decoder paths, with another
 route at 6 threads. The twenty-second run balanced the clock tree again on
 the routed wires and added two setup rounds after the ECO. It met setup and
 hold in sign-off and brought the core_clk skew within its budget, and it
-missed the insertion budget on registers behind useful skew.
+missed the insertion budget on registers behind useful skew. The twenty-third run held
+the ECO's useful skew under 4.3 ns of clock insertion, and met setup, hold
+and every budget of the clock trees.

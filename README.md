@@ -13,29 +13,29 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 
 **Status: not signed off.** The current release is Release 1.0 (commit
 c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The latest
-layout is the twenty-second run (runs/twentysecond_route.rst), one build
-from an empty folder with the flow of commit f43eb51, signed off at commit
-111fcab. Sign-off gave SIGNOFF OPEN: 28 groups passed, and only the routing
-tool row is open. Setup and hold are met in both modes at every corner, and
-the core_clk skew is within its budget. The project's clock tree check fails
-on insertion delay, because 12 registers behind useful skew are clocked up
-to 4.685 ns at slow against 4.5 ns. `signoff/pending` lists each open item.
+layout is the twenty-third run (runs/twentythird_route.rst), built from an
+empty folder at commit 2985eaa. Sign-off, run on a second build of the same
+commit whose final database is the same byte for byte, gave SIGNOFF OPEN:
+28 groups passed, and only the routing tool row is open. Setup and hold are met in
+both modes at every corner, and the project's own checks all pass, the
+clock trees' skew and insertion budgets among them. `signoff/pending` lists
+each open item.
 
 ## Targets
 
-Each target of the specification against the twenty-second run, unless the
+Each target of the specification against the twenty-third run, unless the
 row names another source. `signoff/pending` lists every known miss with its
 figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.104 ns in sign-off (typical +2.04 ns), as in the flow's final timing | runs/twentysecond_route.rst |
-| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/twentysecond_route.rst |
-| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs need at most 4.65 ns of setup and no hold at their pins (margins at least 15.39 and 2.54 ns), and clock-to-out is at most 9.43 ns at slow (margin at least 2.57 ns) | doc/board_timing.rst |
+| core_clk setup, slow corner with OCV | 8.5 ns (117.6 MHz), 250 ps uncertainty | met: +0.107 ns in sign-off (typical +2.04 ns), as in the flow's final timing | runs/twentythird_route.rst |
+| io_clk and ring_clk | 27 MHz and 10 MHz, asynchronous to core_clk | clock checks, constraints and exceptions passed in sign-off; port skew and clock pin slew within their limits | runs/twentythird_route.rst |
+| Stream ports | inputs valid 17 ns, held 2 ns; clock-to-out at most 12 ns into 10 pF | met: inputs need at most 6.92 ns of setup (`out_ready`) and no hold at their pins (margins at least 13.12 and 2.54 ns), and clock-to-out is at most 9.43 ns at slow (margin at least 2.57 ns) | doc/board_timing.rst |
 | Ring ports | 40 ns input, 45 ns output delay | met: inputs need at most 7.86 ns of setup (margin at least 52.14 ns), and `ring_out` is valid 9.62 ns after the edge at slow (margin 45.38 ns) | doc/board_timing.rst |
-| Hold | no violation | met: worst +0.100 ns at fast in both modes; +0.175 ns at typical and +0.232 ns at slow | runs/twentysecond_route.rst |
-| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | skew met: 0.314 ns at slow and 0.122 ns at fast over 13,435 sinks; the 79 sinks behind useful skew within their offset bound (0.627 of 1.2 ns); insertion missed: at most 4.685 ns, on 12 of those 79 | scripts/checks/clock_tree.py, runs/twentysecond_route.rst |
-| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449) | bench run workload, sign-off of the twenty-second run |
+| Hold | no violation | met: worst +0.100 ns at fast in both modes; +0.177 ns at typical and +0.251 ns at slow | runs/twentythird_route.rst |
+| Clock tree (plan budget) | core_clk skew 0.35 ns at slow and 0.25 ns at fast over the sinks that the ECO leaves alone, insertion within 4.5 ns | met: skew 0.326 ns at slow and 0.134 ns at fast over 13,437 sinks; the 77 sinks behind useful skew within their offset bound (0.300 of 1.2 ns); insertion at most 4.254 ns at slow | scripts/checks/clock_tree.py, runs/twentythird_route.rst |
+| Sustained workload | at least 0.85 bins per core cycle | 0.8858 (alternate case 0.9449) | bench run workload, sign-off of the twenty-third run |
 | Skip decision | at most 10 cycles after a macroblock's last bin, without contention | at most 8 cycles without contention; up to 1,308 with contention (damaged) | scripts/checks/skip_latency.py |
 | Size | about 31,000 cells (estimate); size bar 1.5 x 62,000 | passed sign-off's size check (90,288 logic cells, 13,889 registers) | signoff size; doc/plan.rst (Cells by unit) |
 | Context states in flops | `CTX_WINDOW` of 16 to 64 beside each engine (planned 32) | missed: the decoder holds up to 173 (flop file 78, two residual set banks 80, chroma DC set 15) and the encoder none, which reads each state from `u_ctx_enc` four cycles ahead; an associative window of 16 or 32 missed the rate (0.561 and 0.714 bins per cycle), and of 64 the clock (-11.86 ns placed) | doc/plan.rst (Context states in flops), runs/ctx_window.rst, runs/third_place.rst |
@@ -43,12 +43,12 @@ figure.
 | Reserved corner | 300 x 300 um northeast, no cells and no Metal1 to Metal5 | empty of cells and Metal1 to Metal5 shapes in the routed database and in the GDS | scripts/checks/chip_targets.py |
 | Pads | 16 a side, at least one core pair a side | 16 a side; core pairs 1, 1, 2, 2; 12 core and 12 I/O supply pads | flow/check_floorplan.py, scripts/checks/chip_targets.py, doc/pad_list.rst |
 | Scan | full scan, 4 chains, shift at 25 MHz, clock gating | 4 chains of 3,472 and 3,473 flops (13,889) with lockup latches; a 256-bit pattern shifts through every chain at 25 MHz in a simulation of the routed netlist | scripts/checks/scan_shift.py |
-| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; sign-off found no open, short or rule violation; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again) | runs/twentysecond_route.rst |
-| Static IR drop | 3% per rail | 0.73% (8.72 mV) on VDD and 0.64% (7.62 mV) on VSS, fed at the core supply pads | runs/twentysecond_route.rst |
-| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | met: DRC found no error and LVS passed on the twenty-second run's GDS | runs/twentysecond_route.rst |
-| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches; coverage passed in sign-off | sign-off of the twenty-second run |
+| Routing | signals on Metal1 to Metal5 | no router marker after the ECO; sign-off found no open, short or rule violation; no signal wire above Metal5 (the bond pads' pins on TopMetal2 are counted by sign-off, a tool row: open again) | runs/twentythird_route.rst |
+| Static IR drop | 3% per rail | 0.73% (8.71 mV) on VDD and 0.63% (7.62 mV) on VSS, fed at the core supply pads | runs/twentythird_route.rst |
+| Seal ring, fill, DRC, LVS | GDS with seal ring and fill | met: DRC found no error and LVS passed on the twenty-third run's GDS | runs/twentythird_route.rst |
+| Coverage | 90% of lines and branches | 99.57% of lines and 98.48% of branches; coverage passed in sign-off | sign-off of the twenty-third run |
 | Known state after reset | no control output unknown | every output pad and 17 core handshakes known from 200 ns into reset, in a four-state simulation of the routed netlist | scripts/checks/four_state.py |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20, with seven survivors (13, 29, 93, 94, 97, 105 and 109); mutant 105 is equivalent, and why each of the others stands is in runs/bench.rst | sign-off of the twenty-second run, runs/bench.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 15 of 20, with seven survivors (13, 29, 93, 94, 97, 105 and 109); mutant 105 is equivalent, and why each of the others stands is in runs/bench.rst | sign-off of the twenty-third run, runs/bench.rst |
 
 ## Release 1.0
 
@@ -65,7 +65,7 @@ figure.
 ## Hand-off
 
 The pad list and bond table (doc/pad_list.rst) and the board timing sheet
-(doc/board_timing.rst) are generated from the twenty-second run's final
+(doc/board_timing.rst) are generated from the twenty-third run's final
 database, and the integration notes are in doc/integration.rst. `make views`
 built the GDS, LEF abstract, netlists, Liberty and SPEF at each corner and
 the SDCs from a copy of the same database's files, each Liberty view in a
@@ -73,20 +73,20 @@ session of its own. The views are build products and are not committed.
 
 ## Known problems
 
-- The core_clk insertion delay misses its budget of 4.5 ns: 12 registers
-  of the decoder's engine rows and states, behind three to five useful skew
-  cells, are clocked at up to 4.685 ns at slow. The ECO balances the tree
-  on the routed wires up to its latest sink, and its first round's chains,
-  timed before their own wires exist, moved that sink from 3.95 to
-  4.17 ns. The useful skew step then has no bound on the insertion
-  (runs/twentysecond_route.rst).
+- The core_clk insertion delay has 0.25 ns left under its budget of
+  4.5 ns at slow. The ECO's useful skew gives no register a step that
+  would take its clock past 4.3 ns, as the arrival stands before the step,
+  and in a trial with that limit at 4.35 ns the clocks came to 4.454 ns
+  on the final extraction (runs/twentythird_route.rst). A route whose tree ends later leaves less
+  room for useful skew, and the setup rounds then have more to do.
 - Setup is met only after the ECO's setup rounds. The placer puts the
   decoder's `ctx_select` north of SRAM rows B and B', away from the engine
-  rows south of them, and 75 routed nets of the final database are longer
-  than three times their half perimeter plus 100 um. What draws
+  rows south of them, and 73 routed nets of the twenty-third run's final
+  database are longer than three times their half perimeter plus 100 um
+  (a probe session's count from the DEF, outside the flow). What draws
   `ctx_select` north is not settled. A change upstream of the route, a
   change of thread count included, gives another route.
-- The clock trees draw 45.4 mW of the chip's 110.7 mW in sign-off,
+- The clock trees draw 45.3 mW of the chip's 110.5 mW in sign-off,
   because the builder's trees below the taps, with a buffer every 100 um,
   hold about 1,900 `sg13g2_buf_16`.
 - The context window target is missed: no accepted `CTX_WINDOW` met both the
@@ -123,8 +123,7 @@ session of its own. The views are build products and are not committed.
   skip-latency script runs the `passthrough` case without the starved input
   of its bench run.
 - Release 1.0 has the misses of its table above. Later runs met each of
-  them but the clock tree budget, the routing tool row and the context
-  window (runs/README.rst).
+  them but the routing tool row and the context window (runs/README.rst).
 - Seven sign-off mutants survive: the six that survived on 0c345da and 1bec4ce, and mutant 105 in `nal_parser_syntax`, which is equivalent (runs/bench.rst). Mutant 110 in the decoder's
   `ctx_select` (port 1's `query_ready` term of `mb_ready` stuck at 1,
   control draw) is reached by no stream that we found, since port 1 never
@@ -139,10 +138,10 @@ session of its own. The views are build products and are not committed.
   gives was last run by hand on the sixteenth run's GDS (54 minutes). It
   found two gates at 200.6 and 200.8 against the ratio of 200, and
   sign-off's antenna group passed (runs/sixteenth_route.rst). It was not run
-  on the twenty-second run's GDS.
+  on the twenty-third run's GDS.
 - Sign-off's routing check counts the ports' pins on the bond pads, which
   are TopMetal2, against the top signal layer Metal5; that item is a tool row
-  in `signoff/pending`. It was tried again on the twenty-second run (signoff 1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
+  in `signoff/pending`. It was tried again on the twenty-third run (signoff 1.6d): 40 nets, all at bond pads. No signal wire runs above Metal5.
 
 ## Layout of the repository
 
@@ -203,10 +202,13 @@ targets, and `signoff run --early` on the placed database).
 
 The detailed router stops after its fourth iteration (`DROUTE_END_ITERATION` in
 the Makefile) until the design routes clean, so that a run always reaches the
-GDS. From an empty build folder at 6 threads the twenty-second run spent
-3 hours 25 minutes in its stages to the GDS: the detailed route 58 minutes,
-the ECO with its two clock rounds 65 and the two setup rounds 31. Sign-off
-(`signoff run -j 12`) then took 2 hours 1 minute, most of it in one DRC deck
-that runs on one core (runs/twentysecond_route.rst). Sign-off's own process
+GDS. From an empty build folder at 6 threads, alone on the machine, the
+twenty-second run spent 3 hours 25 minutes in its stages to the GDS: the
+detailed route 58 minutes, the ECO with its two clock rounds 65 and the two
+setup rounds 31. The twenty-third run, with a second build and its sign-off
+beside it, took 4 hours 3 minutes (route 62, ECO 86, setup rounds 38).
+Sign-off took 2 hours 1 minute at `-j 12` on the twenty-second run and
+2 hours 22 minutes at `-j 6` on the twenty-third, most of it in one DRC deck
+that runs on one core (runs/twentythird_route.rst). Sign-off's own process
 held 14 GB during DRC on the fourteenth run; with other large jobs beside
 it, the fourteenth run's sign-off was killed for want of memory.
