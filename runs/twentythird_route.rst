@@ -123,9 +123,16 @@ the second build, which reached its GDS first, and took 2 hours 22 minutes::
 Every other group passed as well: lock, design, bench, coverage, mutants,
 gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
 antenna, power, ir, corners, parasitics, clocks, electrical, sdc,
-constrained, exceptions and goals. `make signoff NUM_CORES=8` on the build
-from the empty folder was started when that build reached its GDS, and had
-not ended when this record was written.
+constrained, exceptions and goals.
+
+`make signoff NUM_CORES=8` on the build from the empty folder was started
+when that build reached its GDS. Its sign-off process was killed by the
+kernel for want of memory after 28 minutes, while the second build's
+sign-off held its DRC beside it; 21 groups had passed by then, with routing
+open on its tool row, and the other groups had not ended. The project's
+checks that `make signoff` runs next all passed on that build's own final
+database, with the figures below. Sign-off of that build was started again
+alone at `-j 12`, and had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ dropped by a register policy. A register ring on its own clock sets the chip up.
 c0a2a92, the ninth run), whose sign-off verdict was SIGNOFF FAIL. The latest
 layout is the twenty-third run (runs/twentythird_route.rst), built from an
 empty folder at commit 2985eaa. Sign-off, run on a second build of the same
-commit whose final database is the same byte for byte, gave SIGNOFF OPEN:
+commit whose final database is the same byte for byte (the first build's own
+sign-off was killed for want of memory), gave SIGNOFF OPEN:
 28 groups passed, and only the routing tool row is open. Setup and hold are met in
 both modes at every corner, and the project's own checks all pass, the
 clock trees' skew and insertion budgets among them. `signoff/pending` lists
